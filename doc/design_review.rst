@@ -1,0 +1,157 @@
+isp_cac design review
+=====================
+
+The plan was reviewed before design work by working concrete cases through it
+(area and pins against the floorplan, budgets across boundaries and corners,
+the clock and power plans and the design's own hazards). Only faults shown by
+a failing case were kept, and the plan was fixed for each. A second round on
+the revised plan found cases S1 to S6. *isp_cac specification* and *isp_cac
+interface* describe the design with every fix applied.
+
+The last column names the bench run, project script or flow stage that covers
+each case. The result of that run is recorded in the runs record and the
+README, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Slots were numbered by row within a frame. Between back-to-back
+       2,048 x 16 frames, line 0 of the new frame needed slot 0, which every
+       flush row reads, and ``s_axis_tready`` stayed low for about 6,150
+       cycles (1.45 Gsample/s).
+     - high
+     - Running line count across frames, flush at once, and line k of the next
+       frame refills the slot that flush row H-7+k has left.
+     - sizes (heights 16 and 13), workload
+   * - 2
+     - One active register set served both ends of a six-line pipeline. A
+       commit between back-to-back frames displaced the old frame's last rows
+       about the new center and cut them to the new width.
+     - high
+     - Separate input copy and output settings per frame. S2 replaced the
+       plan's single output copy with two banks.
+     - commit
+   * - 3
+     - The neighboring ISP stages had no core clock, although the abutting
+       pixel budgets assume them on ``clk_core``.
+     - high
+     - ``clk_core`` forwarded on ``isp_clk`` (``clk_core_out``), with its
+       latency in the timing abstract.
+     - placed timing of ``clk_core_out``, timing abstract
+   * - 4
+     - An LVT tree from the corner gave mux 42 ps, trunk 67 ps and tree 270 ps,
+       379 ps (398 ps with derate) against 350 ps.
+     - high
+     - SLVT clock buffers, M7 trunk, split mux 35, trunk 60 and tree 240 ps.
+       Flops stay LVT.
+     - clock insertion and skew script
+   * - 5
+     - A four-cycle bank rule at line start made beat 1 wait three cycles for
+       column 8, giving 19 cycles of latency or three bubbles a line.
+     - high
+     - The phase rule applies only to a slot being refilled. Other slots are
+       read in any cycle.
+     - workload (latency and throughput figures)
+   * - 6
+     - The AXI clock divider had no workable reset. Reset to 0 stopped
+       ``axil_aclk`` in a core reset, reset to 1 ran AXI at 1 GHz, and no reset
+       left it unknown.
+     - high
+     - Divider reset only while both resets are asserted, through its own
+       synchronizer.
+     - core_reset, four-state reset simulation
+   * - 7
+     - One-core-cycle events were lost half the time by ``clk_axil``
+       registers, such as a start of frame on an odd core cycle clearing
+       COMMIT.
+     - medium
+     - Commit pending and sticky status bits on ``clk_core``, read as levels,
+       written by a one-core-cycle strobe.
+     - commit (start of frame on both ``clk_axil`` phases), errors
+   * - 8
+     - A fabric reset synchronized inside released two edges late and cleared
+       a beat sent in the first cycle after reset. Its credit was lost.
+     - medium
+     - ``ptn_rst_n`` is the fabric's synchronous reset, taken directly by the
+       first station of each direction.
+     - fabric
+   * - 9
+     - A reset asserted 60 ps before an edge reset the input flops at that
+       edge, while ``s_axis_tready`` fell 40 ps after it, so a beat went to
+       logic in reset.
+     - medium
+     - Resets sampled on clock edges. Handshake outputs closed from a
+       registered signal one edge ahead.
+     - core_reset, axil_reset
+   * - 10
+     - The same-color class took a correction, so zero coefficients changed
+       the image (red 1,000 between red neighbors of 800 gave 1,100).
+     - medium
+     - No correction at a same-color integer site.
+     - identity
+   * - 11
+     - The cell estimate left out hold buffers on 1,776 SRAM inputs (about
+       8,900 cells) and 8 to 24% repair growth.
+     - medium
+     - SRAM clock pins tapped about 60 ps early, so their hold needs no
+       buffers. The synthesized count still picks ``WINDOW_COLS``.
+     - cell count at first synthesis, hold buffer count after clock tree
+       insertion
+   * - 12
+     - The site sat in window column 5 on some rows and 6 on others, making
+       the gather select 30-way.
+     - low
+     - Window filled so that the site always sits in the same column.
+     - placed timing of the gather path
+   * - S1
+     - The correction switched on and off in whole steps as the displacement
+       crossed a pixel. On a black scene with one bright column, the output
+       went from 750 to 0 between 31/16 and 32/16 pixel.
+     - high
+     - Nearest integer site with signed fractions, and the correction weighted
+       by ``(8-|fx|)(8-|fy|)/64``.
+     - fade
+   * - S2
+     - Output settings changed while the old frame's last samples were still
+       in the pipeline, and the displacement pipeline used the old
+       coefficients for the new frame's first sites.
+     - high
+     - Two output banks, and a bank bit carried by every site.
+     - commit
+   * - S3
+     - A joint reset stopped the AXI clock that the synchronous AXI reset
+       needs, so the AXI logic saw no reset edges.
+     - high
+     - AXI domain held in reset while the divider is in reset and 8 core
+       cycles after it restarts. The AXI master keeps its own reset for at
+       least 8 ``axil_aclk`` cycles after the clock starts.
+     - joint_reset
+   * - S4
+     - An AXI reset with a commit pending loaded default settings into the
+       running pipeline at the next start of frame.
+     - medium
+     - Commit pending cleared by the AXI reset no later than the staged
+       registers reset.
+     - axil_reset
+   * - S5
+     - The forwarded pixel clock had no latency limit, so nothing bounded
+       the clock arrival that the neighboring stages are balanced to.
+     - medium
+     - ``isp_clk`` tapped right after the test clock mux, about 70 ps at the
+       pin.
+     - clock insertion and skew script
+   * - S6
+     - A start of frame inside a frame left the writer and the reader with
+       conflicting rules.
+     - medium
+     - Error bit, no settings load, the beat counts as an ordinary one, the
+       old frame completes, then input is dropped until the next start of
+       frame.
+     - errors

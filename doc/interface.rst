@@ -1,0 +1,715 @@
+isp_cac interface
+=================
+
+This document gives what is seen at the ports and registers of ``isp_cac``,
+including the outcome wherever requests meet on one address or resource. The
+pixel arithmetic is given in *isp_cac specification*, section
+"Displacement" and the sections after it, and the reference model computes it
+bit for bit.
+
+Ports
+-----
+
+All clocked ports are sampled and launched on the rising edge of the clock
+given. Every output is driven from a flop, except the forwarded clocks and
+``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 12 12 46
+
+   * - name
+     - dir
+     - width
+     - clock
+     - side
+     - meaning
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk_core``
+     - west
+     - input samples, even column in 15:0, odd column in 31:16
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - input beat valid
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - start of frame, on the first beat of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - end of line, on the last beat of a line
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - west
+     - the block accepts the beat
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk_core``
+     - east
+     - output samples, same packing as the input
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - output beat valid
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - start of frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - end of row
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - demosaic accepts the beat
+   * - ``isp_clk``
+     - out
+     - 1
+     - (clock)
+     - west
+     - forwarded ``clk_core`` for the neighboring ISP stages
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - core reset, active low, synchronized inside
+   * - ``axil_aclk``
+     - out
+     - 1
+     - (clock)
+     - south
+     - forwarded ``clk_axil`` (500 MHz) for the AXI4-Lite master
+   * - ``axil_aresetn``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - AXI reset, active low, synchronized inside on ``clk_axil``
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - ``clk_axil``
+     - south
+     - write byte address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - ``clk_axil``
+     - south
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``clk_axil``
+     - south
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``clk_axil``
+     - south
+     - write byte strobes
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - ``clk_axil``
+     - south
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``clk_axil``
+     - south
+     - write response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - ``clk_axil``
+     - south
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - ``clk_axil``
+     - south
+     - read byte address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - ``clk_axil``
+     - south
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``clk_axil``
+     - south
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``clk_axil``
+     - south
+     - read response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - ``clk_axil``
+     - south
+     - read data handshake
+   * - ``fabric_clk``
+     - in
+     - 1
+     - (clock)
+     - north
+     - fabric clock, 1.1 GHz, asynchronous to the core
+   * - ``ptn_rst_n``
+     - in
+     - 1
+     - ``clk_fabric``
+     - north
+     - fabric synchronous reset, active low, not synchronized inside
+   * - ``ptn_data``
+     - in
+     - 256
+     - ``clk_fabric``
+     - north
+     - pass-through data, southbound
+   * - ``ptn_strb``
+     - in
+     - 32
+     - ``clk_fabric``
+     - north
+     - pass-through byte enables, southbound
+   * - ``ptn_valid``
+     - in
+     - 1
+     - ``clk_fabric``
+     - north
+     - pass-through valid, southbound
+   * - ``ptn_credit``
+     - out
+     - 1
+     - ``clk_fabric``
+     - north
+     - pass-through credit, northbound
+   * - ``pts_data``
+     - out
+     - 256
+     - ``clk_fabric``
+     - south
+     - ``ptn_data`` two cycles later
+   * - ``pts_strb``
+     - out
+     - 32
+     - ``clk_fabric``
+     - south
+     - ``ptn_strb`` two cycles later
+   * - ``pts_valid``
+     - out
+     - 1
+     - ``clk_fabric``
+     - south
+     - ``ptn_valid`` two cycles later
+   * - ``pts_credit``
+     - in
+     - 1
+     - ``clk_fabric``
+     - south
+     - credit from the memory side
+   * - ``pll_ref_clk``
+     - in
+     - 1
+     - (clock)
+     - north, west end
+     - PLL reference, 100 MHz
+   * - ``pll_refdiv``
+     - in
+     - 6
+     - static
+     - north, west end
+     - PLL reference divider strap (nominal 1)
+   * - ``pll_fbdiv``
+     - in
+     - 12
+     - static
+     - north, west end
+     - PLL feedback divider strap (nominal 10)
+   * - ``pll_postdiv``
+     - in
+     - 3
+     - static
+     - north, west end
+     - PLL output divider strap (nominal 1)
+   * - ``scan_clk``
+     - in
+     - 1
+     - (clock)
+     - north, west end
+     - scan shift clock, 100 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north, west end
+     - 1 selects ``scan_clk`` in place of the PLL output
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - south, west part
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 3
+     - ``clk_scan``
+     - south, west part
+     - chain inputs: 0 core, 1 AXI, 2 fabric
+   * - ``scan_out``
+     - out
+     - 3
+     - ``clk_scan``
+     - south, west part
+     - chain outputs, same order
+
+The PLL output frequency is ``f_ref * pll_fbdiv / (pll_refdiv * pll_postdiv)``,
+so the nominal straps give 1.0 GHz from 100 MHz. The straps must be nonzero
+and must not change while the block runs. ``pts_data[i]`` is placed at the
+same x as ``ptn_data[i]``, and the pass-through pins are in bit order. The
+supply pins are ``VDD`` and ``VSS`` for the core and ``VDDA`` and ``VSSA`` for
+the PLL. In function mode ``test_mode`` and ``scan_en`` are 0.
+
+Pixel streams
+-------------
+
+Both pixel ports follow the AXI4-Stream handshake. A beat carries two samples
+of one row, even column in bits 15:0. An input frame is ``HEIGHT`` lines of
+``WIDTH``/2 beats, with ``s_axis_tuser`` on its first beat and
+``s_axis_tlast`` on the last beat of each line. The output always keeps the
+programmed geometry: ``HEIGHT`` rows of ``WIDTH``/2 beats, ``m_axis_tuser`` on
+the first beat of the frame and ``m_axis_tlast`` on the last beat of each row.
+Output frames leave in input order.
+
+In each output beat the green sample equals the input green sample at the
+same row and column. The red or blue sample is the corrected value ``out`` of
+*isp_cac specification*, section "Interpolation". With zero coefficients or
+``BYPASS`` set, every output sample equals the input sample at the same
+position.
+
+When ``m_axis_tready`` is held low, the block stops issuing beats, and
+``s_axis_tready`` goes low once the writer would overwrite a line that is
+still needed. With ``m_axis_tready`` always high, ``s_axis_tready`` stays high
+across lines and across back-to-back frames, except while the input waits for
+a start of frame with ``CTRL.ENABLE`` at 0.
+
+CFA phases
+----------
+
+``CFA_PHASE`` gives the 2x2 pattern starting at row 0, column 0. In every row
+one column parity is green and the other is the row's site color.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - name
+     - row 0, columns 0 and 1
+     - row 1, columns 0 and 1
+   * - 0
+     - RGGB
+     - R G
+     - G B
+   * - 1
+     - GRBG
+     - G R
+     - B G
+   * - 2
+     - GBRG
+     - G B
+     - R G
+   * - 3
+     - BGGR
+     - B G
+     - G R
+
+Register map
+------------
+
+Registers are 32 bits wide at byte addresses on ``clk_axil``. Bits outside the
+fields listed read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 18 12 38
+
+   * - address
+     - register
+     - bits
+     - field
+     - access
+     - reset and meaning
+   * - 0x00
+     - ``ID``
+     - 31:0
+     - ID
+     - RO
+     - constant 0x43414301
+   * - 0x04
+     - ``CTRL``
+     - 0
+     - ENABLE
+     - RW, direct
+     - 0. With 0 no new start of frame is accepted.
+   * - 0x04
+     - ``CTRL``
+     - 1
+     - BYPASS
+     - RW, staged
+     - 0. With 1 the displacement is zero.
+   * - 0x04
+     - ``CTRL``
+     - 2
+     - COMMIT
+     - write 1 to arm
+     - 0. Reads 1 while a commit is pending. Writing 0 has no effect.
+   * - 0x08
+     - ``STATUS``
+     - 0
+     - PLL_LOCK
+     - RO
+     - synchronized PLL lock
+   * - 0x08
+     - ``STATUS``
+     - 1
+     - BUSY
+     - RO
+     - a frame is in progress on the input or output side, or a beat is in
+       the pipeline
+   * - 0x08
+     - ``STATUS``
+     - 8
+     - ERR_SHORT_LINE
+     - W1C
+     - 0
+   * - 0x08
+     - ``STATUS``
+     - 9
+     - ERR_LONG_LINE
+     - W1C
+     - 0
+   * - 0x08
+     - ``STATUS``
+     - 10
+     - ERR_SOF_IN_LINE
+     - W1C
+     - 0
+   * - 0x08
+     - ``STATUS``
+     - 11
+     - ERR_SHORT_FRAME
+     - W1C
+     - 0
+   * - 0x08
+     - ``STATUS``
+     - 12
+     - ERR_NO_SOF
+     - W1C
+     - 0
+   * - 0x0C
+     - ``WIDTH``
+     - 11:0
+     - WIDTH
+     - RW, staged
+     - 1920. Samples per line, even, 16 to 2048.
+   * - 0x10
+     - ``HEIGHT``
+     - 12:0
+     - HEIGHT
+     - RW, staged
+     - 1080. Lines per frame, 12 to 8191.
+   * - 0x14
+     - ``CFA_PHASE``
+     - 1:0
+     - CFA_PHASE
+     - RW, staged
+     - 0 (RGGB)
+   * - 0x18
+     - ``STRIPE_OFFSET``
+     - 12:0
+     - STRIPE_OFFSET
+     - RW, staged
+     - 0. Column of the frame's column 0 in the full sensor image.
+   * - 0x1C
+     - ``CENTER_X``
+     - 13:0
+     - CENTER_X
+     - RW, staged
+     - 960. Optical center column in the full sensor image.
+   * - 0x20
+     - ``CENTER_Y``
+     - 12:0
+     - CENTER_Y
+     - RW, staged
+     - 540. Optical center row.
+   * - 0x24
+     - ``COEF_RED``
+     - 15:0, 31:16
+     - K1, K2
+     - RW, staged
+     - 0, 0. Signed red coefficients.
+   * - 0x28
+     - ``COEF_BLUE``
+     - 15:0, 31:16
+     - K1, K2
+     - RW, staged
+     - 0, 0. Signed blue coefficients.
+
+Register access
+---------------
+
+* The AXI4-Lite slave follows the protocol's handshake rules, and write
+  address and write data may arrive in either order or together. The number of
+  cycles from a valid to its ready or response is not fixed.
+* A read or write of an unmapped address answers SLVERR, has no effect and
+  returns read data 0.
+* Only the bytes whose strobe is set are written. They are merged with the
+  current value, and the merged field is then range-checked.
+* A write that leaves ``WIDTH`` odd, below 16 or above 2048, or ``HEIGHT``
+  below 12, answers SLVERR and leaves the register unchanged.
+* Writes to ``ID`` and to the RO bits of ``STATUS`` are ignored and answer
+  OKAY. Writing 1 to a W1C bit clears it.
+* ``PLL_LOCK``, ``BUSY``, ``COMMIT`` and the error bits live on ``clk_core``
+  and are read as levels. A write reaches them as a strobe of one core cycle.
+
+Settings and commit
+-------------------
+
+Writes to staged fields land in the staged registers at once and do not
+affect the frames in progress. Writing 1 to ``CTRL.COMMIT`` sets commit
+pending. At the core edge on which the input accepts a start-of-frame beat
+with commit pending set, the staged values of that edge are copied and
+commit pending clears. The input side takes ``WIDTH``, ``HEIGHT`` and
+``CFA_PHASE`` for the frame's counters and checks. The output side writes
+every staged field into the output bank that the previous frame did not use,
+and the whole new frame, including its rows that leave after the next frame
+has started, uses that bank. A frame that starts without a commit uses the
+previous frame's settings on both sides.
+
+A staged write made after the ``COMMIT`` write and before the start of frame
+is included in the copy. A single write that sets ``COMMIT`` together with
+``BYPASS`` stages ``BYPASS`` first. ``CTRL.ENABLE`` is not staged and acts on
+the next start of frame that the input would accept.
+
+The ``COMMIT`` strobe reaches the core domain a few core cycles after the
+write handshake (figure from run commit). To make a commit take effect at a
+given frame, software reads ``CTRL.COMMIT`` back as 1 before that frame's
+first beat is offered.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests that meet
+     - outcome
+   * - a write (address and data) and a read handshaken in one ``clk_axil``
+       cycle, to one register
+     - The write is performed first, and the read returns the new value.
+   * - the ``COMMIT`` strobe and the acceptance of a start of frame in one
+       core cycle
+     - This start of frame does not copy the staged set. Commit stays pending
+       and takes effect at the following start of frame.
+   * - a staged register update on the same edge as the copy at a start of
+       frame
+     - The copy takes the old value. The new value waits for the next commit.
+   * - a second ``COMMIT`` write while commit is pending
+     - No further effect. One copy is made at the next start of frame.
+   * - a W1C write to an error bit and an error event of that bit in the same
+       core cycle
+     - The event wins, and the bit stays 1.
+   * - a core reset and a pending or absent commit
+     - Commit pending is set, so the next start of frame copies the staged
+       set.
+   * - an AXI reset alone with commit pending
+     - Commit pending is cleared no later than the edge on which the staged
+       registers return to their defaults, so the defaults are never copied
+       into a running pipeline by that commit.
+   * - reads and writes of one SRAM macro
+     - Never in the same cycle, and a write never overtakes a read of the same
+       line slot. The only visible effect is ``s_axis_tready`` going low while
+       the output is held back.
+
+Frame rules
+-----------
+
+The input waits for a start of frame after reset and after each frame's
+``HEIGHT`` lines. While it waits with ``CTRL.ENABLE`` at 1, a beat with
+``s_axis_tuser`` starts a frame, and beats without it are accepted and dropped
+and set ``ERR_NO_SOF``. With ``CTRL.ENABLE`` at 0, ``s_axis_tready`` is low
+while the input waits, and a frame in progress completes. A frame is
+``HEIGHT`` lines of ``WIDTH`` samples as counted by the input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - event
+     - sets
+     - handling
+   * - ``s_axis_tlast`` before ``WIDTH`` samples
+     - ``ERR_SHORT_LINE``
+     - The line ends there. The rest of that line in the buffer keeps old
+       content.
+   * - ``WIDTH`` samples without ``s_axis_tlast``
+     - ``ERR_LONG_LINE``
+     - The line ends after ``WIDTH`` samples. Further beats up to and
+       including the one with ``s_axis_tlast`` are accepted and dropped.
+   * - ``s_axis_tuser`` on a beat that is not the first of a line
+     - ``ERR_SOF_IN_LINE``
+     - The beat is an ordinary beat. No settings load, and the line count
+       goes on.
+   * - ``s_axis_tuser`` on the first beat of a line before ``HEIGHT`` lines
+     - ``ERR_SHORT_FRAME``
+     - The beat is an ordinary beat. No settings load, the line count goes
+       on, and the old frame completes with the incoming lines.
+   * - beats without ``s_axis_tuser`` after ``HEIGHT`` lines
+     - ``ERR_NO_SOF``
+     - Accepted and dropped until a beat with ``s_axis_tuser``.
+
+Framing at the output stays exact in every case. An output row y is
+unspecified when any of the input rows y-4 to y+4, after mirroring at the
+frame edges, is a line that set an error bit. Every other sample follows the
+arithmetic.
+
+Geometry limits
+---------------
+
+``WIDTH`` is even, from 16 to 2048 samples. ``HEIGHT`` is from 12 to 8191
+lines. ``STRIPE_OFFSET``, ``CENTER_X`` and ``CENTER_Y`` take any value of
+their fields. The displacement is clamped
+to ±``RANGE_X`` pixels horizontally (±2 at ``WINDOW_COLS`` = 12) and ±2 pixels
+vertically.
+
+Resets
+------
+
+``core_rst_n`` and ``axil_aresetn`` are asynchronous and are synchronized
+inside, so the internal reset asserts and releases on a clock edge a few edges
+after the pin. A port never accepts a transfer while the logic behind it
+is in reset, because its ready and valid outputs go low one edge before the
+internal reset takes effect. After the internal reset releases, ready may rise
+in the first cycle, and a transfer offered then is accepted normally. A
+testbench must not assume a fixed number of cycles from the pin to the first
+accepted transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - outcome
+   * - core reset alone (``core_rst_n`` low, or PLL lock low)
+     - ``s_axis_tready`` and ``m_axis_tvalid`` go low. The frame in progress
+       is dropped and no further output beats of it are sent. The input then
+       waits for a start of frame, and commit pending is set, so that start
+       copies the staged set (``CTRL.COMMIT`` reads 1). The error bits are
+       cleared. The AXI4-Lite port
+       keeps working, because ``axil_aclk`` keeps running, and the staged
+       registers and ``CTRL`` keep their values.
+   * - AXI reset alone (``axil_aresetn`` low)
+     - The AXI ready and valid outputs go low, and a transaction in progress
+       gets no response. The staged registers and ``CTRL`` return to their
+       reset values, commit pending is cleared, and the error bits are
+       cleared. The active settings keep running, so the frame in progress
+       completes. Because ``CTRL.ENABLE`` resets to 0, no further start of
+       frame is accepted until software sets it again.
+   * - joint reset (both low)
+     - Both of the above. In addition the divider is reset and
+       ``axil_aclk`` stops low. When it restarts, the AXI domain stays in
+       reset for 8 further core cycles before its own synchronizer releases.
+       The AXI master must keep its own reset asserted for at least 8
+       ``axil_aclk`` cycles after the clock starts.
+   * - fabric reset (``ptn_rst_n`` low)
+     - Sampled at each ``fabric_clk`` edge without a synchronizer. Beats and
+       credits inside the block are lost, as at both ends of the fabric link.
+       See "Pass-through".
+
+The PLL output runs before lock, so the AXI4-Lite port answers before lock
+and ``STATUS.PLL_LOCK`` can be polled. The pixel pipeline stays in reset until
+the synchronized lock is high.
+
+Pass-through
+------------
+
+The pass-through has two flop stations each way on ``clk_fabric`` and does
+nothing but delay. With p(n) the value of input port p sampled at
+``fabric_clk`` edge n, each output drives the value below from edge n on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value from edge n
+   * - ``pts_valid``
+     - ``ptn_valid(n-1) & ptn_rst_n(n-1)``
+   * - ``pts_data``, ``pts_strb``
+     - ``ptn_data(n-1)``, ``ptn_strb(n-1)``
+   * - ``ptn_credit``
+     - ``pts_credit(n-1) & ptn_rst_n(n-1)``
+
+A beat sampled at edge k is therefore sampled at the south side at edge k+2,
+and likewise a credit going north. ``ptn_rst_n`` clears the first-station
+valid and credit bits at the edge on which it is sampled low, and the second
+stations follow the first. The data and strobe bits have no reset and are
+meaningful only with valid.
+
+Latency and throughput
+----------------------
+
+The latency of an output sample is the core cycle of its output handshake
+minus the core cycle of the input handshake of the sample at the same row and
+column. The input line period is the number of core cycles between the first
+beats of two successive input lines. With ``m_axis_tready`` always high,
+
+    ``FIGURE latency_excess_cycles`` = max over output samples of (latency - 6 input line periods)
+
+must be at most 16.
+
+``FIGURE throughput_gsps`` is the number of samples accepted on the input
+divided by the nanoseconds during which ``s_axis_tvalid`` was high. With
+``m_axis_tready`` always high it must be at least 2.0, for any height from 12
+up, back-to-back frames included.
+
+Test mode
+---------
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, ``scan_clk`` runs at
+100 MHz and the tester drives ``fabric_clk`` at 100 MHz. ``isp_clk`` and
+``axil_aclk`` then carry ``scan_clk``. Chain 0 (core), chain 1 (AXI) and
+chain 2 (fabric) run from ``scan_in[i]`` to ``scan_out[i]``. Their lengths are
+listed in *isp_cac integration notes*, section "Test mode and scan".

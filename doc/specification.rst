@@ -1,0 +1,621 @@
+isp_cac specification
+=====================
+
+``isp_cac`` corrects lateral chromatic aberration in the raw Bayer domain of
+the ISP, between defect correction and demosaic. It stores twelve lines of the
+mosaic, computes a radial displacement about the optical center for every red
+or blue sample, gathers the 5x5 neighborhood at the integer part of that
+displacement and interpolates the sample at the fractional position. Green
+samples pass through on a matched delay. The block is hardened flat in ASAP7
+at 1.0 GHz with its 24 line-buffer SRAMs and the ISP PLL, and the SoC contains
+two instances, one per ISP pipeline.
+
+The ports, the register map and the behavior seen at them are given in
+*isp_cac interface*. Where this document and the requirements differ, the
+requirements stand.
+
+Data format
+-----------
+
+Pixels arrive from defect correction and leave to demosaic on AXI4-Stream. A
+beat carries two adjacent 16-bit linear samples of one row, the even column in
+bits 15:0 and the odd column in bits 31:16. One beat is transferred per core
+cycle, which gives 2.0 Gsample/s at 1.0 GHz.
+
+Because every Bayer row alternates green with one other color, every beat
+holds one green sample and one red or blue sample. The red or blue sample is
+called the site of the beat. The datapath computes one corrected site per
+cycle, and the green sample of the beat is delayed to meet it and leaves
+unchanged. Rows and columns count from 0 at the first sample of a frame, and
+``CFA_PHASE`` gives the color of each sample (*isp_cac interface*, section
+"CFA phases").
+
+Window size
+-----------
+
+The window width is the sizing parameter ``WINDOW_COLS`` of ``isp_cac``. It
+sets the horizontal displacement range, while the vertical range is fixed at
+two pixels (32/16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_COLS``
+     - ``RANGE_X`` (pixels)
+     - ``RANGE_X16`` (1/16 pixel)
+     - gather select
+   * - 10
+     - 1
+     - 16
+     - 15-way
+   * - 12 (planned)
+     - 2
+     - 32
+     - 25-way
+   * - 14
+     - 3
+     - 48
+     - 35-way
+
+``RANGE_X`` is (``WINDOW_COLS`` - 8)/2 and ``RANGE_X16`` is 8(``WINDOW_COLS`` -
+8). The first synthesis counts cells, and ``WINDOW_COLS`` is then set to the
+value whose count comes nearest to 50,000 cells (figure from run first
+synthesis).
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance (module)
+     - function
+     - cells (estimate)
+   * - ``u_in`` (``cac_stream_in``)
+     - AXI4-Stream slave, column and line counters, line and frame checks,
+       packs two beats into a 64-bit word
+     - 1,000
+   * - ``u_lb`` (``cac_line_buffer``)
+     - 24 SRAM wrappers ``u_ram_0`` to ``u_ram_23``, write and read
+       addressing, slot rotation, read staging
+     - 8,000
+   * - ``u_win`` (``cac_window``)
+     - 11-row window of 16-bit samples, advances two columns a cycle, mirror
+       fill at image edges
+     - 5,000
+   * - ``u_disp`` (``cac_displace``)
+     - site coordinates, radial polynomial, clamp, integer shift and fraction
+     - 6,000
+   * - ``u_gather`` (``cac_gather``)
+     - decoded select from the window into the neighborhood register
+     - 8,000
+   * - ``u_interp`` (``cac_interp``)
+     - bilinear estimate, steered green-guided correction, fade, clamp
+     - 9,000
+   * - ``u_out`` (``cac_stream_out``)
+     - merges green and corrected samples, output FIFO, AXI4-Stream master
+     - 1,500
+   * - ``u_frame`` (``cac_frame_ctrl``)
+     - frame and line sequencing, flush, slot interlock, output bank bit
+     - 1,000
+   * - ``u_axil`` (``cac_axil_regs``)
+     - AXI4-Lite slave, staged registers, commit, status
+     - 2,000
+   * - ``u_pass`` (``cac_pass_through``)
+     - two flop stations each way on ``clk_fabric``
+     - 1,200
+   * - ``u_clocks`` (``cac_clocks``), ``u_resets`` (``cac_resets``)
+     - test clock mux, AXI clock gate and divider, reset and lock
+       synchronizers
+     - small
+   * - ``u_pll`` (``isp_pll``)
+     - PLL black box, 24 x 24 µm
+     - macro
+
+The estimates add up to about 43,000 cells at ``WINDOW_COLS`` = 12. Repair
+and the clock tree add 10 to 20% after synthesis. Technology cells stay
+behind wrappers in ``rtl/cells``: ``cac_sram_256x64`` (kit macro
+``fakeram_256x64``), ``cac_clock_gate`` (ICG with test enable),
+``cac_clock_mux`` (built from kit cells, because ASAP7 has no MUX2 cell) and
+``cac_sync`` (two-flop synchronizer).
+
+The displacement of a site is computed several cycles before its window
+position is ready, so that pipeline adds nothing to pixel latency. The issue
+point (reader and window advance) issues a beat only when the output FIFO has
+room for every beat in flight, so nothing after the issue point stalls.
+
+Line buffer
+-----------
+
+The line buffer holds twelve lines of up to 2,048 samples in 24 single-port
+256x64 SRAMs. Line slot k (0 to 11) is the SRAM pair ``u_lb/u_ram_<2k>``
+(bank 0) and ``u_lb/u_ram_<2k+1>`` (bank 1). Word w of a line (samples 4w to
+4w+3) is stored in bank w mod 2 at address floor(w/2), so each SRAM holds half
+a line. At line start the first eight columns (words 0 and 1) are read in one
+cycle, one word from each bank, and words 0 to 3 in two cycles.
+
+Line n of the input goes to slot n mod 12, where n is a running line count
+that a start of frame does not reset. While line n is written, the other 11
+slots are read and output row n-6 is produced. Within a frame, output row y
+starts when line y+5 is complete and row y-1 has been issued.
+
+The SRAMs are single-port, so a macro is read or written in a cycle, never
+both. The writer writes one word every two cycles to alternating banks, so a
+macro is written at most once in four cycles. The reader may read any slot
+that is not being written in any cycle. Only where the refill of a slot starts
+before the reader has finished with that slot do the reads and writes of its
+macros take separate phases of a four-cycle rotation, and a write never
+overtakes a read of the same slot. The SRAM output is undefined without a
+read, so read data is always captured in the cycle after the read.
+
+Rows and columns outside the image are mirrored about the edge sample, so
+index -k reads k and index (N-1)+k reads (N-1)-k. This keeps the Bayer phase.
+Vertical mirroring is done in the slot-to-row steering and horizontal
+mirroring in the window fill.
+
+After the last line of a frame (from ``HEIGHT``), the remaining six output
+rows are produced at once, without waiting for input. This is the flush. Line
+k of the next frame refills the slot of old line H-12+k, which flush row
+H-7+k is the last to read. That is the same spacing as inside a frame, so
+back-to-back frames of any height from 12 up do not stall the source. The
+input stops (``s_axis_tready`` low) only when the writer would overwrite a
+slot that is still needed, which happens only when the output is held back.
+
+Displacement
+------------
+
+``u_disp`` computes one displacement per cycle from the site column x (0 to
+2,047), the row y (0 to 8,191), the plane (0 red, 1 blue) and the output bank
+bit. It takes ``STRIPE_OFFSET``, ``CENTER_X``, ``CENTER_Y``, ``BYPASS`` and the
+coefficient pair of the plane (``COEF_RED`` or ``COEF_BLUE``, K1 in bits 15:0
+and K2 in bits 31:16, both signed) from the bank the site carries. Every shift
+``>>`` is arithmetic (floor), and every product is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - expression
+     - format
+   * - X
+     - ``x + STRIPE_OFFSET``
+     - unsigned 14 b
+   * - u
+     - ``X - CENTER_X``
+     - signed 15 b
+   * - v
+     - ``y - CENTER_Y``
+     - signed 14 b
+   * - r2
+     - ``u*u + v*v``
+     - unsigned 29 b
+   * - q
+     - ``r2 >> 14``
+     - unsigned 15 b
+   * - q2
+     - ``(q*q) >> 15``
+     - unsigned 15 b
+   * - s
+     - ``K1*q + K2*q2``
+     - signed 33 b
+   * - sc
+     - ``s >> 12``
+     - signed 21 b
+   * - dx
+     - ``(u*sc) >> 12``
+     - signed 24 b (product 36 b)
+   * - dy
+     - ``(v*sc) >> 12``
+     - signed 23 b (product 35 b)
+   * - Dx
+     - ``clamp(dx, -RANGE_X16, +RANGE_X16)``, 0 with bypass
+     - signed 7 b, 1/16 pixel
+   * - Dy
+     - ``clamp(dy, -32, +32)``, 0 with bypass
+     - signed 7 b, 1/16 pixel
+   * - ix
+     - ``(Dx + 8) >> 4``
+     - signed 3 b, -RANGE_X to +RANGE_X
+   * - fx
+     - ``Dx - 16*ix``
+     - signed 4 b, -8 to 7
+   * - iy
+     - ``(Dy + 8) >> 4``
+     - signed 3 b, -2 to 2
+   * - fy
+     - ``Dy - 16*iy``
+     - signed 4 b, -8 to 7
+
+The integer shift is the nearest integer site, and the fraction is signed. The
+unit is fully pipelined with the fixed latency ``DISPLACE_LATENCY`` of
+``cac_pkg``, and the multiplications may be split over as many stages as
+1.0 GHz at the SS corner needs.
+
+Gather
+------
+
+The window holds rows a = -5 to 5 and columns b = -5 to ``WINDOW_COLS`` - 6
+relative to the site. It is filled so that the site of every beat sits in the
+same window column, whichever sample of the beat it is. The neighborhood is
+
+    N[j][i] = window(a = iy + j, b = ix + i), for j and i from -2 to 2,
+
+which needs a from -4 to 4 and b from -(``RANGE_X`` + 2) to ``RANGE_X`` + 2.
+The select over (iy, ix) is decoded one-hot and registered one cycle ahead of
+the window, and the neighborhood is registered, so the gather takes one cycle.
+
+Interpolation
+-------------
+
+``u_interp`` estimates the site color at the point p = s + (fx, fy)/16, where
+s is the integer site. The integer site falls into one of four classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ix
+     - iy
+     - sample at s
+   * - SAME
+     - even
+     - even
+     - site color
+   * - GH
+     - odd
+     - even
+     - green, horizontal neighbors are the site color
+   * - GV
+     - even
+     - odd
+     - green, vertical neighbors are the site color
+   * - OPP
+     - odd
+     - odd
+     - the opposite color (blue for a red site, red for a blue site)
+
+The same-color bilinear estimate uses a horizontal pair (ca, cb) with weight
+wx of cb in 1/32, and a vertical pair (ra, rb) with weight wy, chosen from
+(ix, fx) and (iy, fy) alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - ca
+     - cb
+     - wx
+   * - ix even, fx >= 0
+     - 0
+     - 2
+     - fx
+   * - ix even, fx < 0
+     - -2
+     - 0
+     - 32 + fx
+   * - ix odd
+     - -1
+     - 1
+     - 16 + fx
+
+::
+
+    Htop = N[ra][ca]*(32 - wx) + N[ra][cb]*wx            unsigned 21 b
+    Hbot = N[rb][ca]*(32 - wx) + N[rb][cb]*wx            unsigned 21 b
+    E    = Htop*(32 - wy) + Hbot*wy                      unsigned 26 b, value E/1024
+
+The correction C16 (value C16/16) is the green-guided gradient correction of
+Malvar, He and Cutler, "High-Quality Linear Interpolation for Demosaicing of
+Bayer-Patterned Color Images", section 3, at the integer site, with the
+reference's gains built into the integer kernels. The gradients
+gH = ``|N[0][-1] - N[0][1]|`` and gV = ``|N[-1][0] - N[1][0]|`` steer the
+opposite-color case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - C16 (signed 21 b)
+     - gain
+   * - SAME
+     - 0
+     -
+   * - GH
+     - ``10*N[0][0] - 2*(N[0][-2] + N[0][2]) - 2*(N[-1][-1] + N[-1][1] + N[1][-1] + N[1][1]) + N[-2][0] + N[2][0]``
+     - 5/8
+   * - GV
+     - ``10*N[0][0] - 2*(N[-2][0] + N[2][0]) - 2*(N[-1][-1] + N[-1][1] + N[1][-1] + N[1][1]) + N[0][-2] + N[0][2]``
+     - 5/8
+   * - OPP, gH < gV
+     - ``12*N[0][0] - 6*(N[0][-2] + N[0][2])``
+     - 3/4
+   * - OPP, gV < gH
+     - ``12*N[0][0] - 6*(N[-2][0] + N[2][0])``
+     - 3/4
+   * - OPP, gH = gV
+     - ``12*N[0][0] - 3*(N[0][-2] + N[0][2] + N[-2][0] + N[2][0])``
+     - 3/4
+
+The reference's third gain (1/2) serves only to estimate green at a red or
+blue site. The block estimates red or blue alone and passes green unchanged,
+so that gain enters no formula here.
+
+::
+
+    F   = (8 - |fx|) * (8 - |fy|)                        0 to 64, value F/64
+    out = clamp((E + C16*F + 512) >> 10, 0, 65535)      C16*F signed 27 b, sum signed 28 b
+
+The correction is exact only at the integer site it is computed for. It is
+therefore weighted by the fade F, which is full at zero fraction and falls to
+zero as ``|fx|`` or ``|fy|`` reaches 8 (half a pixel), where the nearest integer site
+changes. The output then moves smoothly as a displacement crosses from one
+site to the next instead of stepping.
+
+With Dx = Dy = 0 the class is SAME, E is 1024 N[0][0] and C16 is 0, so the
+output equals the input sample bit for bit. The unit has the fixed latency
+``INTERP_LATENCY`` of ``cac_pkg``.
+
+Output beat
+-----------
+
+The output beat keeps its green sample (the green column of the beat in the
+center row), delayed to meet the site, and replaces the site sample with
+``out``. The even column goes to bits 15:0 and the odd column to bits 31:16.
+
+Output register banks
+---------------------
+
+A frame's last six rows leave the block after the next frame has started, so
+the input side and the output side keep separate copies of the settings.
+
+The input copy (``WIDTH``, ``HEIGHT``, ``CFA_PHASE``) serves the counters,
+checks and write addressing. It loads from the staged registers on the core
+edge on which the input accepts a start-of-frame beat while a commit is
+pending.
+
+The output side has two banks, each holding every staged field (``WIDTH``,
+``HEIGHT``, ``CFA_PHASE``, ``BYPASS``, ``STRIPE_OFFSET``, ``CENTER_X``,
+``CENTER_Y``, ``COEF_RED``, ``COEF_BLUE``). At a start of frame with a commit,
+the staged set is written into the bank that the previous frame did not use,
+and the new frame carries that bank bit. Without a commit, the frame uses the
+previous frame's bank. Every site and beat carries its bank bit from the
+displacement input to the output stage, and each stage takes its settings from
+the bank that the bit selects. A bank must stay unchanged while any site that
+selects it is in flight.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk_core``
+     - ``u_pll/CLKOUT``, through the test clock mux
+     - 1.000 ns
+     - pixel pipeline, line buffer, commit and status bits
+   * - ``clk_core_out``
+     - port ``isp_clk``
+     - 1.000 ns
+     - forwarded ``clk_core`` for the neighboring ISP stages
+   * - ``clk_axil``
+     - AXI clock gate in ``u_clocks``
+     - 2.000 ns
+     - AXI4-Lite registers, divide by two of ``clk_core``, 25% duty
+   * - ``clk_axil_out``
+     - port ``axil_aclk``
+     - 2.000 ns
+     - forwarded ``clk_axil`` for the AXI4-Lite master
+   * - ``clk_fabric``
+     - port ``fabric_clk``
+     - 0.9091 ns
+     - pass-through, asynchronous to the rest
+   * - ``clk_ref``
+     - port ``pll_ref_clk``
+     - 10.0 ns
+     - PLL reference only, asynchronous
+   * - ``clk_scan``
+     - port ``scan_clk``
+     - 10.0 ns
+     - shift mode only
+
+The PLL makes ``clk_core`` from the 100 MHz reference with strapped dividers
+(nominally 100 MHz times 10). Its output runs before lock, so the AXI4-Lite
+port answers and software can poll ``STATUS.PLL_LOCK`` while the pixel
+pipeline is held in reset.
+
+``clk_axil`` is ``clk_core`` through an integrated clock gate whose enable is
+a divider flop that toggles every core cycle. The gate passes every second
+high phase of ``clk_core``, so ``clk_axil`` is high for 0.5 ns of its 2 ns
+period (edges 1, 2 and 5 of ``clk_core``). Its rising edges coincide with core
+rising edges, so paths between the two clocks are timed as synchronous. Every
+flop is clocked on the rising edge, so the short high phase matters only for
+the minimum pulse width. The AXI4-Lite port budgets count against
+``axil_aclk`` at its pin.
+
+``isp_clk`` is tapped right after the test clock mux, ahead of the M7 trunk,
+through one buffer, and its latency from ``u_pll/CLKOUT`` to the pin is
+limited to about 70 ps. The neighboring stages build their trees from
+``isp_clk``, and the ISP top balances them to this block's port registers. A
+tap ahead of the trunk gives a short latency that changes little between
+layouts of this block, so the neighbors' trees need not follow each layout
+iteration and the pixel port budgets hold on both sides.
+
+The core tree is limited to 350 ps insertion delay from ``u_pll/CLKOUT`` and
+the AXI tree to 420 ps, each with 80 ps skew over its flops. The tree starts in
+the northwest corner, and an LVT tree alone would take about 270 ps (estimate),
+so the clock buffers are SLVT while flops and logic stay LVT. The planned
+split is mux 35 ps, M7 trunk to the center 60 ps and tree 240 ps (estimates).
+The SRAM clock pins are tapped about 60 ps ahead of the flops, so the SRAMs'
+50 ps hold is met without delay chains, and both sides of that offset are
+timed.
+
+Resets
+------
+
+``core_rst_n`` is sampled by a ``cac_sync`` on ``clk_core`` in ``u_resets``.
+The core reset is asserted while the synchronized input is low or while the
+synchronized PLL lock is low. ``axil_aresetn`` is sampled likewise on
+``clk_axil``. Every flop uses a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. Each domain's handshake outputs are closed from a
+registered signal (``core_rst_early``, ``axil_rst_early``) one edge before the
+internal reset takes effect, so no port accepts a transfer while the logic
+behind it is in reset.
+
+The divider that makes ``clk_axil`` is reset only while both
+``core_rst_n`` and ``axil_aresetn`` are low, through its own synchronizer on
+``clk_core``. ``axil_aclk`` therefore runs through a core reset alone and
+before lock. The AXI domain is also held in reset while the divider is in
+reset and for 8 core cycles after it restarts, so the AXI logic always sees
+clocked reset edges after a joint reset.
+
+``ptn_rst_n`` is the fabric's synchronous reset, timed like the pass-through
+data and used without a synchronizer. The outcome of each reset at the ports
+is given in *isp_cac interface*, section "Resets".
+
+Test
+----
+
+Every flop is a scan flop, the synchronizers included. The chains are split by
+clock tree: chain 0 holds the core flops, chain 1 the AXI flops and chain 2 the
+fabric flops. They are stitched by location after the first global placement,
+and no chain ends on the first stage of a synchronizer. In the RTL
+``scan_out`` is tied to 0 and is connected when the chains are stitched.
+
+In shift mode ``test_mode`` and ``scan_en`` are 1. The mux at the PLL output
+then selects ``scan_clk`` (100 MHz), every clock gate passes every edge
+because its test enable is ``scan_en``, and the tester drives ``fabric_clk``
+at 100 MHz. The project's own scan simulation shifts a pattern through every
+chain.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as high at 52% utilization,
+counting cells and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (µm²)
+   * - standard cells after scan insertion (estimate)
+     - 7,500
+   * - 24 SRAMs of 16.72 x 42 µm
+     - 16,854
+   * - PLL, 24 x 24 µm
+     - 576
+   * - total
+     - 24,930
+   * - core area at 52%
+     - 47,942
+
+With the width 1.3 times the height h, 1.3 h² = 47,942 µm² gives h = 192 µm
+and a width of 250 µm. The outline is fixed at RTL freeze by the same
+arithmetic from the first synthesized cell area with scan (figure from run
+first synthesis).
+
+* The PLL sits in the northwest corner with its pins facing east, inside a
+  6 µm placement halo (36 x 36 µm with the halo). Its footprint carries a
+  routing blockage for signals on M1 to M7, and the core grid stops at the
+  halo.
+* The test clock mux sits at the east side of the PLL, and the ``isp_clk``
+  tap is next to it.
+* The SRAMs stand upright in four pair-columns, two west and two east of a
+  central hub, each column three macros high (126 µm). The two macros of a pair
+  face each other (MY and R0) across a channel of about 10 µm that holds
+  their read staging flops, so a pair-column is about 43 µm wide and the four
+  take about 174 µm of the 250 µm width.
+* The hub holds the window, gather, interpolator and displacement logic,
+  nearest to all 22 read macros.
+* ``u_in`` sits at the west edge and ``u_out`` at the east edge, each next to
+  its pins. The AXI4-Lite registers sit in the southwest.
+* Pass-through station one sits in a band along the north edge and station two
+  in a band along the south edge, in bit order under their pins. The
+  pass-through wires cross the macro field on M5 and M7, which the SRAMs
+  (blocked up to M4) leave free. The 66 µm of height above and below the
+  macro columns holds these bands and the PLL corner.
+
+Pin sides are given in *isp_cac interface*, section "Ports".
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The core grid uses M1
+and M2 rails along the rows, straps on M5, M6 and M7, and a mesh on M8 and M9,
+and the block's ``VDD`` and ``VSS`` pins are on M9. The PLL has its own
+supply pair ``VDDA`` and ``VSSA`` on its own bump pair, brought in from above
+the PLL and kept apart from the core grid.
+
+Static IR drop is limited to 2% per rail. The analysis uses 1.5 mW per SRAM
+and 1 mW for the PLL, as the requirements give them, and the cell power from
+the activity of the workload run.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - pixel input ``s_axis_*``
+     - 450 ps outside the block, both directions
+   * - pixel output ``m_axis_*``
+     - 400 ps outside, both directions
+   * - pass-through ``ptn_*``, ``pts_*``
+     - 500 ps outside per edge, two flop stations each way
+   * - AXI4-Lite ``s_axil_*``
+     - 1.0 ns outside, against ``axil_aclk`` at its pin
+   * - clock uncertainty
+     - setup 30 ps core and AXI, 27 ps fabric, hold 10 ps
+   * - corners
+     - SS 0.63 V 100 C with 5% OCV, hold also at FF
+   * - insertion delay
+     - core 350 ps, AXI 420 ps, from ``u_pll/CLKOUT``
+   * - clock skew
+     - 80 ps over the flops of a tree
+   * - ``isp_clk`` latency
+     - about 70 ps at the pin
+   * - pixel latency
+     - six input line times plus 16 cycles
+   * - throughput
+     - two samples per cycle whenever the source offers data
+   * - SLVT cells
+     - at most 25% of cells
+   * - static IR drop
+     - 2% per rail, with 1.5 mW per SRAM and 1 mW for the PLL
+
+The pixel port budgets count from the mean clock arrival at the port
+registers. The latency and throughput figures are defined in *isp_cac
+interface*, section "Latency and throughput".
+
+The 16 cycles run from the last input beat of line y+5 to the first output
+beat of row y, with the output ready. The split below is the plan's and will
+be replaced by the RTL's figures once they are measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles (plan)
+   * - write
+     - 3
+   * - read and steering
+     - 4
+   * - window fill
+     - 2
+   * - gather
+     - 1
+   * - interpolation
+     - 4
+   * - output
+     - 2
+   * - total
+     - 16
+
+The measured latency excess is (figure from run workload) and the measured
+throughput is (figure from run workload).
