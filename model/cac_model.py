@@ -1,6 +1,7 @@
 from dataclasses import dataclass
 
-RANGE_X16 = 32
+# WINDOW_COLS 14, chosen at the first synthesis
+RANGE_X16 = 48
 RANGE_Y16 = 32
 SAMPLE_MAX = 65535
 

@@ -3,7 +3,7 @@ import sys
 from dataclasses import replace
 
 from model.cac_model import (
-    RED, Settings, correct_frame, correct_site, displace, interpolate, mirror, pack_coef, site_column,
+    RANGE_X16, RANGE_Y16, RED, Settings, correct_frame, correct_site, displace, interpolate, mirror, pack_coef, site_column,
 )
 
 STRONG = Settings(
@@ -77,7 +77,7 @@ def check_constant_image():
             assert any(record["ix"] != 0 for record in records)
         block = [[value] * 5 for _ in range(5)]
         for big_dy in range(-32, 33):
-            for big_dx in range(-32, 33):
+            for big_dx in range(-RANGE_X16, RANGE_X16 + 1):
                 ix, fx = (big_dx + 8) >> 4, big_dx - 16 * ((big_dx + 8) >> 4)
                 iy, fy = (big_dy + 8) >> 4, big_dy - 16 * ((big_dy + 8) >> 4)
                 out = interpolate(block, ix & 1, iy & 1, fx, fy)["out"]
@@ -101,7 +101,7 @@ def check_fade():
     for big_dx, value in expected.items():
         out = fade_output(big_dx)
         assert out == value, f"Dx {big_dx}/16 gives {out}, expected {value}"
-    steps = [abs(fade_output(big_dx + 1) - fade_output(big_dx)) for big_dx in range(-32, 32)]
+    steps = [abs(fade_output(big_dx + 1) - fade_output(big_dx)) for big_dx in range(-RANGE_X16, RANGE_X16)]
     assert max(steps) <= 1000 // 8, f"largest step {max(steps)} over the Dx sweep"
 
 
@@ -141,10 +141,10 @@ def check_displacement():
     settings = replace(settings, coef_red=pack_coef(1000, -20), coef_blue=pack_coef(-1000, 20))
     got = displace(settings, 2000, 20, RED)
     assert (got["s"], got["sc"], got["dx"], got["dy"]) == (1761520, 26, -74, -13), got
-    assert (got["Dx"], got["Dy"], got["ix"], got["fx"], got["iy"], got["fy"]) == (-32, -13, -2, 0, -1, 3), got
+    assert (got["Dx"], got["Dy"], got["ix"], got["fx"], got["iy"], got["fy"]) == (-48, -13, -3, 0, -1, 3), got
     got = displace(settings, 2000, 20, 1)
     assert (got["s"], got["sc"], got["dx"], got["dy"]) == (-1761520, -27, 76, 12), got
-    assert (got["Dx"], got["Dy"], got["ix"], got["fx"], got["iy"], got["fy"]) == (32, 12, 2, 0, 1, -4), got
+    assert (got["Dx"], got["Dy"], got["ix"], got["fx"], got["iy"], got["fy"]) == (48, 12, 3, 0, 1, -4), got
 
 
 def check_extreme_widths():
@@ -155,7 +155,7 @@ def check_extreme_widths():
                 settings = Settings(stripe_offset=stripe, center_x=center_x, center_y=center_y,
                                     coef_red=pack_coef(k1, k2))
                 got = displace(settings, x, y, RED)
-                assert abs(got["Dx"]) == 32 and abs(got["Dy"]) == 32, got
+                assert abs(got["Dx"]) == RANGE_X16 and abs(got["Dy"]) == RANGE_Y16, got
 
 
 def check_sites_and_mirror():

@@ -83,6 +83,10 @@ module cac_axil_regs (
   logic [31:0] register_value [16];
 
   logic        commit_toggle;
+  logic        enable_toggle;
+  logic        enable_value;
+  logic        enable_toggle_seen;
+  logic        enable_strobe;
   logic        clear_toggle;
   logic [4:0]  clear_mask;
   logic        commit_toggle_seen;
@@ -111,8 +115,7 @@ module cac_axil_regs (
   end
 
   // write address and data holding
-  // A write is taken only while no response is waiting, so a held address and data
-  // pair is always performed on the next edge.
+  // writes are taken only while no response waits, and a held pair is performed on the next edge
   assign write_perform = write_address_full && write_data_full;
   assign write_response_next = write_perform || (s_axil_bvalid && !s_axil_bready);
   assign write_address_full_next = (write_address_full && !write_perform) || (s_axil_awvalid && s_axil_awready);
@@ -180,7 +183,6 @@ module cac_axil_regs (
   // staged and direct registers
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
-      ctrl_enable <= 1'b0;
       staged_bypass <= 1'b0;
       staged_width <= 12'd1920;
       staged_height <= 13'd1080;
@@ -192,10 +194,7 @@ module cac_axil_regs (
       staged_coef_blue <= 32'd0;
     end else if (write_accepted) begin
       case (write_word)
-        6'(WORD_CTRL): begin
-          ctrl_enable <= write_merged[0];
-          staged_bypass <= write_merged[1];
-        end
+        6'(WORD_CTRL): staged_bypass <= write_merged[1];
         6'(WORD_WIDTH): staged_width <= write_merged[11:0];
         6'(WORD_HEIGHT): staged_height <= write_merged[12:0];
         6'(WORD_CFA_PHASE): staged_cfa_phase <= write_merged[1:0];
@@ -210,14 +209,20 @@ module cac_axil_regs (
   end
 
   // commit and clear requests toward the core clock
-  // Both clocks come from the same root and AXI edges are core edges, so a toggle
-  // compared with its core copy gives a strobe of exactly one core cycle.
+  // every AXI edge is a core edge of the same tree, and a toggle compared with its core
+  // copy gives a strobe of exactly one core cycle without a synchronizer
   always_ff @(posedge axil_clk) begin
     if (axil_rst) begin
       commit_toggle <= 1'b0;
+      enable_toggle <= 1'b0;
+      enable_value <= 1'b0;
       clear_toggle <= 1'b0;
       clear_mask <= 5'd0;
     end else if (write_accepted) begin
+      if (write_word == 6'(WORD_CTRL)) begin
+        enable_toggle <= !enable_toggle;
+        enable_value <= write_merged[0];
+      end
       if (write_word == 6'(WORD_CTRL) && write_strobe[0] && write_data[2]) begin
         commit_toggle <= !commit_toggle;
       end
@@ -229,8 +234,8 @@ module cac_axil_regs (
   end
 
   // read address holding
-  // A read waits while a complete write is held, so a write taken in the same cycle
-  // as the read is performed first and the read returns the new value.
+  // a read waits while a complete write is held, which performs a write taken in the
+  // same cycle first
   assign read_perform = read_address_full && !write_perform;
   assign read_response_next = read_perform || (s_axil_rvalid && !s_axil_rready);
   assign read_address_full_next = (read_address_full && !read_perform) || (s_axil_arvalid && s_axil_arready);
@@ -271,10 +276,25 @@ module cac_axil_regs (
   always_ff @(posedge core_clk) begin
     if (axil_rst_seen) begin
       commit_toggle_seen <= 1'b0;
+      enable_toggle_seen <= 1'b0;
       clear_toggle_seen <= 1'b0;
     end else begin
       commit_toggle_seen <= commit_toggle;
+      enable_toggle_seen <= enable_toggle;
       clear_toggle_seen <= clear_toggle;
+    end
+  end
+
+  assign enable_strobe = (enable_toggle != enable_toggle_seen) && !axil_rst_seen;
+
+  // run enable
+  // ENABLE lives on the core clock and only a core reset clears it, so an AXI reset
+  // alone never stops the video and no frame starts before software enables the block
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      ctrl_enable <= 1'b0;
+    end else if (enable_strobe) begin
+      ctrl_enable <= enable_value;
     end
   end
 
@@ -282,9 +302,8 @@ module cac_axil_regs (
   assign clear_now = (clear_toggle != clear_toggle_seen) ? clear_mask : 5'd0;
 
   // commit pending
-  // A commit written through CTRL is dropped by an AXI reset. The arm left by a core
-  // reset stays until the next start of frame because the active copies hold no
-  // valid set before that copy.
+  // an AXI reset drops a commit written through CTRL but not the arm left by a core reset,
+  // because the active copies hold no valid set until that copy
   always_ff @(posedge core_clk) begin
     if (axil_rst_seen) begin
       commit_requested <= 1'b0;

@@ -21,8 +21,6 @@ module cac_clocks (
   );
 
   // divide by two
-  // The divider is reset only during a joint reset, so the AXI clock keeps running
-  // through a core reset alone and before the PLL locks.
   always_ff @(posedge core_clk) begin
     if (divider_rst) begin
       divider <= 1'b0;
@@ -31,8 +29,7 @@ module cac_clocks (
     end
   end
 
-  // The gate passes the core edge that follows a cycle with divider high, which gives
-  // a 2 ns clock that is high for the first half core cycle (25 % duty).
+  // the gate passes the edge after each cycle with divider high, which gives 2 ns at 25 % duty
   cac_clock_gate u_axil_gate (
     .clk(core_clk),
     .enable(divider),

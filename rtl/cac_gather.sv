@@ -1,5 +1,5 @@
 module cac_gather #(
-  parameter int WINDOW_COLS = 12,
+  parameter int WINDOW_COLS = 14,
   localparam int WINDOW_ROWS = 11
 ) (
   input  logic                                 clk,

@@ -19,10 +19,12 @@ module cac_pass_through (
   logic         station2_valid;
   logic         station1_credit;
   logic         station2_credit;
+  logic [255:0] station1_data;
+  logic [31:0]  station1_strb;
 
   // southbound valid
-  // ptn_rst_n is the fabric's own synchronous reset, timed like the data, so it is
-  // used without a synchronizer to match the ends cycle for cycle.
+  // ptn_rst_n is the fabric's synchronous reset, timed like the data, and clears station 1
+  // without a synchronizer in the same cycle as the ends
   always_ff @(posedge fabric_clk) begin
     if (!ptn_rst_n) begin
       station1_valid <= 1'b0;
@@ -35,24 +37,21 @@ module cac_pass_through (
     station2_valid <= station1_valid;
   end
 
-  // southbound data, gated per group of 32 bits
+  // southbound data
+  // station 1 takes data on every edge because an enable from the port would be due ahead
+  // of the gate's clock, and station 2 is gated by the station 1 valid in 32-bit groups
+  always_ff @(posedge fabric_clk) begin
+    station1_data <= ptn_data;
+    station1_strb <= ptn_strb;
+  end
+
   for (genvar group = 0; group < GROUPS; group++) begin : gen_group
     localparam int LOW_BIT = group * GROUP_BYTES * 8;
     localparam int LOW_BYTE = group * GROUP_BYTES;
 
-    logic                       station1_clk;
     logic                       station2_clk;
-    logic [GROUP_BYTES * 8-1:0] station1_data;
-    logic [GROUP_BYTES-1:0]     station1_strb;
     logic [GROUP_BYTES * 8-1:0] station2_data;
     logic [GROUP_BYTES-1:0]     station2_strb;
-
-    cac_clock_gate u_station1_gate (
-      .clk(fabric_clk),
-      .enable(ptn_valid),
-      .test_enable(scan_en),
-      .gated_clk(station1_clk)
-    );
 
     cac_clock_gate u_station2_gate (
       .clk(fabric_clk),
@@ -61,14 +60,9 @@ module cac_pass_through (
       .gated_clk(station2_clk)
     );
 
-    always_ff @(posedge station1_clk) begin
-      station1_data <= ptn_data[LOW_BIT +: GROUP_BYTES * 8];
-      station1_strb <= ptn_strb[LOW_BYTE +: GROUP_BYTES];
-    end
-
     always_ff @(posedge station2_clk) begin
-      station2_data <= station1_data;
-      station2_strb <= station1_strb;
+      station2_data <= station1_data[LOW_BIT +: GROUP_BYTES * 8];
+      station2_strb <= station1_strb[LOW_BYTE +: GROUP_BYTES];
     end
 
     assign pts_data[LOW_BIT +: GROUP_BYTES * 8] = station2_data;

@@ -16,6 +16,7 @@ module cac_resets (
   localparam int STRETCH_CYCLES = 8;
 
   logic       core_rst_n_sync;
+  logic       axil_aresetn_core_sync;
   logic       core_request;
   logic       core_stage;
   logic       joint_run;
@@ -39,8 +40,8 @@ module cac_resets (
   );
 
   // core reset pair
-  // core_rst_early rises one cycle ahead of core_rst and both fall on the same edge,
-  // so a handshake output closed by core_rst_early never opens over logic in reset.
+  // the early copy rises a cycle ahead of core_rst and falls on the same edge, which
+  // keeps every handshake closed while the logic behind it is in reset
   assign core_request = !core_rst_n_sync || !pll_lock_sync;
 
   always_ff @(posedge core_clk) begin
@@ -50,19 +51,21 @@ module cac_resets (
   end
 
   // divider reset
-  // Both resets must be asserted, so the AXI clock runs through either reset alone.
-  cac_sync u_joint_sync (
+  // only while both resets are low, which keeps the AXI clock running through either alone
+  // each pin has its own synchronizer, and only their outputs are combined
+  cac_sync u_axil_rst_core_sync (
     .clk(core_clk),
-    .data_in(core_rst_n || axil_aresetn),
-    .data_out(joint_run)
+    .data_in(axil_aresetn),
+    .data_out(axil_aresetn_core_sync)
   );
+
+  assign joint_run = core_rst_n_sync || axil_aresetn_core_sync;
 
   assign divider_rst = !joint_run;
 
   // joint reset stretch
-  // The AXI clock is stopped while the divider is in reset, so the AXI domain is held
-  // in reset for STRETCH_CYCLES core cycles after the clock restarts. Its own
-  // synchronizer then holds fresh samples before the hold ends.
+  // the AXI clock stops while the divider is in reset, and the AXI domain is held in
+  // reset for STRETCH_CYCLES core cycles after it restarts to flush its own synchronizer
   always_ff @(posedge core_clk) begin
     if (divider_rst) begin
       stretch_count <= 4'(STRETCH_CYCLES);

@@ -1,5 +1,5 @@
 module cac_window #(
-  parameter int WINDOW_COLS = 12
+  parameter int WINDOW_COLS = 14
 ) (
   input  logic                                         clk,
   input  logic                                         scan_en,

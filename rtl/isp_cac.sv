@@ -1,5 +1,5 @@
 module isp_cac #(
-  parameter int WINDOW_COLS = 12
+  parameter int WINDOW_COLS = 14
 ) (
   input  logic [31:0]  s_axis_tdata,
   input  logic         s_axis_tvalid,

@@ -103,7 +103,7 @@ def case_list():
     cases = {}
 
     workload = Settings(width=2048, height=13, cfa_phase=2, stripe_offset=1024, center_x=1800, center_y=400,
-                        coef_red=pack_coef(5000, -6), coef_blue=pack_coef(-4500, 5))
+                        coef_red=pack_coef(7200, -9), coef_blue=pack_coef(-6500, 8))
     cases["workload"] = [
         (workload, textured_frame(generator, 2048, 13, 2)),
         (replace(workload, height=16), textured_frame(generator, 2048, 16, 2)),

@@ -22,7 +22,7 @@ def main():
     parser.add_argument("--center-y", type=int, default=540)
     parser.add_argument("--coef-red", type=lambda text: int(text, 0), default=0)
     parser.add_argument("--coef-blue", type=lambda text: int(text, 0), default=0)
-    parser.add_argument("--range-x16", type=int, default=32)
+    parser.add_argument("--range-x16", type=int, default=48)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module pixel_tb #(
-  parameter int WINDOW_COLS = 12
+  parameter int WINDOW_COLS = 14
 );
 
   // run options

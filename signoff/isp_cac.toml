@@ -1,0 +1,20 @@
+include = "signoff/isp_cac.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/isp_cac.v"
+def = "build/flow/results/asap7/isp_cac/base/6_final.def"
+gds = "build/flow/results/asap7/isp_cac/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "isp_pll"
+lef = "views/isp_pll.lef"
+lib = { SS = "views/isp_pll_SS.lib", TT = "views/isp_pll_TT.lib", FF = "views/isp_pll_FF.lib" }
+model = ["tb/isp_pll_model.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/isp_cac_func.sdc"]
