@@ -18,3 +18,9 @@ model = ["tb/isp_pll_model.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/isp_cac_func.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement; the RTL carries the scan ports with the outputs tied low"

@@ -3,6 +3,10 @@
 module isp_cac_tb;
 
   localparam real FABRIC_PERIOD_NS = 0.9091;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam real CORE_PERIOD_NS = 1.0;
+  localparam real AXIL_PERIOD_NS = 2.0;
+  localparam real PERIOD_TOLERANCE_NS = 0.001;
   // test actions land just ahead of the drivers in the same cycle, so a beat or an access can follow a reset release at once
   localparam real CONTROL_NS = 0.05;
   localparam real DRIVE_NS = 0.1;
@@ -224,14 +228,19 @@ module isp_cac_tb;
     end
   end
 
+  // a tester clock may run on scan_clk in function mode, where the mux must keep it out of clk_core
   initial begin
     scan_clk = 1'b0;
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = !scan_clk;
+    end
+  end
+
+  initial begin
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 3'b000;
-    pll_refdiv = 6'd1;
-    pll_fbdiv = 12'd10;
-    pll_postdiv = 3'd1;
     core_rst_n = 1'b0;
     axil_aresetn = 1'b0;
     ptn_rst_n = 1'b0;
@@ -272,6 +281,60 @@ module isp_cac_tb;
 
   always @(posedge axil_aclk) begin
     axil_rise_time = $realtime;
+  end
+
+  // PLL straps
+  // Each set gives 1.0 GHz from 100 MHz, and together they set every strap bit at least once.
+
+  task automatic select_straps(input string name);
+    if (name inside {"backpressure", "errors", "core_reset", "joint_reset", "commit"}) begin
+      pll_refdiv = 6'd63;
+      pll_fbdiv = 12'd3780;
+      pll_postdiv = 3'd6;
+    end else if (name inside {"sizes", "axil", "axil_reset", "fabric", "fade"}) begin
+      pll_refdiv = 6'd9;
+      pll_fbdiv = 12'd630;
+      pll_postdiv = 3'd7;
+    end else begin
+      pll_refdiv = 6'd1;
+      pll_fbdiv = 12'd10;
+      pll_postdiv = 3'd1;
+    end
+  endtask
+
+  // clock periods once the PLL has locked
+
+  bit clock_checks_armed = 0;
+  int clock_faults = 0;
+  realtime core_check_time = 0.0;
+  realtime axil_check_time = 0.0;
+
+  function automatic void check_period(input string clock, input realtime measured, input real expected);
+    if (measured < expected - PERIOD_TOLERANCE_NS || measured > expected + PERIOD_TOLERANCE_NS) begin
+      clock_faults++;
+      if (clock_faults <= 4) begin
+        fail("clock", $sformatf("%s period %0.4f ns, expected %0.3f ns (refdiv %0d fbdiv %0d postdiv %0d)", clock, measured,
+          expected, pll_refdiv, pll_fbdiv, pll_postdiv));
+      end
+    end
+  endfunction
+
+  always @(posedge isp_clk) begin
+    if (clock_checks_armed && core_check_time > 0.0) begin
+      check_period("isp_clk", $realtime - core_check_time, CORE_PERIOD_NS);
+    end
+    core_check_time = $realtime;
+  end
+
+  // axil_aclk stops during a joint reset, so only periods between two edges outside any reset are compared
+  bit axil_edge_clear = 0;
+
+  always @(posedge axil_aclk) begin
+    if (clock_checks_armed && axil_edge_clear && axil_aresetn && core_rst_n) begin
+      check_period("axil_aclk", $realtime - axil_check_time, AXIL_PERIOD_NS);
+    end
+    axil_edge_clear = axil_aresetn && core_rst_n;
+    axil_check_time = $realtime;
   end
 
   // register shadow
@@ -1751,10 +1814,39 @@ module isp_cac_tb;
 
     // the core stays in reset until lock, long after the AXI reset, so its reset has armed a commit
     shadow_pending = 1'b1;
+    clock_checks_armed = 1'b1;
     check_register(ADDR_ID);
   endtask
 
   // tests
+
+  // Two identity frames with a commit before each, so the output banks carry the two geometries in turn.
+  // The next commit waits for the second start of frame, which would otherwise take it.
+  task automatic identity_pair(input int width, input int height_first, input int height_second);
+    int frame;
+    configure_identity(width, height_first);
+    frame = frames_started;
+    push_frame(width, height_first, 0);
+    wait (frames_started > frame);
+    configure_identity(width, height_second);
+    frame = frames_started;
+    push_frame(width, height_second, 0);
+    wait (frames_started > frame);
+  endtask
+
+  task automatic wait_vector_frames();
+    wait (frames_started >= vector_frames.size());
+    wait_drain();
+  endtask
+
+  // rows of odd and even beat counts, so the last step of a row takes every low bit value
+  task automatic test_sizes();
+    int widths[9] = '{18, 22, 26, 30, 34, 66, 130, 1026, 2046};
+    wait_vector_frames();
+    foreach (widths[index]) begin
+      identity_pair(widths[index], 12, 13);
+    end
+  endtask
 
   task automatic test_identity();
     foreach (vector_frames[index]) begin
@@ -1765,6 +1857,10 @@ module isp_cac_tb;
         end
       end
     end
+
+    // heights with bits 11 and 12 set, in both output banks
+    wait_vector_frames();
+    identity_pair(16, 6150, 6147);
   endtask
 
   task automatic test_errors();
@@ -2341,6 +2437,14 @@ module isp_cac_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "sizes") begin
+      test_sizes();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "identity") begin
       test_identity();
       test_finished = 1'b1;
@@ -2367,6 +2471,7 @@ module isp_cac_tb;
       names.push_back("phases");
     end else if (test_name == "fade") begin
       names.push_back("fade");
+      names.push_back("steering");
     end else if (test_name == "axil_reset") begin
       names.push_back("fade");
       settings_frames = 1;
@@ -2392,8 +2497,14 @@ module isp_cac_tb;
       fabric_random = seeded_state(fabric_random, seed);
       axil_random = seeded_state(axil_random, seed);
     end
-    time_limit_ns = test_name == "workload" ? 60000.0 : 40000.0;
-    $display("test %s", test_name);
+    select_straps(test_name);
+    case (test_name)
+      "workload": time_limit_ns = 60000.0;
+      "identity": time_limit_ns = 160000.0;
+      "sizes": time_limit_ns = 100000.0;
+      default: time_limit_ns = 40000.0;
+    endcase
+    $display("test %s, PLL straps refdiv %0d fbdiv %0d postdiv %0d", test_name, pll_refdiv, pll_fbdiv, pll_postdiv);
     if (test_name == "workload") begin
       fabric_traffic_percent = 50;
     end
@@ -2416,7 +2527,7 @@ module isp_cac_tb;
       join_none
     end
 
-    if (test_name inside {"errors", "axil", "core_reset", "axil_reset", "joint_reset", "fabric", "identity"}) begin
+    if (test_name inside {"errors", "axil", "core_reset", "axil_reset", "joint_reset", "fabric", "identity", "sizes"}) begin
       test_started = 1'b1;
       wait (test_finished);
     end else if (names.size() == 0) begin

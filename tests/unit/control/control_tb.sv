@@ -506,7 +506,6 @@ module control_tb;
   int      cycle_mark;
   int      pending_clear_cycle;
   int      width_reset_cycle;
-  int      joint_edges;
   logic [31:0] read_data;
   logic [1:0]  read_response;
   logic [1:0]  write_response;
@@ -889,9 +888,13 @@ module control_tb;
       check_write(ADDRESS_CENTER_Y, 32'd77, 4'hF, OKAY);
       check_read(ADDRESS_CENTER_Y, 32'd77, OKAY);
     join
-    check_read(ADDRESS_CTRL, 32'h0, OKAY);
+    if (ctrl_enable !== 1'b1) begin
+      fail("ENABLE cleared by the AXI reset alone");
+    end
+    check_read(ADDRESS_CTRL, 32'h1, OKAY);
     check_read(ADDRESS_STATUS, 32'h1, OKAY);
     check_write(ADDRESS_CENTER_Y, 32'd540, 4'hF, OKAY);
+    check_write(ADDRESS_CTRL, 32'h0, 4'h1, OKAY);
     check_defaults(1'b0);
     end_test();
 
@@ -925,8 +928,10 @@ module control_tb;
     edges_before = axil_edges;
     check_write(ADDRESS_CENTER_X, 32'd333, 4'hF, OKAY);
     check_read(ADDRESS_CENTER_X, 32'd333, OKAY);
-    check_read(ADDRESS_CTRL, 32'h5, OKAY);
+    check_read(ADDRESS_CTRL, 32'h4, OKAY);
     check_read(ADDRESS_STATUS, 32'h1, OKAY);
+    check_write(ADDRESS_CTRL, 32'h1, 4'h1, OKAY);
+    check_read(ADDRESS_CTRL, 32'h4, OKAY);
     #20;
     if (axil_edges - edges_before < 20) begin
       fail($sformatf("only %0d AXI clock edges during the core reset", axil_edges - edges_before));
@@ -937,8 +942,10 @@ module control_tb;
     core_rst_n = 1'b1;
     wait_for(core_rst, 1'b0, 10, "core reset release");
     check_read(ADDRESS_CENTER_X, 32'd333, OKAY);
-    check_read(ADDRESS_CTRL, 32'h5, OKAY);
+    check_read(ADDRESS_CTRL, 32'h4, OKAY);
     pulse_frame_start(1'b1);
+    check_read(ADDRESS_CTRL, 32'h0, OKAY);
+    check_write(ADDRESS_CTRL, 32'h1, 4'h1, OKAY);
     check_read(ADDRESS_CTRL, 32'h1, OKAY);
     check_write(ADDRESS_CENTER_X, 32'd960, 4'hF, OKAY);
     check_write(ADDRESS_CTRL, 32'h0, 4'hF, OKAY);
