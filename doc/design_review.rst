@@ -10,7 +10,11 @@ interface* describe the design with every fix applied.
 
 The last column names the bench run, project script or flow stage that covers
 each case. The result of that run is recorded in the runs record and the
-README, not here.
+README, not here. The bench runs are workload, backpressure, sizes, errors,
+axil, core_reset, axil_reset, joint_reset, fabric, identity, commit and fade.
+They take their frames from the test vectors, which include the ``steering``
+case of four 256 x 27 frames. The bench drives ``scan_clk`` at 100 MHz in
+function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -101,14 +105,15 @@ README, not here.
        8,900 cells) and 8 to 24% repair growth.
      - medium
      - SRAM clock pins tapped about 60 ps early, so their hold needs no
-       buffers. The synthesized count still picks ``WINDOW_COLS``.
+       buffers. The synthesized count picked ``WINDOW_COLS`` = 14.
      - cell count at first synthesis, hold buffer count after clock tree
        insertion
    * - 12
      - The site sat in window column 5 on some rows and 6 on others, making
-       the gather select 30-way.
+       the gather select 30-way at 12 window columns.
      - low
-     - Window filled so that the site always sits in the same column.
+     - Window filled so that the site always sits in the same column. The fix
+       holds at the built 14 columns, where the select is 35-way.
      - placed timing of the gather path
    * - S1
      - The correction switched on and off in whole steps as the displacement
@@ -155,3 +160,44 @@ README, not here.
        old frame completes, then input is dropped until the next start of
        frame.
      - errors
+
+Second-review outcome
+---------------------
+
+The table gives the state of each second-review case in the design as it
+stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - case
+     - outcome
+     - shown by
+   * - S1
+     - fixed
+     - The fade run and the model's self-test. In the reference model the
+       output of that scene falls from 78 to 0 at the class change between
+       23/16 and 24/16 pixel, against 625 to 0 without the fade. With nearest
+       rounding the class changes at 8/16 and 24/16 pixel, not at 16/16 and
+       32/16 as the case assumed, and the full GH correction in that scene is
+       625, not 750.
+   * - S2
+     - fixed
+     - Two output banks. The commit run.
+   * - S3
+     - fixed
+     - The AXI domain is held in reset for 8 core cycles after the divider
+       restarts, and ``CTRL.ENABLE`` is cleared by the core reset. The
+       joint_reset run.
+   * - S4
+     - fixed
+     - The axil_reset run.
+   * - S5
+     - fixed in the plan and the constraints
+     - ``isp_clk`` is tapped after the test clock mux, at most about 70 ps at
+       the pin. Its check is the insertion script of the clock-tree stage,
+       which is not built yet, so the limit is unchecked.
+   * - S6
+     - fixed
+     - The frame rules. The errors run.

@@ -95,12 +95,14 @@ Resets
 
 ``core_rst_n`` and ``axil_aresetn`` may be asserted and released at any time.
 A core reset alone and an AXI reset alone are independent, and
-``axil_aclk`` keeps running through a core reset alone.
+``axil_aclk`` keeps running through a core reset alone. Video resumes after a
+core reset only once software sets ``CTRL.ENABLE`` (*isp_cac interface*,
+section "Resets").
 
-While both are asserted, ``axil_aclk`` stops. After the joint reset, the AXI
-master must keep its own reset asserted for at least 8 ``axil_aclk`` cycles
-after the clock starts, because a synchronous reset needs clock edges to take
-effect.
+While both are asserted, ``axil_aclk`` stops. After power-up and after a
+joint reset, the AXI master must keep its own reset asserted for at least 8
+``axil_aclk`` cycles after the clock starts, because a synchronous reset needs
+clock edges to take effect.
 
 ``ptn_rst_n`` is the fabric's synchronous reset and must be timed like the
 pass-through data, because the block uses it without a synchronizer.

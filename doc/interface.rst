@@ -358,8 +358,9 @@ one column parity is green and the other is the row's site color.
 Register map
 ------------
 
-Registers are 32 bits wide at byte addresses on ``clk_axil``. Bits outside the
-fields listed read 0, and writes to them are ignored.
+Registers are 32 bits wide at byte addresses on ``clk_axil``, and address
+bits 1:0 are ignored. Bits outside the fields listed read 0, and writes to
+them are ignored, except in the range checks of ``WIDTH`` and ``HEIGHT``.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +383,8 @@ fields listed read 0, and writes to them are ignored.
      - 0
      - ENABLE
      - RW, direct
-     - 0. With 0 no new start of frame is accepted.
+     - 0 after a core reset, kept through an AXI reset. With 0 no new start
+       of frame is accepted.
    * - 0x04
      - ``CTRL``
      - 1
@@ -394,7 +396,8 @@ fields listed read 0, and writes to them are ignored.
      - 2
      - COMMIT
      - write 1 to arm
-     - 0. Reads 1 while a commit is pending. Writing 0 has no effect.
+     - 1 after a core reset. Reads 1 while a commit is pending. Writing 0 has
+       no effect.
    * - 0x08
      - ``STATUS``
      - 0
@@ -491,25 +494,33 @@ Register access
 ---------------
 
 * The AXI4-Lite slave follows the protocol's handshake rules, and write
-  address and write data may arrive in either order or together. The number of
-  cycles from a valid to its ready or response is not fixed.
+  address and write data may arrive in either order or together. It takes one
+  outstanding transaction each way, and new writes are refused while a write
+  response is outstanding.
+* The read answer comes one ``clk_axil`` cycle after the address handshake,
+  or two if a complete write is waiting, because that write is performed
+  first.
 * A read or write of an unmapped address answers SLVERR, has no effect and
   returns read data 0.
 * Only the bytes whose strobe is set are written. They are merged with the
   current value, and the merged field is then range-checked.
-* A write that leaves ``WIDTH`` odd, below 16 or above 2048, or ``HEIGHT``
-  below 12, answers SLVERR and leaves the register unchanged.
+* The range checks apply to the whole merged 32-bit word. A write that leaves
+  ``WIDTH`` odd, below 16 or above 2048, or ``HEIGHT`` below 12 or above 8191,
+  answers SLVERR and leaves the register unchanged.
 * Writes to ``ID`` and to the RO bits of ``STATUS`` are ignored and answer
   OKAY. Writing 1 to a W1C bit clears it.
-* ``PLL_LOCK``, ``BUSY``, ``COMMIT`` and the error bits live on ``clk_core``
-  and are read as levels. A write reaches them as a strobe of one core cycle.
+* ``ENABLE``, ``PLL_LOCK``, ``BUSY``, ``COMMIT`` and the error bits live on
+  ``clk_core`` and are read as levels. A write reaches them as a strobe of one
+  core cycle.
 
 Settings and commit
 -------------------
 
 Writes to staged fields land in the staged registers at once and do not
-affect the frames in progress. Writing 1 to ``CTRL.COMMIT`` sets commit
-pending. At the core edge on which the input accepts a start-of-frame beat
+affect the frames in progress. Commit pending is the OR of two flags: a commit
+requested by writing 1 to ``CTRL.COMMIT``, which an AXI reset clears, and the
+arm that a core reset leaves, which only a start of frame clears. At the core
+edge on which the input accepts a start-of-frame beat
 with commit pending set, the staged values of that edge are copied and
 commit pending clears. The input side takes ``WIDTH``, ``HEIGHT`` and
 ``CFA_PHASE`` for the frame's counters and checks. The output side writes
@@ -556,9 +567,13 @@ Concurrent requests
      - Commit pending is set, so the next start of frame copies the staged
        set.
    * - an AXI reset alone with commit pending
-     - Commit pending is cleared no later than the edge on which the staged
-       registers return to their defaults, so the defaults are never copied
-       into a running pipeline by that commit.
+     - A commit requested through ``CTRL`` is cleared no later than the edge
+       on which the staged registers return to their defaults, so the
+       defaults are never copied into a running pipeline by that commit. The
+       arm left by a core reset stays, because the output banks hold no
+       complete set before that copy.
+   * - a write of ``CTRL.ENABLE`` during a core reset
+     - The write answers OKAY, but ``ENABLE`` stays 0.
    * - reads and writes of one SRAM macro
      - Never in the same cycle, and a write never overtakes a read of the same
        line slot. The only visible effect is ``s_axis_tready`` going low while
@@ -612,8 +627,8 @@ Geometry limits
 ``WIDTH`` is even, from 16 to 2048 samples. ``HEIGHT`` is from 12 to 8191
 lines. ``STRIPE_OFFSET``, ``CENTER_X`` and ``CENTER_Y`` take any value of
 their fields. The displacement is clamped
-to ±``RANGE_X`` pixels horizontally (±2 at ``WINDOW_COLS`` = 12) and ±2 pixels
-vertically.
+to ±``RANGE_X`` pixels horizontally (±3 at the built ``WINDOW_COLS`` of 14)
+and ±2 pixels vertically.
 
 Resets
 ------
@@ -627,6 +642,16 @@ in the first cycle, and a transfer offered then is accepted normally. A
 testbench must not assume a fixed number of cycles from the pin to the first
 accepted transfer.
 
+``s_axis_tready``, ``m_axis_tvalid`` and the AXI4-Lite ready and valid
+outputs are low from the fifth rising edge of their clock after the reset pin
+is seen low. Two edges pass the synchronizer, the third registers the early
+reset (in the core domain it also takes the synchronized PLL lock), and on the
+fourth the port flop closes as the internal reset starts. The testbench checks
+this bound. During the first one or two ``axil_aclk`` edges after power-up the
+AXI4-Lite ready and valid outputs are not yet defined. The rule that the AXI
+master keeps its own reset for at least 8 ``axil_aclk`` cycles (joint reset,
+below) covers them.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -637,17 +662,17 @@ accepted transfer.
      - ``s_axis_tready`` and ``m_axis_tvalid`` go low. The frame in progress
        is dropped and no further output beats of it are sent. The input then
        waits for a start of frame, and commit pending is set, so that start
-       copies the staged set (``CTRL.COMMIT`` reads 1). The error bits are
-       cleared. The AXI4-Lite port
+       copies the staged set. ``CTRL.ENABLE`` is cleared, so no frame starts
+       before software sets it, and ``CTRL`` reads 0x4 (with ``BYPASS``
+       clear) until then. The error bits are cleared. The AXI4-Lite port
        keeps working, because ``axil_aclk`` keeps running, and the staged
-       registers and ``CTRL`` keep their values.
+       registers keep their values.
    * - AXI reset alone (``axil_aresetn`` low)
      - The AXI ready and valid outputs go low, and a transaction in progress
-       gets no response. The staged registers and ``CTRL`` return to their
-       reset values, commit pending is cleared, and the error bits are
-       cleared. The active settings keep running, so the frame in progress
-       completes. Because ``CTRL.ENABLE`` resets to 0, no further start of
-       frame is accepted until software sets it again.
+       gets no response. The staged registers, ``CTRL.BYPASS`` included,
+       return to their reset values, a commit requested through ``CTRL`` is
+       cleared, and the error bits are cleared. ``CTRL.ENABLE`` and the
+       active settings are kept, so video keeps running.
    * - joint reset (both low)
      - Both of the above. In addition the divider is reset and
        ``axil_aclk`` stops low. When it restarts, the AXI domain stays in
@@ -678,15 +703,18 @@ nothing but delay. With p(n) the value of input port p sampled at
    * - ``pts_valid``
      - ``ptn_valid(n-1) & ptn_rst_n(n-1)``
    * - ``pts_data``, ``pts_strb``
-     - ``ptn_data(n-1)``, ``ptn_strb(n-1)``
+     - ``ptn_data(n-1)``, ``ptn_strb(n-1)`` while ``pts_valid`` is 1,
+       otherwise unchanged
    * - ``ptn_credit``
      - ``pts_credit(n-1) & ptn_rst_n(n-1)``
 
 A beat sampled at edge k is therefore sampled at the south side at edge k+2,
 and likewise a credit going north. ``ptn_rst_n`` clears the first-station
 valid and credit bits at the edge on which it is sampled low, and the second
-stations follow the first. The data and strobe bits have no reset and are
-meaningful only with valid.
+stations follow the first. The data and strobe bits have no reset. Station 1
+takes them on every edge, and station 2 is clock gated per 32 data bits by the
+station-1 valid, so the two-cycle latency of the data holds for valid beats
+only.
 
 Latency and throughput
 ----------------------

@@ -44,23 +44,30 @@ two pixels (32/16).
      - ``RANGE_X`` (pixels)
      - ``RANGE_X16`` (1/16 pixel)
      - gather select
+     - cells at first synthesis
    * - 10
      - 1
      - 16
      - 15-way
-   * - 12 (planned)
+     - 40,117
+   * - 12
      - 2
      - 32
      - 25-way
-   * - 14
+     - 44,509
+   * - 14 (built)
      - 3
      - 48
      - 35-way
+     - 48,507
 
 ``RANGE_X`` is (``WINDOW_COLS`` - 8)/2 and ``RANGE_X16`` is 8(``WINDOW_COLS`` -
-8). The first synthesis counts cells, and ``WINDOW_COLS`` is then set to the
-value whose count comes nearest to 50,000 cells (figure from run first
-synthesis).
+8). The cell counts are from the run first synthesis, which synthesized this
+RTL at each width at the SS corner and 1.0 GHz. They include the 24 SRAMs and
+the PLL. The count at 14 columns comes nearest to the 50,000 cells that the
+requirements give, so the block uses 14. The gather select is then 35-way (7
+horizontal by 5 vertical shifts), and the site still sits in one window
+column.
 
 Pipeline
 --------
@@ -112,17 +119,18 @@ Pipeline
      - PLL black box, 24 x 24 µm
      - macro
 
-The estimates add up to about 43,000 cells at ``WINDOW_COLS`` = 12. Repair
-and the clock tree add 10 to 20% after synthesis. Technology cells stay
+The estimates were made at ``WINDOW_COLS`` = 12 and add up to about 43,000
+cells, a little below the synthesized count at that width. Repair and the clock tree add 10 to
+20% after synthesis. Technology cells stay
 behind wrappers in ``rtl/cells``: ``cac_sram_256x64`` (kit macro
 ``fakeram_256x64``), ``cac_clock_gate`` (ICG with test enable),
 ``cac_clock_mux`` (built from kit cells, because ASAP7 has no MUX2 cell) and
 ``cac_sync`` (two-flop synchronizer).
 
-The displacement of a site is computed several cycles before its window
-position is ready, so that pipeline adds nothing to pixel latency. The issue
-point (reader and window advance) issues a beat only when the output FIFO has
-room for every beat in flight, so nothing after the issue point stalls.
+The issue point (reader and window advance) issues a beat only when it holds
+one of the ``OUTPUT_CREDITS`` (18) credits of ``cac_pkg``. The output FIFO and
+the two output registers have room for that many beats, so nothing after the
+issue point stalls.
 
 Line buffer
 -----------
@@ -169,7 +177,9 @@ Displacement
 bit. It takes ``STRIPE_OFFSET``, ``CENTER_X``, ``CENTER_Y``, ``BYPASS`` and the
 coefficient pair of the plane (``COEF_RED`` or ``COEF_BLUE``, K1 in bits 15:0
 and K2 in bits 31:16, both signed) from the bank the site carries. Every shift
-``>>`` is arithmetic (floor), and every product is exact.
+``>>`` is arithmetic (floor), and every product is exact. With these shifts K2
+acts from a radius of about 260 pixels, where q2 first becomes nonzero. The
+coarser shifts first planned left it without effect below about 1,730 pixels.
 
 .. list-table::
    :header-rows: 1
@@ -190,23 +200,23 @@ and K2 in bits 31:16, both signed) from the bank the site carries. Every shift
      - ``u*u + v*v``
      - unsigned 29 b
    * - q
-     - ``r2 >> 14``
-     - unsigned 15 b
+     - ``r2 >> 12``
+     - unsigned 17 b
    * - q2
-     - ``(q*q) >> 15``
-     - unsigned 15 b
+     - ``(q*q) >> 8``
+     - unsigned 25 b
    * - s
      - ``K1*q + K2*q2``
-     - signed 33 b
+     - signed 42 b
    * - sc
-     - ``s >> 12``
-     - signed 21 b
+     - ``s >> 16``
+     - signed 26 b
    * - dx
-     - ``(u*sc) >> 12``
-     - signed 24 b (product 36 b)
+     - ``(u*sc) >> 10``
+     - signed 31 b (product 41 b)
    * - dy
-     - ``(v*sc) >> 12``
-     - signed 23 b (product 35 b)
+     - ``(v*sc) >> 10``
+     - signed 30 b (product 40 b)
    * - Dx
      - ``clamp(dx, -RANGE_X16, +RANGE_X16)``, 0 with bypass
      - signed 7 b, 1/16 pixel
@@ -378,10 +388,15 @@ The output side has two banks, each holding every staged field (``WIDTH``,
 ``CENTER_Y``, ``COEF_RED``, ``COEF_BLUE``). At a start of frame with a commit,
 the staged set is written into the bank that the previous frame did not use,
 and the new frame carries that bank bit. Without a commit, the frame uses the
-previous frame's bank. Every site and beat carries its bank bit from the
-displacement input to the output stage, and each stage takes its settings from
-the bank that the bit selects. A bank must stay unchanged while any site that
-selects it is in flight.
+previous frame's bank. Every site carries the bank bit of its frame into the
+displacement unit, and the issue point takes the geometry of each row from the
+bank of the row's frame. A bank must stay unchanged while any site that selects
+it is in flight.
+
+Everything that depends on a bank, ``m_axis_tuser`` and ``m_axis_tlast``
+included, is decided before a beat enters the output FIFO and travels with the
+beat as sideband. A bank that a later commit overwrites therefore never
+reaches beats still waiting in the FIFO.
 
 Clocks
 ------
@@ -416,7 +431,7 @@ Clocks
    * - ``clk_ref``
      - port ``pll_ref_clk``
      - 10.0 ns
-     - PLL reference only, asynchronous
+     - PLL reference and ``LOCK``, asynchronous
    * - ``clk_scan``
      - port ``scan_clk``
      - 10.0 ns
@@ -425,7 +440,9 @@ Clocks
 The PLL makes ``clk_core`` from the 100 MHz reference with strapped dividers
 (nominally 100 MHz times 10). Its output runs before lock, so the AXI4-Lite
 port answers and software can poll ``STATUS.PLL_LOCK`` while the pixel
-pipeline is held in reset.
+pipeline is held in reset. The Liberty views of the PLL give ``LOCK`` a timing
+arc from ``REFCLK``, so ``LOCK`` is timed in ``clk_ref`` up to its
+synchronizer on ``clk_core``.
 
 ``clk_axil`` is ``clk_core`` through an integrated clock gate whose enable is
 a divider flop that toggles every core cycle. The gate passes every second
@@ -593,29 +610,52 @@ The pixel port budgets count from the mean clock arrival at the port
 registers. The latency and throughput figures are defined in *isp_cac
 interface*, section "Latency and throughput".
 
-The 16 cycles run from the last input beat of line y+5 to the first output
-beat of row y, with the output ready. The split below is the plan's and will
-be replaced by the RTL's figures once they are measured.
+The workload run measured a latency excess of 15 cycles (``FIGURE
+latency_excess_cycles``) and a throughput of 2.0 Gsample/s (``FIGURE
+throughput_gsps``).
+
+The split below is read from the RTL's stage list. It counts the register
+stages that the first beat of row y passes after the edge that accepts the last
+beat of line y+5, and its total equals the measured excess. The output
+handshake comes one cycle after the output register loads, and the last beat of
+line y+5 arrives one cycle before six line periods have passed since the first
+beat of line y, so the two cycles cancel.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
-     - cycles (plan)
-   * - write
-     - 3
-   * - read and steering
-     - 4
-   * - window fill
+   * - stage
+     - registers
+     - cycles
+   * - stream input and packing
+     - 64-bit word register (the skid register loads on the accepting edge)
+     - 1
+   * - SRAM write
+     - write register, then the macro write and the line count
      - 2
+   * - row start
+     - start condition, then the issue into the read registers
+     - 2
+   * - SRAM read and capture
+     - macro read, then the read staging register
+     - 2
+   * - window fill
+     - window rows, steered from the staging registers
+     - 1
    * - gather
+     - neighborhood register (its select is registered a cycle ahead)
      - 1
    * - interpolation
-     - 4
+     - ``INTERP_LATENCY``
+     - 5
    * - output
-     - 2
+     - port register
+     - 1
    * - total
-     - 16
+     -
+     - 15
 
-The measured latency excess is (figure from run workload) and the measured
-throughput is (figure from run workload).
+The displacement pipeline (``DISPLACE_LATENCY``, 12 cycles) runs ahead of the
+window. Sites are sent to it in issue order as far ahead as its 32-entry result
+FIFO has room, so a result waits in the FIFO before its step is issued and the
+displacement adds nothing to the latency.
