@@ -1,0 +1,76 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR ?= $(patsubst %/,%,$(dir $(TOOLS_DIR)))
+
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+
+# sources may come from another checkout for a trial run
+SOURCE_DIR ?= $(PROJECT_DIR)
+VIEWS_DIR ?= $(SOURCE_DIR)/views
+FLOW_WORK ?= $(PROJECT_DIR)/build/flow
+SYNTH_DIR = $(FLOW_WORK)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/isp_cac.v
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/isp_cac/base
+FLOW_SDC = $(PROJECT_DIR)/constraints/isp_cac_func.sdc
+
+RTL_SOURCES = $(wildcard $(SOURCE_DIR)/rtl/*.sv $(SOURCE_DIR)/rtl/cells/*.sv) $(VIEWS_DIR)/isp_pll.v
+PLL_VIEWS = $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_FF.lib
+
+# content stamps
+# Each stage waits on a stamp of its inputs' checksums. The stamp is checked on every
+# call and rewritten only when a checksum changes, so a new date alone redoes nothing.
+CONTENT_STAMP = $(PROJECT_DIR)/scripts/content_stamp
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.stamp
+LAYOUT_STAMP = $(FLOW_WORK)/layout.stamp
+SYNTH_INPUTS = $(RTL_SOURCES) $(PLL_VIEWS) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC)
+LAYOUT_HOOKS = floorplan pins scan_swap pll macros bands pdn pdn_keepout scan_stitch place_checks
+LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(PLL_VIEWS) $(PROJECT_DIR)/flow/config.mk \
+    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,$(LAYOUT_HOOKS))
+
+.PHONY: content-check
+content-check:
+
+$(SYNTH_STAMP): content-check
+	@$(CONTENT_STAMP) $@ $(SYNTH_INPUTS)
+
+$(LAYOUT_STAMP): $(SYNTH_NETLIST) content-check
+	@$(CONTENT_STAMP) $@ $(LAYOUT_INPUTS)
+
+# synthesis
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(SOURCE_DIR) $(VIEWS_DIR) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# layout
+# The flow takes the netlist as it stands. Both copies are named with -o, so make never
+# sends the flow back to its own synthesis step.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+    OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.odb.def
+FLOW_PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
+
+# A change of netlist, constraints, PLL views or layout settings starts the layout afresh.
+$(FLOW_FLOORPLAN_DEF): $(LAYOUT_STAMP)
+	rm -rf $(FLOW_RESULTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+	$(ORFS) 2_floorplan.odb.def
+
+$(FLOW_PLACED_DEF): $(FLOW_FLOORPLAN_DEF)
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) 3_3_place_gp.odb.def
+
+.PHONY: floorplan place
+floorplan: $(FLOW_FLOORPLAN_DEF)
+place: $(FLOW_PLACED_DEF)
