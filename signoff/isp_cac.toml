@@ -19,6 +19,23 @@ model = ["tb/isp_pll_model.sv"]
 name = "func"
 sdc = ["constraints/isp_cac_func.sdc"]
 
+[[mode]]
+name = "shift"
+sdc = ["constraints/isp_cac_shift.sdc"]
+
+# the straps and the scan ports have no functional budget in the specification; they take
+# the shift mode's share of their clock so that no input is left without a delay
+[[timing.port]]
+name = ["pll_refdiv*", "pll_fbdiv*", "pll_postdiv*"]
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

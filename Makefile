@@ -1,0 +1,64 @@
+# isp_cac build and checks
+# The tool commands and the flow invocation are in tools/tools.mk.
+
+.DEFAULT_GOAL := ci
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+include tools/tools.mk
+
+CONFIG := signoff/isp_cac.toml
+PYTHON ?= python3
+CI_OUT := build/ci
+PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.odb.def
+FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
+
+.PHONY: ci check-model check-docs function early check-floorplan check-slvt signoff clean help
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make signoff     the whole flow to GDS, the sign-off command and the project's own checks"
+
+# every landing
+ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state
+	@echo "ci: all steps passed"
+
+# reference model and vectors
+check-model:
+	$(PYTHON) -m model.selftest
+	$(PYTHON) tests/cases/generate.py --check
+
+# documents parse without warnings
+DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst tests/cases/*.rst)
+check-docs:
+	@mkdir -p $(CI_OUT)/docs
+	@for document in $(DOCUMENTS); do \
+	  $(PYTHON) -m docutils --halt=warning $$document $(CI_OUT)/docs/$$(basename $$document .rst).html || exit 1; \
+	done
+	@echo "check-docs: $(words $(DOCUMENTS)) documents parse"
+
+# testbench on the RTL and its mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/function
+
+# constraints and taps on the placed design
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+
+# floorplan and scan targets of the placed design and the flow settings
+check-floorplan: place
+	@mkdir -p $(CI_OUT)
+	set -o pipefail; FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(CI_OUT)/check_floorplan.log | grep -v "^\[INFO"
+
+check-slvt: place
+	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
+
+# layout picture of the README, made from the placed design
+doc/layout.png: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=build/layout_full.png IMAGE_RESOLUTION=0.25 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image.log 2>&1
+	convert build/layout_full.png -resize 560x -colors 64 $@
+
+clean:
+	rm -rf build/flow build/ci

@@ -1,0 +1,57 @@
+# pass-through station bands
+# Southbound station 1 and northbound station 2 sit along the north edge, the other
+# two along the south edge, each under the span of the pins. The bands are fences for
+# the station flops and their clock gates, which other cells may share.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# span of the pass-through pins
+set span_min ""
+set span_max ""
+foreach bterm [$block getBTerms] {
+    if {![string match ptn_* [$bterm getName]] && ![string match pts_* [$bterm getName]]} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$span_min eq "" || $x < $span_min} {
+            set span_min $x
+        }
+        if {$span_max eq "" || $x > $span_max} {
+            set span_max $x
+        }
+    }
+}
+set margin [expr {round(2.0 * $units)}]
+set band_x0 [expr {max([$core xMin], $span_min - $margin)}]
+set band_x1 [expr {min([$core xMax], $span_max + $margin)}]
+set band_height [expr {round(5.4 * $units)}]
+
+set north [odb::dbRegion_create $block north_stations]
+odb::dbBox_create $north $band_x0 [expr {[$core yMax] - $band_height}] $band_x1 [$core yMax]
+set south [odb::dbRegion_create $block south_stations]
+odb::dbBox_create $south $band_x0 [$core yMin] $band_x1 [expr {[$core yMin] + $band_height}]
+set north_group [odb::dbGroup_create $north north_stations]
+set south_group [odb::dbGroup_create $south south_stations]
+
+set counts {north 0 south 0}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_pass[./](.*)$} $name -> local]} {
+        continue
+    }
+    if {[regexp {(^|[./])(station1_(valid|data|strb)|station2_credit)} $local] || [string match *station1_gate* $local]} {
+        $north_group addInst $inst
+        dict incr counts north
+    } elseif {[regexp {(^|[./])(station2_(valid|data|strb)|station1_credit)} $local] || [string match *station2_gate* $local]} {
+        $south_group addInst $inst
+        dict incr counts south
+    }
+}
+if {[dict get $counts north] == 0 || [dict get $counts south] == 0} {
+    utl::error FLW 960 "station cells found: $counts"
+}
+puts [format "bands: %d cells north, %d south, x %.3f to %.3f um" [dict get $counts north] \
+    [dict get $counts south] [expr {double($band_x0) / $units}] [expr {double($band_x1) / $units}]]

@@ -1,0 +1,61 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = isp_cac
+export DESIGN_NICKNAME = isp_cac
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cac_pkg.sv \
+    $(filter-out %/cac_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+    $(wildcard $(PROJECT_DIR)/rtl/cells/*.sv) \
+    $(PROJECT_DIR)/views/isp_pll.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/isp_cac_func.sdc
+
+# threads
+export NUM_CORES = 4
+
+# libraries
+# LVT is the main flavor. SLVT is loaded for the clock tree buffers, and the RVT buffer
+# library only for the driving cell named by the constraints.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+VIEWS_DIR ?= $(PROJECT_DIR)/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(VIEWS_DIR)/isp_pll.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(VIEWS_DIR)/isp_pll_SS.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+    $(VIEWS_DIR)/isp_pll_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+    $(VIEWS_DIR)/isp_pll_FF.lib
+
+# The platform assigns its own list after this file is read, so the list is set with
+# override. DFFHQx4 has no scan twin, SLVT is kept for the clock tree, and RVT stays out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_R *_SL
+
+# floorplan
+# The die comes from the netlist area in the floorplan hook, not from CORE_UTILIZATION.
+# FLOORPLAN_DIE_SIZE, the die's width and height in um, freezes it.
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT_RATIO = 1.3
+export FLOORPLAN_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/pll.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_keepout.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,129 @@
+# pin placement by edge
+# The flow sources this file inside a procedure, so the values that the procedures
+# below read are declared global.
+global die_width die_height track_offset track_pitch
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set die_width [expr {[$die xMax] * $to_um}]
+set die_height [expr {[$die yMax] * $to_um}]
+
+# north and south pins on M5 tracks, east and west pins on M4 tracks
+set track_offset 0.012
+set track_pitch 0.048
+
+proc on_track {value} {
+    global track_offset track_pitch
+    expr {$track_offset + round(($value - $track_offset) / $track_pitch) * $track_pitch}
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+proc place_row {names edge start pitch} {
+    global die_width die_height
+    set position $start
+    foreach name $names {
+        if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+            utl::error FLW 910 "pin $name is missing from the netlist"
+        }
+        set along [on_track $position]
+        switch $edge {
+            north { place_pin -pin_name $name -layer M5 -location [list $along $die_height] -force_to_die_boundary }
+            south { place_pin -pin_name $name -layer M5 -location [list $along 0] -force_to_die_boundary }
+            west  { place_pin -pin_name $name -layer M4 -location [list 0 $along] -force_to_die_boundary }
+            east  { place_pin -pin_name $name -layer M4 -location [list $die_width $along] -force_to_die_boundary }
+        }
+        set position [expr {$position + $pitch}]
+    }
+}
+
+# pixel input on the west edge, below the PLL
+set west_pins [concat [bus s_axis_tdata 32] s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready \
+    core_rst_n isp_clk]
+set west_pitch 1.0
+set west_start [expr {0.45 * $die_height - 0.5 * $west_pitch * [llength $west_pins]}]
+place_row $west_pins west $west_start $west_pitch
+
+# pixel output on the east edge
+set east_pins [concat [bus m_axis_tdata 32] m_axis_tvalid m_axis_tuser m_axis_tlast m_axis_tready]
+set east_pitch 1.0
+set east_start [expr {0.5 * $die_height - 0.5 * $east_pitch * [llength $east_pins]}]
+place_row $east_pins east $east_start $east_pitch
+
+# reference, straps and test clock at the west end of the north edge
+# They start 4 um east of the PLL's halo, because no wire may cross the PLL and the
+# port buffers need room outside the halo.
+set pll_pins [concat pll_ref_clk [bus pll_refdiv 6] [bus pll_fbdiv 12] [bus pll_postdiv 3] scan_clk test_mode]
+set pll_width [[[$block findInst u_pll] getMaster] getWidth]
+set pll_start [expr {([[$block getCoreArea] xMin] + $pll_width) * $to_um + 6.0 + 4.0}]
+place_row $pll_pins north $pll_start 0.5
+
+# axi4-lite and scan in the west part of the south edge
+set axil_pins [concat axil_aclk axil_aresetn \
+    [bus s_axil_awaddr 8] s_axil_awvalid s_axil_awready \
+    [bus s_axil_wdata 32] [bus s_axil_wstrb 4] s_axil_wvalid s_axil_wready \
+    [bus s_axil_bresp 2] s_axil_bvalid s_axil_bready \
+    [bus s_axil_araddr 8] s_axil_arvalid s_axil_arready \
+    [bus s_axil_rdata 32] [bus s_axil_rresp 2] s_axil_rvalid s_axil_rready \
+    scan_en [bus scan_in 3] [bus scan_out 3]]
+set axil_start 6.0
+set axil_pitch 0.384
+place_row $axil_pins south $axil_start $axil_pitch
+
+# pass-through
+# Each 32-bit group goes with its four strobes, as one clock gate serves them. The
+# clock, reset, valid and credit sit at the middle of the span, since they reach every
+# group. South pins take exactly the x of their north partners.
+set span_start [expr {$axil_start + $axil_pitch * [llength $axil_pins] + 2.0}]
+set span_end [expr {$die_width - 4.0}]
+set north_pins {}
+set south_pins {}
+for {set group 0} {$group < 8} {incr group} {
+    if {$group == 4} {
+        lappend north_pins fabric_clk ptn_rst_n ptn_valid ptn_credit
+        lappend south_pins {} {} pts_valid pts_credit
+    }
+    for {set bit [expr {32 * $group}]} {$bit < 32 * ($group + 1)} {incr bit} {
+        lappend north_pins "ptn_data\[$bit\]"
+        lappend south_pins "pts_data\[$bit\]"
+    }
+    for {set byte [expr {4 * $group}]} {$byte < 4 * ($group + 1)} {incr byte} {
+        lappend north_pins "ptn_strb\[$byte\]"
+        lappend south_pins "pts_strb\[$byte\]"
+    }
+}
+set span_pitch [expr {($span_end - $span_start) / ([llength $north_pins] - 1)}]
+if {$span_pitch < 2 * $track_pitch} {
+    utl::error FLW 911 "pass-through pitch $span_pitch um is under two tracks"
+}
+set position $span_start
+foreach north $north_pins south $south_pins {
+    place_row [list $north] north $position $span_pitch
+    if {$south ne ""} {
+        place_row [list $south] south $position $span_pitch
+    }
+    set position [expr {$position + $span_pitch}]
+}
+
+# every port placed
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set placed 0
+    foreach pin [$bterm getBPins] {
+        if {[$pin getPlacementStatus] ne "NONE"} {
+            set placed 1
+        }
+    }
+    if {!$placed} {
+        utl::error FLW 912 "port [$bterm getName] has no place"
+    }
+}
+puts [format "pins: pass-through from %.2f to %.2f um at %.3f um" $span_start $span_end $span_pitch]

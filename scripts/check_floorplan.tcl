@@ -1,0 +1,507 @@
+# openroad -exit scripts/check_floorplan.tcl
+# Reads FLOORPLAN_DEF (the floorplan with scan flops) and PLACED_DEF (after global
+# placement), with VIEWS_DIR for the PLL view, and exits 1 on any miss.
+set project [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/views"}]
+set misses 0
+
+proc check {condition text} {
+    global misses
+    if {$condition} {
+        puts "ok    $text"
+    } else {
+        puts "MISS  $text"
+        incr misses
+    }
+}
+
+proc um {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc box_text {box} {
+    format "(%.3f %.3f) (%.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+foreach lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef $platform/lef/fakeram_256x64.lef $views/isp_pll.lef] {
+    read_lef $lef
+}
+foreach name {FLOORPLAN_DEF PLACED_DEF} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+        puts "MISS  $name is not given or does not exist"
+        exit 1
+    }
+}
+
+# utilization and outline, at the floorplan
+read_def $::env(FLOORPLAN_DEF)
+puts "read  $::env(FLOORPLAN_DEF)"
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE}} {
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "read  die %.3f x %.3f um, core %s" [um [$die dx]] [um [$die dy]] [box_text $core]]
+check [expr {abs($utilization - 52.0) <= 1.0}] [format "utilization %.2f%% (52 +- 1, cells and macros without taps)" $utilization]
+check [expr {abs($aspect - 1.3) <= 0.005}] [format "aspect %.4f (1.3)" $aspect]
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+read_def $::env(PLACED_DEF)
+puts "read  $::env(PLACED_DEF)"
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+
+# pll corner, pins, halo and blockage
+set pll [$block findInst u_pll]
+check [expr {$pll ne "NULL"}] "u_pll present"
+set box [$pll getBBox]
+puts "read  u_pll [$pll getOrient] at [box_text $box]"
+# The PLL stands lower than the corner by less than one M4 pitch, so its pins meet the tracks.
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] track_origin track_count track_pitch
+set drop [expr {[$core yMax] - [$box yMax]}]
+check [expr {[$box xMin] == [$core xMin] && $drop >= 0 && $drop < $track_pitch}] \
+    [format "u_pll in the northwest corner of the core (%.3f um below its top edge)" [um $drop]]
+set east 0
+set west 0
+foreach iterm [$pll getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMin] + [$pin_box xMax] > [$box xMin] + [$box xMax]} {
+        incr east
+    } else {
+        incr west
+    }
+}
+check [expr {$east > 0 && $west == 0}] "u_pll signal pins face east ($east east, $west west)"
+
+set halo [expr {round(6.0 * $units)}]
+set halo_x0 [expr {max([$core xMin], [$box xMin] - $halo)}]
+set halo_y0 [expr {max([$core yMin], [$box yMin] - $halo)}]
+set halo_x1 [expr {min([$core xMax], [$box xMax] + $halo)}]
+set halo_y1 [expr {min([$core yMax], [$box yMax] + $halo)}]
+# Cells of a global placement are not legal yet, so the halo is judged by what holds it
+# for the legalizer: no row reaches into it, and no tap or end cap stands in it.
+set intruders {}
+foreach inst [$block getInsts] {
+    if {$inst eq $pll || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $halo_x0 && [$cell xMin] < $halo_x1 && [$cell yMax] > $halo_y0 && [$cell yMin] < $halo_y1} {
+        lappend intruders [$inst getName]
+    }
+}
+check [expr {[llength $intruders] == 0}] "no fixed cell within 6 um of u_pll ([llength $intruders] found[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}])"
+set rows_in 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] > $halo_x0 && [$row_box xMin] < $halo_x1 && [$row_box yMax] > $halo_y0 && [$row_box yMin] < $halo_y1} {
+        incr rows_in
+    }
+}
+check [expr {$rows_in == 0}] "no row within 6 um of u_pll ($rows_in found)"
+set loose 0
+foreach inst [$block getInsts] {
+    if {$inst eq $pll || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $halo_x0 && [$cell xMin] < $halo_x1 && [$cell yMax] > $halo_y0 && [$cell yMin] < $halo_y1} {
+        incr loose
+    }
+}
+puts "read  $loose placed cells of the global placement overlap the halo, for the legalizer to move"
+set covered 0
+foreach blockage [$block getBlockages] {
+    set blocked [$blockage getBBox]
+    if {[$blocked xMin] <= $halo_x0 && [$blocked yMin] <= $halo_y0 && [$blocked xMax] >= $halo_x1 && [$blocked yMax] >= $halo_y1} {
+        set covered 1
+    }
+}
+check $covered "a placement blockage covers u_pll and its halo"
+set grid_in 0
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape xMax] > $halo_x0 && [$shape xMin] < $halo_x1 && [$shape yMax] > $halo_y0 && [$shape yMin] < $halo_y1} {
+                incr grid_in
+            }
+        }
+    }
+}
+check [expr {$grid_in == 0}] "the core grid stops at the halo of u_pll ($grid_in shapes inside)"
+set pin_gap [expr {round(0.5 * $units)}]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set blocked [$obstruction getBBox]
+        if {[[$blocked getTechLayer] getName] ne $layer_name} {
+            continue
+        }
+        if {[$blocked xMin] <= [$box xMin] + $pin_gap && [$blocked xMax] >= [$box xMax] - $pin_gap &&
+                [$blocked yMin] <= [$box yMin] && [$blocked yMax] >= [$box yMax]} {
+            set covered 1
+        }
+    }
+    check $covered "routing blockage on $layer_name over u_pll"
+}
+
+# pin sides
+proc side {bterm} {
+    global die
+    set sides {}
+    foreach bpin [$bterm getBPins] {
+        set pin [$bpin getBBox]
+        if {[$pin yMax] == [$die yMax]} {
+            lappend sides north
+        } elseif {[$pin yMin] == [$die yMin]} {
+            lappend sides south
+        } elseif {[$pin xMin] == [$die xMin]} {
+            lappend sides west
+        } elseif {[$pin xMax] == [$die xMax]} {
+            lappend sides east
+        } else {
+            lappend sides inside
+        }
+    }
+    return [lsort -unique $sides]
+}
+proc pin_x {bterm} {
+    [lindex [$bterm getBPins] 0] getBBox
+}
+set expected {
+    west  {^(s_axis_.*|core_rst_n|isp_clk)$}
+    east  {^m_axis_.*$}
+    north {^(ptn_.*|fabric_clk|pll_ref_clk|pll_refdiv.*|pll_fbdiv.*|pll_postdiv.*|scan_clk|test_mode)$}
+    south {^(pts_.*|s_axil_.*|axil_aclk|axil_aresetn|scan_en|scan_in.*|scan_out.*)$}
+}
+set wrong {}
+set ports 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr ports
+    set want ""
+    dict for {edge pattern} $expected {
+        if {[regexp $pattern $name]} {
+            set want $edge
+        }
+    }
+    if {[side $bterm] ne $want} {
+        lappend wrong "$name on '[side $bterm]', not '$want'"
+    }
+}
+puts "read  $ports signal ports"
+check [expr {[llength $wrong] == 0}] "every port on its edge ([llength $wrong] wrong[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}])"
+
+set first_pass [$die xMax]
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(ptn|pts)_} [$bterm getName]]} {
+        set first_pass [expr {min($first_pass, [[pin_x $bterm] xMin])}]
+    }
+}
+set late {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(pll_ref_clk|pll_refdiv.*|pll_fbdiv.*|pll_postdiv.*|scan_clk|test_mode|s_axil_.*|axil_a.*|scan_en|scan_in.*|scan_out.*)$} [$bterm getName]] &&
+            [[pin_x $bterm] xMax] >= $first_pass} {
+        lappend late [$bterm getName]
+    }
+}
+check [expr {[llength $late] == 0}] "reference, straps, test, AXI4-Lite and scan pins west of the pass-through ([llength $late] not)"
+set unaligned {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^ptn_(data|strb|valid)(.*)$} [$bterm getName] -> field bit]} {
+        continue
+    }
+    set partner [$block findBTerm "pts_$field$bit"]
+    if {$partner eq "NULL" || [[pin_x $bterm] xCenter] != [[pin_x $partner] xCenter]} {
+        lappend unaligned [$bterm getName]
+    }
+}
+foreach {north south} {ptn_credit pts_credit} {
+    if {[[pin_x [$block findBTerm $north]] xCenter] != [[pin_x [$block findBTerm $south]] xCenter]} {
+        lappend unaligned $north
+    }
+}
+check [expr {[llength $unaligned] == 0}] "pass-through pins aligned north and south ([llength $unaligned] not)"
+set disorder 0
+for {set bit 1} {$bit < 256} {incr bit} {
+    if {[[pin_x [$block findBTerm "ptn_data\[$bit\]"]] xMin] <= [[pin_x [$block findBTerm "ptn_data\[[expr {$bit - 1}]\]"]] xMin]} {
+        incr disorder
+    }
+}
+check [expr {$disorder == 0}] "ptn_data in bit order from west to east"
+
+# srams
+set srams {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_lb[./]u_ram_([0-9]+)[./]u_macro$} [$inst getName] -> index]} {
+        dict set srams $index $inst
+    }
+}
+check [expr {[dict size $srams] == 24}] "24 SRAMs u_lb/u_ram_*/u_macro ([dict size $srams] found)"
+set bad {}
+set columns {}
+for {set slot 0} {$slot < 12 && [dict size $srams] == 24} {incr slot} {
+    set bank0 [dict get $srams [expr {2 * $slot}]]
+    set bank1 [dict get $srams [expr {2 * $slot + 1}]]
+    set box0 [$bank0 getBBox]
+    set box1 [$bank1 getBBox]
+    set channel [um [expr {[$box1 xMin] - [$box0 xMax]}]]
+    if {[$bank0 getOrient] ne "MY" || [$bank1 getOrient] ne "R0" || [$box0 yMin] != [$box1 yMin] ||
+            $channel < 8.0 || $channel > 12.0 || [$bank0 getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend bad "slot $slot ([$bank0 getOrient] [$bank1 getOrient], channel $channel um)"
+    }
+    dict lappend columns [$box0 xMin] $slot
+}
+check [expr {[llength $bad] == 0}] "each slot a facing pair, bank 0 MY west and bank 1 R0 east, 8 to 12 um apart ([llength $bad] not[expr {[llength $bad] ? ", such as [lindex $bad 0]" : ""}])"
+set heights [lsort -unique [lmap {x slots} $columns {llength $slots}]]
+check [expr {[dict size $columns] == 4 && $heights eq "3"}] "four pair-columns of three ([dict size $columns] columns, heights $heights)"
+set field_x [lsort -integer [dict keys $columns]]
+set hub_west [lindex $field_x 1]
+set hub_east [lindex $field_x 2]
+check [expr {[llength $field_x] == 4 && [$core xCenter] > $hub_west && [$core xCenter] < $hub_east}] "two pair-columns west and two east of the center"
+
+# scan chains
+# A clock net before the tree holds thousands of pins, so the domain found for a net
+# and the source found for a scan enable net are kept, and each net is walked once.
+set domain_of_net [dict create]
+set source_of_net [dict create]
+proc clock_domain {inst} {
+    global domain_of_net
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set name [$net getName]
+    if {![dict exists $domain_of_net $name]} {
+        dict set domain_of_net $name [clock_domain_of_net $net]
+    }
+    return [dict get $domain_of_net $name]
+}
+proc clock_domain_of_net {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        switch -regexp -- [$driver getName] {
+            {^u_clocks[./]u_axil_gate[./]u_cell$} { return clk_axil }
+            {^u_clocks[./]u_mux[./]u_cell$} { return clk_core }
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set input [$driver findITerm $input]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+# Placement may buffer any net, also by pairs of inverters, so the chains and scan_en
+# are traced through buffers and inverters.
+proc through_buffers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[$iterm isInputSignal]} {
+                lappend found [list pin $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port $bterm]
+            }
+        }
+    }
+    return $found
+}
+proc source_of {net} {
+    global source_of_net
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set name [$net getName]
+    if {![dict exists $source_of_net $name]} {
+        dict set source_of_net $name [source_of_net_walk $net]
+    }
+    return [dict get $source_of_net $name]
+}
+proc source_of_net_walk {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return $bterm
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+set domains {0 clk_core 1 clk_axil 2 fabric_clk}
+set scan_en [$block findBTerm scan_en]
+set on_chain {}
+set inst_count [llength [$block getInsts]]
+foreach chain {0 1 2} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set foreign 0
+    set last ""
+    set ended 0
+    while {$net ne "NULL" && $length <= $inst_count} {
+        set next ""
+        foreach {kind sink} [concat {*}[through_buffers $net]] {
+            if {$kind eq "pin" && [[$sink getMTerm] getName] eq "SI"} {
+                set next [$sink getInst]
+            }
+            if {$kind eq "port" && [$sink getName] eq "scan_out\[$chain\]"} {
+                set ended 1
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        incr length
+        dict set on_chain [$next getName] $chain
+        if {[clock_domain $next] ne [dict get $domains $chain]} {
+            incr foreign
+        }
+        set last $next
+        set net [[$next findITerm QN] getNet]
+    }
+    puts "read  chain $chain: $length flops, last [expr {$last eq "" ? "none" : [$last getName]}]"
+    check [expr {$ended && $length > 0}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\]"
+    check [expr {$foreign == 0}] "chain $chain holds only flops of [dict get $domains $chain] ($foreign others)"
+    check [expr {$last ne "" && ![string match *first_stage* [$last getName]]}] "chain $chain does not end on a synchronizer's first stage"
+}
+set plain 0
+set off_chain 0
+set free_enable 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master]} {
+        incr plain
+    }
+    if {[string match SDFH* $master]} {
+        if {![dict exists $on_chain [$inst getName]]} {
+            incr off_chain
+        }
+        if {[source_of [[$inst findITerm SE] getNet]] ne $scan_en} {
+            incr free_enable
+        }
+    }
+}
+puts "read  [dict size $on_chain] flops on chains"
+check [expr {$plain == 0}] "no flop or latch without scan ($plain found)"
+check [expr {$off_chain == 0}] "every scan flop on a chain ($off_chain not)"
+check [expr {$free_enable == 0}] "every scan enable on scan_en ($free_enable not)"
+
+# layers
+set config [file join $project flow config.mk]
+set settings {}
+set file [open $config]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(?:export\s+)?(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*[:?]?=\s*(\S+)} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $file
+puts "read  $config: $settings"
+check [expr {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq "M7"}] "signals route up to M7"
+set high_signal 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach shape [[$net getWire] getShapes] {
+        if {[$shape isVia]} {
+            continue
+        }
+        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+            incr high_signal
+        }
+    }
+}
+check [expr {$high_signal == 0}] "no signal wire above M7 ($high_signal found)"
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set layers {}
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia]} {
+                dict incr layers [[$shape getTechLayer] getName]
+            }
+        }
+    }
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach pin_box [$bpin getBoxes] {
+                dict incr pin_layers [[$pin_box getTechLayer] getName]
+            }
+        }
+    }
+    puts "read  $net_name on [dict keys $layers], pins on [dict keys $pin_layers]"
+    check [expr {[dict exists $layers M8] && [dict exists $layers M9]}] "$net_name mesh on M8 and M9"
+    check [expr {[dict keys $pin_layers] eq "M9"}] "$net_name pins on M9 only"
+}
+foreach net_name {VDDA VSSA} {
+    set net [$block findNet $net_name]
+    set connected 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getName] eq "u_pll"} {
+                set connected 1
+            }
+        }
+    }
+    check [expr {$connected && [llength [$net getBTerms]] > 0}] "$net_name joins the u_pll pin and a block pin"
+}
+
+puts [expr {$misses ? "floorplan check: $misses misses" : "floorplan check: passed"}]
+exit [expr {$misses ? 1 : 0}]
