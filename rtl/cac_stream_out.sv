@@ -106,7 +106,24 @@ module cac_stream_out (
 
   always_ff @(posedge clk) begin
     if (!m_axis_tvalid || m_axis_tready) begin
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= spare_valid ? spare : entering;
+      m_axis_tdata <= spare_valid ? spare[31:0] : entering[31:0];
+    end
+  end
+
+  // tuser and tlast load only with a beat and clear with the reset, so neither is
+  // unknown at the port while tvalid is low
+  always_ff @(posedge clk) begin
+    if (rst || rst_early) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (!m_axis_tvalid || m_axis_tready) begin
+      if (spare_valid) begin
+        {m_axis_tuser, m_axis_tlast} <= spare[33:32];
+      end else if (enter) begin
+        {m_axis_tuser, m_axis_tlast} <= entering[33:32];
+      end else begin
+        {m_axis_tuser, m_axis_tlast} <= 2'b00;
+      end
     end
   end
 

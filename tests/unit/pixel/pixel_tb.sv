@@ -502,9 +502,11 @@ module pixel_tb #(
     write_register(8'h20, center_y);
     write_register(8'h24, coef_red);
     write_register(8'h28, coef_blue);
-    write_register(8'h04, 32'h5);
+
+    // ENABLE lives on the core clock, which stays in reset until the PLL locks
     wait (dut.pll_lock_sync);
     repeat (20) @(posedge isp_clk);
+    write_register(8'h04, 32'h5);
 
     // a frame of another height needs its own commit, written once the frame before has
     // started and taken the previous one
