@@ -74,3 +74,7 @@ $(FLOW_PLACED_DEF): $(FLOW_FLOORPLAN_DEF)
 .PHONY: floorplan place
 floorplan: $(FLOW_FLOORPLAN_DEF)
 place: $(FLOW_PLACED_DEF)
+
+# equivalence, four-state and scan simulation
+include $(TOOLS_DIR)/equiv.mk
+include $(TOOLS_DIR)/sim.mk
