@@ -23,6 +23,9 @@ help:
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state
 	@echo "ci: all steps passed"
 
+# the placed database must be complete before the netlist is written from it
+equiv scan-flush: place
+
 # reference model and vectors
 check-model:
 	$(PYTHON) -m model.selftest
