@@ -51,9 +51,12 @@ synth: $(SYNTH_NETLIST)
 # layout
 # The flow takes the netlist as it stands. Both copies are named with -o, so make never
 # sends the flow back to its own synthesis step.
+# The tree hook and the tree options add settings that only this tool takes: a layer range
+# for the trunk nets, a skew bound for the tree builder and no inverters in the tree.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
+    PRE_CTS_TCL=$(TOOLS_DIR)/pre_cts.tcl LAYOUT_CTS_ARGS="-max_skew 40 -no_inverters" \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.odb.def
 FLOW_PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
@@ -74,6 +77,25 @@ $(FLOW_PLACED_DEF): $(FLOW_FLOORPLAN_DEF)
 .PHONY: floorplan place
 floorplan: $(FLOW_FLOORPLAN_DEF)
 place: $(FLOW_PLACED_DEF)
+
+# clock tree, routing and finishing
+# A change of the placed design or of a back-end hook starts again from the clock tree.
+BACKEND_STAMP = $(FLOW_WORK)/backend.stamp
+BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(PROJECT_DIR)/flow/backend.mk $(TOOLS_DIR)/pre_cts.tcl \
+    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,cts cts_finish final_report)
+FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.odb.def
+FLOW_FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+
+$(BACKEND_STAMP): $(FLOW_PLACED_DEF) content-check
+	@$(CONTENT_STAMP) $@ $(BACKEND_INPUTS)
+
+$(FLOW_FINAL_DEF): $(BACKEND_STAMP)
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS) finish
+	$(ORFS) 6_final.odb.def
+
+.PHONY: finish
+finish: $(FLOW_FINAL_DEF)
 
 # equivalence, four-state and scan simulation
 include $(TOOLS_DIR)/equiv.mk
