@@ -3,6 +3,7 @@
 
 .DEFAULT_GOAL := ci
 SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
 export TMPDIR := /tmp
 
 include tools/tools.mk
@@ -42,11 +43,11 @@ check-docs:
 
 # testbench on the RTL and its mutants
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
 
 # constraints and taps on the placed design
 early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/early
 
 # floorplan and scan targets of the placed design and the flow settings
 check-floorplan: place
@@ -56,6 +57,15 @@ check-floorplan: place
 
 check-slvt: place
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
+
+# whole sign-off from the committed files: the flow to GDS, the sign-off command and the
+# project's own checks that the command does not make
+FINAL_DEF := $(FLOW_RESULTS)/6_final.odb.def
+signoff: finish four-state check-floorplan check-slvt
+	signoff run $(CONFIG) -j 8
+	DEF=$(FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl 2>&1 | tee build/check_clock_tree.log | grep -v "^\[INFO"
+	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(abspath build/scan/final)
+	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF)
 
 # layout picture of the README, made from the placed design
 doc/layout.png: $(PLACED_DEF)

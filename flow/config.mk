@@ -59,3 +59,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, repair, routing and finishing
+include $(FLOW_DIR)/backend.mk

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/isp_cac.v"
-def = "build/flow/results/asap7/isp_cac/base/6_final.def"
+def = "build/flow/results/asap7/isp_cac/base/6_final.odb.def"
 gds = "build/flow/results/asap7/isp_cac/base/6_final.gds"
 
 [[macro]]

@@ -1,0 +1,23 @@
+BACKEND_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# clock tree
+# The tree hooks hold the SRAM clock pins and lay the trunk, and the repair after the
+# tree reads the constraints again. The flow drops SDC_FILE before that step, so the
+# path is passed under a name of its own.
+export BACKEND_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(BACKEND_DIR)/cts.tcl
+export POST_CTS_TCL = $(BACKEND_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets $(LAYOUT_CTS_ARGS)
+
+# repair
+export SETUP_SLACK_MARGIN = 0
+# The margin covers the gap between the hold slack at FF estimated at global route and
+# the extracted one, which came out 18 ps lower.
+export HOLD_SLACK_MARGIN = 20
+
+# final
+export PRE_FINAL_REPORT_TCL = $(BACKEND_DIR)/final_report.tcl
+# The PLL view has no layout, so its cell is left empty in the merged GDS like the SRAMs.
+export GDS_ALLOW_EMPTY = fakeram.*|isp_pll

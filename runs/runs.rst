@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner in ps.
+Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC count
+     - area (um2)
+     - record
+   * - first-synthesis
+     - synthesis at 10, 12 and 14 columns
+     - -59.4 (estimate, 14 columns)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 24,457 (cells and macros)
+     - first_synthesis.rst
+   * - arithmetic-pipelining
+     - synthesis of single units
+     - +186 and +180 against 1,000 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,117 and 3,708 cells
+     - arithmetic_pipelining.rst
+   * - mutants-first
+     - RTL testbench
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - mutants_first.rst
+   * - place-provisional-views
+     - global placement
+     - +10.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 24,452 (synthesis)
+     - place_real_views.rst
+   * - trial-route
+     - global route, failed (pin access)
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not reached
+     - not read
+     - place_real_views.rst
+   * - place-real-views
+     - global placement
+     - +42.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 24,442 (synthesis)
+     - place_real_views.rst
