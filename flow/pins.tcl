@@ -45,10 +45,15 @@ proc place_row {names edge start pitch} {
 
 # pixel input on the west edge, below the PLL
 set west_pins [concat [bus s_axis_tdata 32] s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tready \
-    core_rst_n isp_clk]
+    core_rst_n]
 set west_pitch 1.0
 set west_start [expr {0.45 * $die_height - 0.5 * $west_pitch * [llength $west_pins]}]
 place_row $west_pins west $west_start $west_pitch
+
+# forwarded core clock
+# isp_clk leaves right after the test clock mux at the PLL, so its pin stands at the top
+# of the west edge just below the PLL's keep-out, which keeps its latency short.
+place_row isp_clk west [expr {$die_height - 40.0}] 1.0
 
 # pixel output on the east edge
 set east_pins [concat [bus m_axis_tdata 32] m_axis_tvalid m_axis_tuser m_axis_tlast m_axis_tready]
