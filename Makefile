@@ -33,7 +33,7 @@ check-model:
 	$(PYTHON) tests/cases/generate.py --check
 
 # documents parse without warnings
-DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst tests/cases/*.rst)
+DOCUMENTS := README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst tools/logs/*.rst tests/cases/*.rst)
 check-docs:
 	@mkdir -p $(CI_OUT)/docs
 	@for document in $(DOCUMENTS); do \

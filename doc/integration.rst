@@ -43,10 +43,10 @@ Clocks at the ISP top
 
 The neighboring ISP stages run on ``clk_core``, which the block forwards on
 ``isp_clk`` from a tap right after its test clock mux. The latency from
-``u_pll/CLKOUT`` to the ``isp_clk`` pin is limited to about 70 ps and is
-(figure from run first routed layout). The mean clock arrival at the block's
-pixel port registers is (figure from run first routed layout), within the
-350 ps insertion limit.
+``u_pll/CLKOUT`` to the ``isp_clk`` pin is limited to about 70 ps. The first
+routed layout gives 96.9 ps at the port's driver at SS (run final-1839cfa), which
+misses that limit and is listed as open. The mean clock arrival over the core flops
+is 177.7 ps there, within the 350 ps insertion limit.
 
 The ISP top roots the trees of the neighboring stages at ``isp_clk`` and
 builds them to an insertion delay equal to that port register arrival minus
@@ -125,15 +125,15 @@ are split by clock tree.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - core
-     - (figure from run first global placement)
+     - 8,435 (run place-real-views)
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - AXI
-     - (figure from run first global placement)
+     - 238 (run place-real-views)
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - fabric
-     - (figure from run first global placement)
+     - 580 (run place-real-views)
 
 Pass-through
 ------------

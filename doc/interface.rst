@@ -534,8 +534,9 @@ is included in the copy. A single write that sets ``COMMIT`` together with
 ``BYPASS`` stages ``BYPASS`` first. ``CTRL.ENABLE`` is not staged and acts on
 the next start of frame that the input would accept.
 
-The ``COMMIT`` strobe reaches the core domain a few core cycles after the
-write handshake (figure from run commit). To make a commit take effect at a
+The ``COMMIT`` strobe reaches the core domain in the core cycle after the AXI
+clock edge that takes the write, because the two clocks share one tree and a
+toggle compared with its core copy needs no synchronizer. To make a commit take effect at a
 given frame, software reads ``CTRL.COMMIT`` back as 1 before that frame's
 first beat is offered.
 

@@ -531,9 +531,10 @@ counting cells and macros over the core area.
      - 47,942
 
 With the width 1.3 times the height h, 1.3 h² = 47,942 µm² gives h = 192 µm
-and a width of 250 µm. The outline is fixed at RTL freeze by the same
-arithmetic from the first synthesized cell area with scan (figure from run
-first synthesis).
+and a width of 250 µm. The flow applies the same
+arithmetic to the netlist area after the scan flops are swapped in, which gives a
+core of 252.990 x 193.590 µm and a die of 257.310 x 197.910 µm (run
+place-real-views). The outline is fixed at RTL freeze.
 
 * The PLL sits in the northwest corner with its pins facing east, inside a
   6 µm placement halo (36 x 36 µm with the halo). Its footprint carries a

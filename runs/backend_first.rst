@@ -32,7 +32,7 @@ skew rose to 94.3 ps. The third gives each SRAM pair a driver of its own.
      - +14.9
 
 Global routing left 63 gcell edges over the adjusted capacity, all with free tracks
-(GRT-9010). Detailed routing ended with no violations. The kit has no antenna
+(``tools/logs/README.rst``). Detailed routing ended with no violations. The kit has no antenna
 rules, so the antenna check found nothing to judge.
 
 The clock tree script read the extracted final design at SS:

@@ -3,12 +3,8 @@ Global placement with the PLL's own views
 
 The first placements used provisional PLL views, and a trial of the stock clock
 tree and global route on them stopped in the router: every SRAM and PLL pin lay
-off the M4 tracks.
-
-::
-
-    [ERROR DRT-0073] No access point for u_lb.u_ram_0.u_macro/rd_out[0] (fakeram_256x64).
-    3360 pins have none ... 3360 pins of blocks lie on no track of their layer
+off the M4 tracks: the router found no access point for 3,360 pins of blocks (the
+log lines are in the tools' log excerpts, ``tools/logs/README.rst``).
 
 The macro hooks now lower each SRAM and the PLL by the smallest step that puts
 their M4 pin centres on the 48 nm track grid (12 nm offset). In a scratch run on
