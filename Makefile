@@ -22,7 +22,7 @@ help:
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state
-	@echo "ci: all steps passed"
+	@echo "ci: 9 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place

@@ -46,3 +46,23 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "the registers are 32-bit words and the two low address bits are ignored, as the interface document states"
+
+# asynchronous inputs, each into a two-flop synchronizer of its own
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.LOCK"]
+reason = "the PLL lock changes with no relation to the core clock and is synchronized before it releases the core reset and reaches STATUS"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_resets.u_core_rst_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and asserts and releases through its synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_aresetn"]
+to = ["u_resets.u_axil_rst_core_sync.first_stage", "u_resets.u_axil_rst_sync.first_stage"]
+modes = ["func"]
+reason = "the AXI reset pin is asynchronous and passes one synchronizer on the AXI clock and one on the core clock for the divider reset"
