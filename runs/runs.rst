@@ -70,3 +70,30 @@ Each run has a record beside this file.
      - not run
      - 24,442 (synthesis)
      - place_real_views.rst
+   * - backend-first
+     - GDS (three trial runs)
+     - +100.6
+     - 0
+     - +14.9 (FF)
+     - 63 edges with free tracks
+     - 0 (router)
+     - 27,077
+     - backend_first.rst
+   * - final-1839cfa
+     - GDS
+     - +61.8 (flow's report)
+     - 0
+     - met (flow's report)
+     - 189 edges with free tracks
+     - 0 (router)
+     - 9,463 cells
+     - signoff_first.rst
+   * - signoff-1839cfa
+     - whole sign-off of final-1839cfa
+     - +68.2
+     - 0
+     - -29.8 (shift, FF)
+     - not read
+     - 0 beyond stock
+     - 9,463 cells
+     - signoff_first.rst
