@@ -194,10 +194,11 @@ stands.
      - fixed
      - The axil_reset run.
    * - S5
-     - fixed in the plan and the constraints
-     - ``isp_clk`` is tapped after the test clock mux, at most about 70 ps at
-       the pin. Its check is the insertion script of the clock-tree stage,
-       which is not built yet, so the limit is unchecked.
+     - open
+     - ``isp_clk`` is tapped after the test clock mux and limited to about
+       70 ps at the pin. The clock tree script measures 96.9 ps on the first
+       routed layout (run final-1839cfa), because the mux itself takes about
+       48 ps at SS. The miss stands in the pending list.
    * - S6
      - fixed
      - The frame rules. The errors run.
