@@ -97,3 +97,12 @@ Each run has a record beside this file.
      - 0 beyond stock
      - 9,463 cells
      - signoff_first.rst
+   * - signoff-record-1839cfa
+     - sign-off of final-1839cfa, eleven checks, with ``--record``
+     - +68.2
+     - 0
+     - -29.8 (shift, FF), pending
+     - not read
+     - not run
+     - 9,463 cells
+     - signoff_first.rst

@@ -65,6 +65,19 @@ list.
    * - coverage, mutants
      - 100% lines and 99.4% branches, 30 of 30 and 20 of 20
 
+A follow-up run with ``--record`` on the same layout repeated lock, placement, size,
+structure, crossings, bench, coverage, routing, slack, clocks, power and IR drop
+with the added entries. Structure and crossings now pass, slack is OPEN on its
+pending row, and the main figures went into ``runs/signoff.csv``:
+
+::
+
+    PASS  structure    7 of 7 items passed
+            note: unread inputs that are listed: 4
+    PASS  crossings    5 of 5 items passed
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL isp_cac (not signed off): 11 passed; open: slack
+
 The project's scan shift run then traced the three chains of the final routed
 netlist (8,435, 238 and 580 flops, the core chain inverting) and shifted 64 bits
 through each with no mismatch. The clock tree script read the same layout: core
