@@ -51,15 +51,26 @@ source /opt/signoff/sdc.tcl
 # core side ports, 40% of the period
 set scan_outside [at_mean_arrival clk_scan]
 set core_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready
-    s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready
-    s_axil_araddr[*] s_axil_arvalid s_axil_rready scan_in[0] scan_in[1]}]
+    scan_in[0] scan_in[1]}]
 set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast
-    s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*]
-    s_axil_rresp[*] s_axil_rvalid scan_out[0] scan_out[1]}]
+    scan_out[0] scan_out[1]}]
 set_input_delay {*}$scan_outside -max 4000 $core_in
 set_input_delay {*}$scan_outside -min 0 $core_in
 set_output_delay {*}$scan_outside -max 4000 $core_out
 set_output_delay {*}$scan_outside -min 0 $core_out
+
+# axi4-lite ports, 40% of the period, against axil_aclk at its pin as in the
+# functional mode: the register master runs from the forwarded AXI clock in test
+# too. Counted from the core flops' mean arrival instead, the inputs reached the AXI
+# registers, which sit behind the clock gate, about 30 ps before their clock.
+set axil_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+    s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+    s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
+set_input_delay -clock clk_axil_out -max 4000 $axil_in
+set_input_delay -clock clk_axil_out -min 0 $axil_in
+set_output_delay -clock clk_axil_out -max 4000 $axil_out
+set_output_delay -clock clk_axil_out -min 0 $axil_out
 
 # fabric side ports, 40% of the period
 set fabric_outside [at_mean_arrival clk_fabric]
