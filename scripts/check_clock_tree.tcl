@@ -54,9 +54,33 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # The technology LEF gives the cut layers no resistance, so they take the
+    # platform's own via resistances (kilo-ohms in its RC script, ohms on the layer).
+    set vias 0
+    set rc_file [open $platform/setRC.tcl]
+    foreach line [split [read $rc_file] "\n"] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohm]} {
+            set layer [[ord::get_db_tech] findLayer $via]
+            if {$layer eq "NULL"} {
+                fail "the platform's RC script names a via layer $via that the technology lacks"
+            }
+            $layer setResistance [expr {$kohm * 1000.0}]
+            incr vias
+        }
+    }
+    close $rc_file
+    if {$vias == 0} {
+        fail "no via resistance read from $platform/setRC.tcl"
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted"
+    # The extractor keeps its result in the database; the timer reads it from SPEF.
+    set spef_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+        check_clock_tree_[pid].spef]
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
+    set parasitics "extracted with $vias via resistances"
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
