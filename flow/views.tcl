@@ -1,0 +1,53 @@
+# hand-off views of the routed block, one corner per session
+# usage: VIEWS_DB=6_final.odb VIEWS_SPEF=6_final.spef VIEWS_CORNER=SS|TT|FF VIEWS_OUT=dir <tool> views.tcl
+# With several corners loaded, a timing model takes the slow corner's clock-to-output
+# into the fast view, which hides hold at the ISP top, so each corner runs alone. The
+# SLVT and LVT cells of the kit, the SRAM's single view and the PLL's view of the
+# corner are read. The constraints are the functional ones without the driving cell
+# at the inputs, which the model would otherwise count into every input arc. The LEF
+# abstract comes with the slow corner's session.
+set project [file dirname [file dirname [file normalize [info script]]]]
+foreach name {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_OUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "Error: $name is not set"
+        exit 1
+    }
+}
+set corner $::env(VIEWS_CORNER)
+if {$corner ni {SS TT FF}} {
+    puts "Error: VIEWS_CORNER is $corner, not one of SS, TT and FF"
+    exit 1
+}
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/views"}]
+set out $::env(VIEWS_OUT)
+file mkdir $out
+
+read_db $::env(VIEWS_DB)
+set libraries [lsort [concat \
+    [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_2*.lib*] \
+    [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_SLVT_${corner}_nldm_2*.lib*]]]
+if {[llength $libraries] != 10} {
+    puts "Error: found [llength $libraries] cell libraries for $corner, not 10"
+    exit 1
+}
+foreach library $libraries {
+    read_liberty $library
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $views/isp_pll_$corner.lib
+
+set ::clock_tree_built 1
+set ::timing_view 1
+read_sdc $project/constraints/isp_cac_func.sdc
+read_spef $::env(VIEWS_SPEF)
+
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+
+write_timing_model -library_name isp_cac_$corner -cell_name isp_cac $out/isp_cac_$corner.lib
+puts "views: wrote $out/isp_cac_$corner.lib"
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/isp_cac.lef
+    puts "views: wrote $out/isp_cac.lef"
+}
