@@ -18,7 +18,8 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 
 help:
 	@echo "make ci          the checks that run on every landing"
-	@echo "make signoff     the whole flow to GDS, the sign-off command and the project's own checks"
+	@echo "make signoff     the whole flow to GDS, the sign-off command, the project's own checks and the views"
+	@echo "make views       the hand-off views of the routed block in build/handoff"
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state
@@ -58,18 +59,25 @@ check-floorplan: place
 check-slvt: place
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
-# whole sign-off from the committed files: the flow to GDS, the sign-off command and the
-# project's own checks that the command does not make
+# whole sign-off from the committed files: the flow to GDS, the sign-off command, the
+# project's own checks that the command does not make, and the hand-off views. Every
+# step runs even when one before it fails, and the target fails if any failed.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.odb.def
 signoff: finish four-state check-floorplan check-slvt
-	signoff run $(CONFIG) -j 8
-	DEF=$(FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl 2>&1 | tee build/check_clock_tree.log | grep -v "^\[INFO"
-	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(abspath build/scan/final)
-	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF)
+	@status=0; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	DEF=$(FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl > build/check_clock_tree.log 2>&1 \
+	    || status=1; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " build/check_clock_tree.log || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(abspath build/scan/final) || status=1; \
+	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF) || status=1; \
+	$(MAKE) views || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
+	exit $$status
 
-# layout picture of the README, made from the placed design
-doc/layout.png: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=build/layout_full.png IMAGE_RESOLUTION=0.25 \
+# layout picture of the README, made from the routed design
+doc/layout.png: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=build/layout_full.png IMAGE_RESOLUTION=0.25 \
 	  openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image.log 2>&1
 	convert build/layout_full.png -resize 560x -colors 64 $@
 
