@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
@@ -23,38 +24,78 @@ if {[llength $sram_pins] != 24} {
 }
 
 # clock root
+# The test clock mux goes beside the PLL's CLKOUT pin, just east of the keep-out, so
+# that the PLL's output wire stays short and needs no buffer of its own.
 set mux [$block findInst u_clocks.u_mux.u_cell]
 if {$mux eq "NULL"} {
     utl::error FLW 952 "the test clock mux u_clocks.u_mux.u_cell is missing"
 }
+set pll [$block findInst u_pll]
+set pll_out [$pll findITerm CLKOUT]
+set pll_net [$pll_out getNet]
+set pll_loads {}
+if {$pll_net ne "NULL"} {
+    foreach iterm [$pll_net getITerms] {
+        if {[$iterm getInst] ne $pll} {
+            lappend pll_loads [$iterm getInst]
+        }
+    }
+}
+if {$pll_loads ne [list $mux]} {
+    utl::error FLW 954 "u_pll/CLKOUT must drive the test clock mux alone"
+}
+lassign [$pll_out getAvgXY] found pin_x pin_y
+set mux_x [expr {double([[$pll getBBox] xMax]) / $units + 6.5}]
+set mux_y [expr {double($pin_y) / $units}]
+$mux setLocation [expr {round($mux_x * $units)}] [expr {round($mux_y * $units)}]
+$mux setPlacementStatus PLACED
+set_dont_touch [get_cells u_clocks.u_mux.u_cell]
+set_dont_touch [get_nets -of_objects [get_pins u_pll/CLKOUT]]
 set root_net [[$mux findITerm Y] getNet]
-set mux_box [$mux getBBox]
-set mux_x [expr {double([$mux_box xMax]) / $units}]
-set mux_y [expr {double([$mux_box yMin]) / $units}]
 
 # forwarded clock
-# isp_clk leaves at the mux, ahead of the trunk, through its own driver beside the mux.
-set port_loads {}
-foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    set inst [$iterm getInst]
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-            continue
+# isp_clk leaves at the mux, ahead of the trunk, through one strong driver beside its
+# pin. The buffers between the mux and the port (the RTL's port buffer, and the one
+# that the flow put at the port) are walked back from the pin; the first one on the mux
+# output becomes that driver, moves to the pin, and the others are removed.
+set port_net [[$block findBTerm isp_clk] getNet]
+set chain {}
+set net $port_net
+while {$net ne $root_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
         }
-        if {"isp_clk" in [lmap bterm [[$output getNet] getBTerms] {$bterm getName}]} {
-            lappend port_loads [$inst getName]/[[$iterm getMTerm] getName]
-        }
     }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $chain] > 4
+            || ![string match BUF* [[$driver getMaster] getName]]} {
+        utl::error FLW 953 "isp_clk is not driven from the mux output through buffers alone"
+    }
+    if {$net ne $port_net && [llength [$net getITerms]] != 2} {
+        utl::error FLW 955 "the net [$net getName] between the mux and isp_clk has other loads"
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
 }
-if {[llength $port_loads] != 1} {
-    utl::error FLW 953 "expected one driver of isp_clk on the core clock root, found [llength $port_loads]"
+set port_driver [lindex $chain end]
+set pin_location [[lindex $chain 0] getLocation]
+set inner_nets [lmap inst [lrange $chain 0 end-1] {[$inst findITerm A] getNet}]
+[$port_driver findITerm Y] disconnect
+foreach inst [lrange $chain 0 end-1] {
+    odb::dbInst_destroy $inst
 }
-set port_driver [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $port_loads \
-    -location [list [expr {$mux_x + 2.0}] [expr {$mux_y - 1.0}]] \
-    -buffer_name clk_core_port -net_name clk_core_port]
+foreach inner_net $inner_nets {
+    if {[llength [$inner_net getITerms]] != 0 || [llength [$inner_net getBTerms]] != 0} {
+        utl::error FLW 956 "the net [$inner_net getName] is still connected after its buffers went"
+    }
+    odb::dbNet_destroy $inner_net
+}
+[$port_driver findITerm Y] connect $port_net
+$port_driver swapMaster [$db findMaster BUFx16f_ASAP7_75t_SL]
+$port_driver setLocation {*}$pin_location
+$port_driver setPlacementStatus PLACED
+set_dont_touch [get_cells [$port_driver getName]]
 
 # trunk
 # Two drivers carry the clock from the mux to the center of the die. Both are kept, so
@@ -73,10 +114,13 @@ set trunk_start [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [$tr
     -location [list [expr {$mux_x + 2.0}] [expr {$mux_y - 3.0}]] \
     -buffer_name clk_core_trunk -net_name clk_core_trunk]
 set trunk_net [get_nets -of_objects [get_pins [$trunk_start getName]/Y]]
-foreach inst [list $port_driver $trunk_start $trunk_end] {
+foreach inst [list $trunk_start $trunk_end] {
     set_dont_touch [get_cells [$inst getName]]
 }
 set_dont_touch $trunk_net
+# The mux output feeds only the trunk and the isp_clk driver; the tree builder would
+# put a buffer of its own ahead of both.
+set_dont_touch [get_nets -of_objects [get_pins u_clocks.u_mux.u_cell/Y]]
 detailed_placement
 
 # slvt buffers
@@ -87,3 +131,5 @@ set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELL
 
 puts [format "clock: mux at (%.1f, %.1f) um, trunk to (%.1f, %.1f) um, %d SRAM clock pins held" \
     $mux_x $mux_y $center_x $center_y [llength $sram_pins]]
+puts "clock: isp_clk driven by [$port_driver getName] ([[$port_driver getMaster] getName]) on the mux output,\
+    [expr {[llength $chain] - 1}] buffer(s) removed"

@@ -1,3 +1,19 @@
+# test clock mux
+# The mux is drawn in the RTL and kept as drawn: resized or cloned, it would lengthen
+# the forwarded clock's path and hang the PLL's output on two loads. It is a cell of
+# the clock path, so it takes the clock buffers' SLVT: in LVT the AO22x2 took 46 ps
+# at SS to drive the trunk and the isp_clk wire.
+set mux [[ord::get_db_block] findInst u_clocks.u_mux.u_cell]
+if {$mux eq "NULL"} {
+    utl::error FLW 902 "the test clock mux u_clocks.u_mux.u_cell is missing"
+}
+set mux_master [[ord::get_db] findMaster [regsub {_L$} [[$mux getMaster] getName] _SL]]
+if {$mux_master eq "NULL" || ![string match *_SL [$mux_master getName]]} {
+    utl::error FLW 903 "no SLVT twin of [[$mux getMaster] getName] for the test clock mux"
+}
+$mux swapMaster $mux_master
+$mux setDoNotTouch 1
+
 # die from the netlist area
 # Every flop is counted at the area of its scan twin, because the swap follows the
 # floorplan and the 52% utilization is meant for the scan netlist.
