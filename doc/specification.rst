@@ -468,7 +468,8 @@ so the clock buffers are SLVT while flops and logic stay LVT. The planned
 split is mux 35 ps, M7 trunk to the center 60 ps and tree 240 ps (estimates).
 The SRAM clock pins are tapped about 60 ps ahead of the flops, so the SRAMs'
 50 ps hold is met without delay chains, and both sides of that offset are
-timed.
+timed. The two SRAMs of a slot share one driver in their channel, hung on a net
+of the ungated core tree; no SRAM clock passes a clock gate.
 
 Resets
 ------
@@ -534,14 +535,17 @@ With the width 1.3 times the height h, 1.3 h² = 47,942 µm² gives h = 192 µm
 and a width of 250 µm. The flow applies the same
 arithmetic to the netlist area after the scan flops are swapped in, which gives a
 core of 252.990 x 193.590 µm and a die of 257.310 x 197.910 µm (run
-place-real-views). The outline is fixed at RTL freeze.
+place-real-views). The outline is frozen at these figures with the RTL: the
+flow's settings give the die size, and the floorplan no longer follows the
+netlist area.
 
 * The PLL sits in the northwest corner with its pins facing east, inside a
   6 µm placement halo (36 x 36 µm with the halo). Its footprint carries a
   routing blockage for signals on M1 to M7, and the core grid stops at the
   halo.
-* The test clock mux sits at the east side of the PLL, and the ``isp_clk``
-  tap is next to it.
+* The test clock mux sits at the east side of the PLL, beside its ``CLKOUT``
+  pin. The ``isp_clk`` tap is the mux output, and its one driver stands
+  beside the ``isp_clk`` pin on the west edge, just below the PLL keep-out.
 * The SRAMs stand upright in four pair-columns, two west and two east of a
   central hub, each column three macros high (126 µm). The two macros of a pair
   face each other (MY and R0) across a channel of about 10 µm that holds

@@ -8,50 +8,112 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # flop arrival
-set total 0.0
-set count 0
-foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_register_clock"] {
-    if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
-        continue
+proc ::flop_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_register_clock"] {
+        if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
     }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+    if {$count == 0} {
+        utl::error FLW 960 "no flop of clk_core has a clock arrival"
+    }
+    expr {$total / $count}
 }
-if {$count == 0} {
-    utl::error FLW 960 "no flop of clk_core has a clock arrival"
-}
-set flop_arrival [expr {$total / $count}]
 
 # sram taps
-# The two SRAMs of a slot face each other across their channel and share one driver
-# there. It hangs on the nearest net of the core tree that switches about 60 ps ahead
-# of the mean flop arrival, less the driver's own delay, so the macros' 50 ps hold is
-# met without delay cells. A driver of their own keeps the tap wires off the flops'
-# nets.
+# The two SRAMs of a slot face each other across their channel and share one strong
+# driver there. It hangs on a net of the ungated core tree that switches about 60 ps
+# ahead of the mean flop arrival, less the driver's own delay, so the macros' 50 ps
+# hold is met without delay cells. A driver of their own keeps the tap wires off the
+# flops' nets. The driver's delay, stub included, is first guessed, then measured on
+# each slot, and the slots that land more than 10 ps off are moved to a better net.
 set lead 60.0
-set driver_delay 20.0
-set target [expr {$flop_arrival - $lead - $driver_delay}]
-set taps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
+set driver_delay 35.0
+
+# A net counts only if buffers alone lead back to the tree's center: a net behind a
+# clock gate would stop the SRAMs with it.
+proc ::ungated {net} {
+    for {set step 0} {$step < 40} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[regexp {^clk_core_center[0-9]*$} [[$driver getInst] getName]]} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match "clkbuf*" [[$driver getInst] getName]]} {
-        continue
-    }
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    if {[lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]] ne "clk_core"} {
-        continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {abs($arrival - $target) > 15.0} {
-        continue
-    }
-    lassign [$driver getAvgXY] found x y
-    lappend taps [list $net $x $y]
+    return 0
 }
 
+proc ::tap_nets {} {
+    set taps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "clkbuf*" [[$driver getInst] getName]]} {
+            continue
+        }
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {[lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]] ne "clk_core"} {
+            continue
+        }
+        if {![::ungated $net]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found x y
+        lappend taps [list $net $x $y [get_property $pin arrival_max_rise]]
+    }
+    return $taps
+}
+
+proc ::nearest_tap {taps x y target window} {
+    set best ""
+    set best_distance 0
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y arrival
+        if {abs($arrival - $target) > $window} {
+            continue
+        }
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $net $distance $arrival]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc ::tap_arrival {net} {
+    set driver [$net getFirstOutput]
+    get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+
+proc ::sram_arrival {slot} {
+    set total 0.0
+    foreach bank {0 1} {
+        set total [expr {$total + [get_property [get_pins u_lb.u_ram_[expr {2 * $slot + $bank}].u_macro/clk] arrival_max_rise]}]
+    }
+    expr {$total / 2}
+}
+
+set flop_arrival [::flop_arrival]
+set target [expr {$flop_arrival - $lead - $driver_delay}]
+set taps [::tap_nets]
+set sram_drivers {}
 for {set slot 0} {$slot < 12} {incr slot} {
     set pins {}
     set pin_x 0
@@ -63,31 +125,63 @@ for {set slot 0} {$slot < 12} {incr slot} {
         set pin_y [expr {$pin_y + $y / 2}]
         lappend pins $iterm
     }
-    set best ""
-    set best_distance 0
-    foreach tap $taps {
-        lassign $tap net x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
+    set best [::nearest_tap $taps $pin_x $pin_y $target 15.0]
     if {$best eq ""} {
-        utl::error FLW 961 "no tree net switches within 15 ps of [format %.1f $target] ps for slot $slot"
+        utl::error FLW 961 "no ungated tree net switches within 15 ps of [format %.1f $target] ps for slot $slot"
     }
     set load_pins {}
     foreach iterm $pins {
-        $iterm connect $best
+        $iterm connect [lindex $best 0]
         lappend load_pins [[$iterm getInst] getName]/clk
     }
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $load_pins \
+    set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $load_pins \
         -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]] \
         -buffer_name clk_core_sram_$slot -net_name clk_core_sram_$slot]
-    set_dont_touch [get_cells [$buffer getName]]
-    puts [format "clock: slot %d SRAMs on %s, %.1f um away" $slot [$best getName] [expr {double($best_distance) / $units}]]
+    lappend sram_drivers [list $buffer $pin_x $pin_y]
 }
-puts [format "clock: mean flop arrival %.1f ps, SRAM taps aimed at %.1f ps" $flop_arrival $target]
+puts [format "clock: mean flop arrival %.1f ps, SRAM taps first aimed at %.1f ps" $flop_arrival $target]
+detailed_placement
+estimate_parasitics -placement
+
+# second and third passes with each slot's measured driver delay; a moved stub loads
+# its new net, so the third pass corrects what the second one shifted
+for {set pass 2} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set flop_arrival [::flop_arrival]
+    set taps [::tap_nets]
+    for {set slot 0} {$slot < 12} {incr slot} {
+        lassign [lindex $sram_drivers $slot] buffer pin_x pin_y
+        set input [$buffer findITerm A]
+        set tap_net [$input getNet]
+        set delay [expr {[::sram_arrival $slot] - [::tap_arrival $tap_net]}]
+        set slot_lead [expr {$flop_arrival - [::sram_arrival $slot]}]
+        if {abs($slot_lead - $lead) <= 10.0} {
+            continue
+        }
+        set best [::nearest_tap $taps $pin_x $pin_y [expr {$flop_arrival - $lead - $delay}] 10.0]
+        if {$best eq "" || [lindex $best 0] eq $tap_net} {
+            continue
+        }
+        $input disconnect
+        $input connect [lindex $best 0]
+        puts [format "clock: pass %d, slot %d moved from %s (lead %.1f ps, driver %.1f ps) to %s" \
+            $pass $slot [$tap_net getName] $slot_lead $delay [[lindex $best 0] getName]]
+    }
+}
+estimate_parasitics -placement
+set flop_arrival [::flop_arrival]
+for {set slot 0} {$slot < 12} {incr slot} {
+    lassign [lindex $sram_drivers $slot] buffer pin_x pin_y
+    set tap_net [[$buffer findITerm A] getNet]
+    lassign [[$tap_net getFirstOutput] getAvgXY] found tap_x tap_y
+    puts [format "clock: slot %d SRAMs on %s, %.1f um away, lead %.1f ps (estimate)" $slot [$tap_net getName] \
+        [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $units}] \
+        [expr {$flop_arrival - [::sram_arrival $slot]}]]
+}
+puts [format "clock: mean flop arrival %.1f ps (estimate)" $flop_arrival]
+foreach entry $sram_drivers {
+    set_dont_touch [get_cells [[lindex $entry 0] getName]]
+}
 set_dont_use [get_lib_cells *_SL]
 detailed_placement
 estimate_parasitics -placement
