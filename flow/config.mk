@@ -42,6 +42,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_R
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT_RATIO = 1.3
 export FLOORPLAN_CORE_MARGIN = 2.16
+# Frozen outline: the die that 52% and 1.3:1 gave for the scan netlist of the frozen
+# RTL (core 252.990 x 193.590 um inside a 2.16 um margin).
+export FLOORPLAN_DIE_SIZE = 257.310 197.910
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
