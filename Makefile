@@ -62,10 +62,13 @@ check-slvt: place
 # whole sign-off from the committed files: the flow to GDS, the sign-off command, the
 # project's own checks that the command does not make, and the hand-off views. Every
 # step runs even when one before it fails, and the target fails if any failed.
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, after a
+# change of layout that moves them.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.odb.def
+SIGNOFF_ARGS ?=
 signoff: finish four-state check-floorplan check-slvt
 	@status=0; \
-	signoff run $(CONFIG) -j 8 || status=1; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	DEF=$(FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl > build/check_clock_tree.log 2>&1 \
 	    || status=1; \
 	grep -E "^(ok|FAIL|PASS|read|  ) " build/check_clock_tree.log || status=1; \
