@@ -5,7 +5,9 @@
 # SLVT and LVT cells of the kit, the SRAM's single view and the PLL's view of the
 # corner are read. The constraints are the functional ones without the driving cell
 # at the inputs, which the model would otherwise count into every input arc. The LEF
-# abstract comes with the slow corner's session.
+# abstract comes with the slow corner's session. The model carries no latency of the
+# forwarded clocks, which start at the PLL inside the block, so each session also
+# writes them to a file of their own.
 set project [file dirname [file dirname [file normalize [info script]]]]
 foreach name {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -44,6 +46,49 @@ read_spef $::env(VIEWS_SPEF)
 
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
+
+# clock latencies
+# The core clock starts inside the block, at u_pll/CLKOUT, so the timing model has no
+# arc that carries the latency of the forwarded clocks. It is written beside the
+# model: the arrival at the output of each port's driver, which stands beside its
+# pin, and the mean arrival over the flops of each tree, in ps after CLKOUT.
+proc ::driver_arrival {port} {
+    set drivers [get_pins -quiet -of_objects [get_nets $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        puts "Error: $port has [llength $drivers] drivers"
+        exit 1
+    }
+    set arrival [get_property $drivers arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+        puts "Error: no clock arrival at [get_full_name $drivers]"
+        exit 1
+    }
+    return $arrival
+}
+proc ::mean_flop_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock"] {
+        if {[get_property [$pin instance] ref_name] eq "fakeram_256x64"} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} {
+        puts "Error: no flop of $clock has a clock arrival"
+        exit 1
+    }
+    expr {$total / $count}
+}
+set latencies [open $out/isp_cac_$corner.clocks w]
+puts $latencies "# isp_cac clock latencies at $corner, late arrival in ps after u_pll/CLKOUT (functional mode)"
+puts $latencies [format "isp_clk_pin %.1f" [::driver_arrival isp_clk]]
+puts $latencies [format "axil_aclk_pin %.1f" [::driver_arrival axil_aclk]]
+puts $latencies [format "clk_core_flop_mean %.1f" [::mean_flop_arrival clk_core]]
+puts $latencies [format "clk_axil_flop_mean %.1f" [::mean_flop_arrival clk_axil]]
+close $latencies
+puts "views: wrote $out/isp_cac_$corner.clocks"
 
 write_timing_model -library_name isp_cac_$corner -cell_name isp_cac $out/isp_cac_$corner.lib
 puts "views: wrote $out/isp_cac_$corner.lib"
