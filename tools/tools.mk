@@ -103,7 +103,8 @@ include $(TOOLS_DIR)/sim.mk
 
 # hand-off views
 # The routed block's GDS, netlist, SPEF and written constraints, its LEF abstract, and
-# one Liberty timing view per corner, each corner in a session of its own.
+# one Liberty timing view and one file of clock latencies per corner, each corner in a
+# session of its own.
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 VIEWS_CORNERS = SS TT FF
 
@@ -116,8 +117,10 @@ views: $(FLOW_FINAL_DEF)
 	    VIEWS_OUT=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) \
 	    $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
-	    grep -q "views: wrote $(HANDOFF_DIR)/isp_cac_$$corner.lib" $(HANDOFF_DIR)/views_$$corner.log \
-	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	    for view in clocks lib; do \
+	        grep -q "views: wrote $(HANDOFF_DIR)/isp_cac_$$corner.$$view" $(HANDOFF_DIR)/views_$$corner.log \
+	            || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	test -s $(HANDOFF_DIR)/isp_cac.lef
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/isp_cac.gds
