@@ -30,10 +30,15 @@ EQUIV_LIBS = \
     $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
     $(PROJECT_DIR)/views/isp_pll_SS.lib \
     $(EQUIV_LIB_DIR)/fakeram_256x64.lib
+# The layout puts the test clock mux and the clock tree in SLVT, so the checker also
+# reads those two SLVT libraries; the references are synthesized in LVT alone.
+EQUIV_CHECK_LIBS = $(EQUIV_LIBS) \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 comma := ,
 empty :=
 space := $(empty) $(empty)
-EQUIV_LIB_LIST = [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+EQUIV_LIB_LIST = [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_CHECK_LIBS),'$(lib)'))]
 
 # Registers are matched freely and the first four ticks are not compared. A paired
 # run left 16,527 reference register bits without a partner, and mode replace found
