@@ -54,6 +54,11 @@ arrival (298 ps) where the extracted mean is 177 ps. Choosing the taps after glo
 routing, or by tree level, and moving isp_clk next to the mux on the west edge are
 the next changes.
 
+Correction: the clock tree script of that time timed the layout without its wire
+parasitics, so the insertion delays, skews and latency above are too low, and the
+extracted mean of 177 ps was not one. ``runs/clock_rework.rst`` gives the figures
+of the corrected script.
+
 The design holds 65,180 cells without fill and taps, of which about 8,400 are hold
 buffers. SLVT is 0.94% of the cells (the clock buffers and the mux). The stages took
 63 s to detailed placement, 64 s for the tree, 27 s of global and 30 s of detailed

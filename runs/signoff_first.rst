@@ -84,5 +84,12 @@ through each with no mismatch. The clock tree script read the same layout: core
 insertion 196.8 ps and skew 37.1 ps, AXI insertion 179.8 ps and skew 2.2 ps, and
 the isp_clk latency of 96.9 ps, which misses its limit.
 
+Correction: the clock tree script of that time timed the layout without its wire
+parasitics, so these four figures are too low. The corrected script reads 307.8 ps
+of core insertion, 30.4 ps of skew, 299.8 ps and 4.3 ps for the AXI tree, an
+isp_clk latency of 113.8 ps and an SRAM lead of -20.8 ps on the same layout
+(``runs/clock_rework.rst``). The shift mode's hold misses came from the
+constraints of the AXI4-Lite ports and are also explained there.
+
 The SRAMs have one typical timing view, so paths that touch them are estimates
 with a 10% derate. The PLL is timed by the project's own views as given.
