@@ -194,11 +194,12 @@ stands.
      - fixed
      - The axil_reset run.
    * - S5
-     - open
+     - fixed
      - ``isp_clk`` is tapped after the test clock mux and limited to about
-       70 ps at the pin. The clock tree script measures 96.9 ps on the first
-       routed layout (run final-1839cfa), because the mux itself takes about
-       48 ps at SS. The miss stands in the pending list.
+       70 ps at the pin. The first routed layout missed it (113.8 ps with the
+       corrected clock tree script); with the mux kept in SLVT beside the
+       PLL's output and one BUFx12f at the pin, the clock tree script measures
+       67.2 ps (run signoff-236beda).
    * - S6
      - fixed
      - The frame rules. The errors run.

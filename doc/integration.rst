@@ -23,34 +23,65 @@ Hand-off views
        pins ``VDD`` and ``VSS`` on M9 and the PLL supply pins ``VDDA`` and
        ``VSSA``
    * - Liberty
-     - block timing model for each corner (SS, TT, FF)
+     - block timing model for each corner (SS, TT, FF), each written with that
+       corner alone loaded and without a driving cell at the inputs
    * - netlist
      - the routed Verilog netlist with stitched scan chains
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - constraints of the block for the ``func`` and ``shift`` modes
+     - the constraints of the ``func`` mode as the layout wrote them; the
+       repository holds those of the ``func`` and ``shift`` modes
    * - timing abstract
-     - port timing and the clock latencies the ISP top needs, including
-       ``isp_clk`` and ``axil_aclk``
+     - the Liberty models for the port timing, and for each corner a file of
+       the clock latencies that the ISP top needs (``isp_clk`` and
+       ``axil_aclk`` at their pins, and the mean arrival at each tree's flops)
    * - PLL views
      - LEF, Liberty for SS, TT and FF and a Verilog stub of ``isp_pll``
 
-All of them are built by make from the repository, as its README describes.
+All of them are built by ``make views`` into ``build/handoff``, and by
+``make signoff`` after the sign-off run.
 
 Clocks at the ISP top
 ---------------------
 
 The neighboring ISP stages run on ``clk_core``, which the block forwards on
 ``isp_clk`` from a tap right after its test clock mux. The latency from
-``u_pll/CLKOUT`` to the ``isp_clk`` pin is limited to about 70 ps. The first
-routed layout gives 96.9 ps at the port's driver at SS (run final-1839cfa), which
-misses that limit and is listed as open. The mean clock arrival over the core flops
-is 177.7 ps there, within the 350 ps insertion limit.
+``u_pll/CLKOUT`` to the ``isp_clk`` pin is limited to about 70 ps. The routed
+layout of commit 236beda gives 67.2 ps at SS from the clock tree script, and the
+hand-off views' latency files give, as the late arrival at the pin's driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``isp_clk``
+     - ``axil_aclk``
+     - mean over the core flops
+     - mean over the AXI flops
+   * - SS
+     - 66.2 ps
+     - 326.3 ps
+     - 297.0 ps
+     - 287.9 ps
+   * - TT
+     - 49.0 ps
+     - 253.0 ps
+     - 229.6 ps
+     - 225.4 ps
+   * - FF
+     - 39.5 ps
+     - 213.8 ps
+     - 193.6 ps
+     - 192.7 ps
+
+The block's Liberty models carry no arc for these clocks, since they start at
+the PLL inside the block; the latency files (``isp_cac_SS.clocks`` and its TT and
+FF twins) stand beside the models for that reason.
 
 The ISP top roots the trees of the neighboring stages at ``isp_clk`` and
 builds them to an insertion delay equal to that port register arrival minus
-the ``isp_clk`` latency, about 280 ps (estimate). Both sides of each pixel
+the ``isp_clk`` latency, about 230 ps at SS on this layout. Both sides of each pixel
 port then see the same edge, which the pixel budgets assume (450 ps outside
 the block at the input, 400 ps at the output). In shift mode ``isp_clk``
 carries ``scan_clk``.

@@ -106,3 +106,21 @@ Each run has a record beside this file.
      - not run
      - 9,463 cells
      - signoff_first.rst
+   * - clock-rework (trials v4 to v7)
+     - GDS, on the work tree ahead of commits d4fc894 to 236beda
+     - met (flow's report)
+     - 0
+     - met (flow's report)
+     - not read
+     - 0 (router)
+     - not read
+     - clock_rework.rst
+   * - signoff-236beda
+     - ``make signoff`` from a clean clone: GDS, whole sign-off with ``--record``, own checks, views
+     - +84.2
+     - 0
+     - +13.4 (FF)
+     - 102 edges with free tracks
+     - 0 (router), 0 beyond stock
+     - 9,445 (cell area)
+     - signoff_second.rst
