@@ -106,8 +106,8 @@ port's driver, and the mean over each tree's flops):
      - 192.7 ps
 
 Layout: global routing ended with 102 gcell edges over their adjusted capacity,
-all with free tracks, and detailed routing with no violation after five passes
-(329, 160, then 0). The kit has no antenna rules and the router found no antenna
+all with free tracks, and detailed routing with no violation (its passes left
+11,641, 3,384, 990, 329, 160 and then 0). The kit has no antenna rules and the router found no antenna
 violation. Hold repair inserted 7,384 buffers after the clock tree and 775 after
 global routing; 6,186 endpoints missed hold before repair, nearly all of them
 scan inputs. The flow's own final report gave +77.3 ps of setup slack at SS.
