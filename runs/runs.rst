@@ -124,3 +124,12 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,445 (cell area)
      - signoff_second.rst
+   * - signoff-main-236beda
+     - whole sign-off of the signoff-236beda build, lock and record compared
+     - +84.2
+     - 0
+     - +13.4 (FF)
+     - 102 edges with free tracks
+     - 0 (router), 0 beyond stock
+     - 9,445 (cell area)
+     - signoff_second.rst

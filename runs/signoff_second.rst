@@ -28,9 +28,20 @@ The sign-off command's verdict:
 The clone stood outside the folder that holds the locked limits, so the lock
 check had nothing to compare there (N/A). The ``--record`` option wrote the run's
 main figures to ``runs/signoff.csv`` in place of those of the first layout; the
-record check is therefore not compared in this run. Both are judged by the
-following run ``signoff-main-236beda`` on the same build, from the project's
-working copy (see the README).
+record check is therefore not compared in this run. Both were judged by the
+following whole run ``signoff-main-236beda`` on the same build, from the
+project's working copy, which took 50 minutes on eight cores:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 1605 s
+    PASS  drc          3 of 3 items passed, 2608 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS isp_cac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those below (setup +84.2 ps, hold +13.4 ps, IR drop 1.16%, DRC 0
+beyond 72,441 stock markers in the same 104 windows).
 
 .. list-table::
    :header-rows: 1
