@@ -98,3 +98,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_excess_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 257.310 x 197.910 um, 1.3:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 50924.0
+max = 50924.5
