@@ -13,9 +13,10 @@ export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_SL -sin
 
 # repair
 export SETUP_SLACK_MARGIN = 0
-# The margin covers the gap between the hold slack at FF estimated at global route and
-# the extracted one, which came out 18 ps lower.
-export HOLD_SLACK_MARGIN = 20
+# The margin is the estimate's error on hold at FF, measured against extraction on the
+# endpoints within 30 ps of failing: 99% of them read no more than 5 ps too good after
+# the tree. What extraction still finds after routing is mended by the hold ECO.
+export HOLD_SLACK_MARGIN = 5
 
 # final
 export PRE_FINAL_REPORT_TCL = $(BACKEND_DIR)/final_report.tcl

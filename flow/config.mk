@@ -54,6 +54,11 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_keepout.tcl
 
+# wire parasitics
+# Every estimate of the flow takes the platform's wire values rescaled to the
+# extraction that sign-off uses.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -186,6 +186,9 @@ set_dont_use [get_lib_cells *_SL]
 detailed_placement
 estimate_parasitics -placement
 
+# scan chains in clock order, ahead of the hold repair
+source [file join [file dirname [file normalize [info script]]] scan_order.tcl]
+
 # timing repair
 # The constraints are read again with the tree in place, so that the port delays count
 # from the mean arrival at the registers.
