@@ -24,7 +24,7 @@ CONTENT_STAMP = $(PROJECT_DIR)/scripts/content_stamp
 SYNTH_STAMP = $(SYNTH_DIR)/inputs.stamp
 LAYOUT_STAMP = $(FLOW_WORK)/layout.stamp
 SYNTH_INPUTS = $(RTL_SOURCES) $(PLL_VIEWS) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC)
-LAYOUT_HOOKS = floorplan pins scan_swap pll macros bands pdn pdn_keepout scan_stitch place_checks
+LAYOUT_HOOKS = rc floorplan pins scan_swap pll macros bands pdn pdn_keepout scan_stitch place_checks
 LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(PLL_VIEWS) $(PROJECT_DIR)/flow/config.mk \
     $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,$(LAYOUT_HOOKS))
 
@@ -82,15 +82,23 @@ place: $(FLOW_PLACED_DEF)
 # A change of the placed design or of a back-end hook starts again from the clock tree.
 BACKEND_STAMP = $(FLOW_WORK)/backend.stamp
 BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(PROJECT_DIR)/flow/backend.mk $(TOOLS_DIR)/pre_cts.tcl \
-    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,cts cts_finish final_report)
+    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,cts cts_finish scan_order hold_eco final_report)
 FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.odb.def
 FLOW_FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
 $(BACKEND_STAMP): $(FLOW_PLACED_DEF) content-check
 	@$(CONTENT_STAMP) $@ $(BACKEND_INPUTS)
 
+# The hold ECO runs on the routed database in the flow's environment and, where it
+# mends anything, replaces the routed database that the final stages take.
+HOLD_ECO_LOG = $(FLOW_WORK)/logs/asap7/isp_cac/base/5_4_hold_eco.log
+
 $(FLOW_FINAL_DEF): $(BACKEND_STAMP)
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(ORFS) route
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco > /dev/null
+	grep "^hold eco:" $(HOLD_ECO_LOG)
+	grep -q "^hold eco: done" $(HOLD_ECO_LOG)
 	$(ORFS) finish
 	$(ORFS) 6_final.odb.def
 
@@ -130,3 +138,37 @@ views: $(FLOW_FINAL_DEF)
 	cp $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll.v $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_TT.lib \
 	    $(VIEWS_DIR)/isp_pll_FF.lib $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# hold estimate against extraction
+# The hold paths at FF as the flow's estimates see them, at global route and from
+# placement, with the platform's wire values and with the flow's, against the routed
+# design extracted as sign-off extracts it (the hold ECO's first extraction).
+HOLD_DIR = $(PROJECT_DIR)/build/hold
+HOLD_SESSION = HOLD_SDC=$(FLOW_SDC) HOLD_CORNERS=fast VIEWS_DIR=$(VIEWS_DIR) \
+    $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/hold_correlation.tcl
+PLATFORM_RC = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# It reads the routed stages as they stand and never starts the flow.
+.PHONY: hold-correlation
+hold-correlation:
+	for stage in 5_1_grt.odb 5_3_fillcell.odb 5_4_hold_eco_before.spef 6_final.v; do \
+	    test -s $(FLOW_RESULTS)/$$stage || { echo "hold-correlation: $(FLOW_RESULTS)/$$stage is missing"; exit 1; }; \
+	done
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	HOLD_DB=$(FLOW_RESULTS)/5_3_fillcell.odb HOLD_PARASITICS=$(FLOW_RESULTS)/5_4_hold_eco_before.spef \
+	    HOLD_OUT=$(HOLD_DIR)/extracted.tsv $(HOLD_SESSION) > $(HOLD_DIR)/extracted.log 2>&1
+	HOLD_DB=$(FLOW_RESULTS)/5_1_grt.odb HOLD_PARASITICS=global_route HOLD_RC=$(PLATFORM_RC) \
+	    HOLD_OUT=$(HOLD_DIR)/route_platform.tsv $(HOLD_SESSION) > $(HOLD_DIR)/route_platform.log 2>&1
+	HOLD_DB=$(FLOW_RESULTS)/5_1_grt.odb HOLD_PARASITICS=global_route HOLD_RC=$(PROJECT_DIR)/flow/rc.tcl \
+	    HOLD_OUT=$(HOLD_DIR)/route.tsv $(HOLD_SESSION) > $(HOLD_DIR)/route.log 2>&1
+	HOLD_DB=$(FLOW_RESULTS)/5_3_fillcell.odb HOLD_PARASITICS=placement HOLD_RC=$(PLATFORM_RC) \
+	    HOLD_OUT=$(HOLD_DIR)/placement_platform.tsv $(HOLD_SESSION) > $(HOLD_DIR)/placement_platform.log 2>&1
+	HOLD_DB=$(FLOW_RESULTS)/5_3_fillcell.odb HOLD_PARASITICS=placement HOLD_RC=$(PROJECT_DIR)/flow/rc.tcl \
+	    HOLD_OUT=$(HOLD_DIR)/placement.tsv $(HOLD_SESSION) > $(HOLD_DIR)/placement.log 2>&1
+	for estimate in route_platform route placement_platform placement; do \
+	    $(PYTHON) $(PROJECT_DIR)/scripts/hold_correlation.py $(HOLD_DIR)/$$estimate.tsv $(HOLD_DIR)/extracted.tsv \
+	        >> $(HOLD_DIR)/hold_correlation.txt || exit 1; \
+	done
+	$(PYTHON) $(PROJECT_DIR)/scripts/hold_buffers.py $(FLOW_RESULTS)/6_final.v >> $(HOLD_DIR)/hold_correlation.txt
+	cat $(HOLD_DIR)/hold_correlation.txt
