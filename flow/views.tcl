@@ -5,9 +5,8 @@
 # SLVT and LVT cells of the kit, the SRAM's single view and the PLL's view of the
 # corner are read. The constraints are the functional ones without the driving cell
 # at the inputs, which the model would otherwise count into every input arc. The LEF
-# abstract comes with the slow corner's session. The model carries no latency of the
-# forwarded clocks, which start at the PLL inside the block, so each session also
-# writes them to a file of their own.
+# abstract comes with the slow corner's session, and scripts/port_arcs.tcl gives each
+# model its port arcs.
 set project [file dirname [file dirname [file normalize [info script]]]]
 foreach name {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -48,19 +47,14 @@ report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
 # clock latencies
-# The core clock starts inside the block, at u_pll/CLKOUT, so the timing model has no
-# arc that carries the latency of the forwarded clocks. It is written beside the
-# model: the arrival at the output of each port's driver, which stands beside its
-# pin, and the mean arrival over the flops of each tree, in ps after CLKOUT.
-proc ::driver_arrival {port} {
-    set drivers [get_pins -quiet -of_objects [get_nets $port] -filter "direction == output"]
-    if {[llength $drivers] != 1} {
-        puts "Error: $port has [llength $drivers] drivers"
-        exit 1
-    }
-    set arrival [get_property $drivers arrival_max_rise]
+# The core clock starts inside the block, at u_pll/CLKOUT, so the port arcs count from
+# the arrival at each forwarded clock pin, and that arrival is written beside the
+# model, early and late, with the mean arrival over the flops of each tree, in ps
+# after CLKOUT.
+proc ::pin_arrival {port side} {
+    set arrival [get_property [get_ports $port] arrival_${side}_rise]
     if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
-        puts "Error: no clock arrival at [get_full_name $drivers]"
+        puts "Error: no clock arrival at $port"
         exit 1
     }
     return $arrival
@@ -82,15 +76,19 @@ proc ::mean_flop_arrival {clock} {
     expr {$total / $count}
 }
 set latencies [open $out/isp_cac_$corner.clocks w]
-puts $latencies "# isp_cac clock latencies at $corner, late arrival in ps after u_pll/CLKOUT (functional mode)"
-puts $latencies [format "isp_clk_pin %.1f" [::driver_arrival isp_clk]]
-puts $latencies [format "axil_aclk_pin %.1f" [::driver_arrival axil_aclk]]
+puts $latencies "# isp_cac clock latencies at $corner in ps after u_pll/CLKOUT (functional mode)"
+puts $latencies "# the port arcs of isp_cac_$corner.lib count from the arrival at the isp_clk and axil_aclk pins"
+foreach port {isp_clk axil_aclk} {
+    puts $latencies [format "${port}_pin_early %.1f" [::pin_arrival $port min]]
+    puts $latencies [format "${port}_pin_late %.1f" [::pin_arrival $port max]]
+}
 puts $latencies [format "clk_core_flop_mean %.1f" [::mean_flop_arrival clk_core]]
 puts $latencies [format "clk_axil_flop_mean %.1f" [::mean_flop_arrival clk_axil]]
 close $latencies
 puts "views: wrote $out/isp_cac_$corner.clocks"
 
 write_timing_model -library_name isp_cac_$corner -cell_name isp_cac $out/isp_cac_$corner.lib
+source $project/scripts/port_arcs.tcl
 puts "views: wrote $out/isp_cac_$corner.lib"
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/isp_cac.lef
