@@ -1,5 +1,6 @@
-# hand-off views of the routed block, one corner per session
+# hand-off views of the routed block, one corner or one mode per session
 # usage: VIEWS_DB=6_final.odb VIEWS_SPEF=6_final.spef VIEWS_CORNER=SS|TT|FF VIEWS_OUT=dir <tool> views.tcl
+#        VIEWS_MODE=func|shift in place of VIEWS_CORNER writes that mode's constraints, at SS
 # With several corners loaded, a timing model takes the slow corner's clock-to-output
 # into the fast view, which hides hold at the ISP top, so each corner runs alone. The
 # SLVT and LVT cells of the kit, the SRAM's single view and the PLL's view of the
@@ -8,14 +9,21 @@
 # abstract comes with the slow corner's session, and scripts/port_arcs.tcl gives each
 # model its port arcs.
 set project [file dirname [file dirname [file normalize [info script]]]]
-foreach name {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_OUT} {
+foreach name {VIEWS_DB VIEWS_SPEF VIEWS_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "Error: $name is not set"
         exit 1
     }
 }
-set corner $::env(VIEWS_CORNER)
-if {$corner ni {SS TT FF}} {
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
+set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
+if {$mode ne ""} {
+    if {$mode ni {func shift} || $corner ne ""} {
+        puts "Error: VIEWS_MODE is $mode, not func or shift, or comes with VIEWS_CORNER"
+        exit 1
+    }
+    set corner SS
+} elseif {$corner ni {SS TT FF}} {
     puts "Error: VIEWS_CORNER is $corner, not one of SS, TT and FF"
     exit 1
 }
@@ -38,7 +46,22 @@ foreach library $libraries {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $views/isp_pll_$corner.lib
 
+# hand-off constraints
+# The constraints of each mode as the timer holds them, with every port delay and
+# reference pin resolved, so that they stand without the sign-off installation's
+# file that they source.
 set ::clock_tree_built 1
+if {$mode ne ""} {
+    # the driving cell of the inputs
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*] 0]
+    read_sdc $project/constraints/isp_cac_$mode.sdc
+    read_spef $::env(VIEWS_SPEF)
+    report_checks -path_delay min_max -group_path_count 1 -format end
+    write_sdc -no_timestamp $out/isp_cac_$mode.sdc
+    puts "views: wrote $out/isp_cac_$mode.sdc"
+    exit 0
+}
+
 set ::timing_view 1
 read_sdc $project/constraints/isp_cac_func.sdc
 read_spef $::env(VIEWS_SPEF)
