@@ -102,31 +102,38 @@ include $(TOOLS_DIR)/equiv.mk
 include $(TOOLS_DIR)/sim.mk
 
 # hand-off views
-# The routed block's GDS, netlist, SPEF and written constraints, its LEF abstract, and
-# one Liberty timing view and one file of clock latencies per corner, each corner in a
-# session of its own.
+# The routed block's GDS, netlist and SPEF, its constraints of both modes as the timer
+# holds them, its LEF abstract, and one Liberty timing view and one file of clock
+# latencies per corner, each corner and each mode in a session of its own.
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 VIEWS_CORNERS = SS TT FF
+VIEWS_MODES = func shift
+VIEWS_RUN = VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_OUT=$(HANDOFF_DIR) \
+    VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/flow/views.tcl
 
 .PHONY: views
 views: $(FLOW_FINAL_DEF)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for corner in $(VIEWS_CORNERS); do \
-	    VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_CORNER=$$corner \
-	    VIEWS_OUT=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) \
-	    $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    VIEWS_CORNER=$$corner $(VIEWS_RUN) > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	    for view in clocks lib; do \
 	        grep -q "views: wrote $(HANDOFF_DIR)/isp_cac_$$corner.$$view" $(HANDOFF_DIR)/views_$$corner.log \
 	            || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	    done; \
+	    grep "views: port arcs" $(HANDOFF_DIR)/views_$$corner.log; \
+	done
+	for mode in $(VIEWS_MODES); do \
+	    VIEWS_MODE=$$mode $(VIEWS_RUN) > $(HANDOFF_DIR)/views_$$mode.log 2>&1 \
+	        && grep -q "views: wrote $(HANDOFF_DIR)/isp_cac_$$mode.sdc" $(HANDOFF_DIR)/views_$$mode.log \
+	        || { tail -20 $(HANDOFF_DIR)/views_$$mode.log; exit 1; }; \
+	    ! grep -n "^source" $(HANDOFF_DIR)/isp_cac_$$mode.sdc || exit 1; \
 	done
 	test -s $(HANDOFF_DIR)/isp_cac.lef
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/isp_cac.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/isp_cac.v
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/isp_cac.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(HANDOFF_DIR)/isp_cac.sdc
 	cp $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll.v $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_TT.lib \
 	    $(VIEWS_DIR)/isp_pll_FF.lib $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
