@@ -4,6 +4,7 @@ PROJECT_DIR ?= $(patsubst %/,%,$(dir $(TOOLS_DIR)))
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
 
 # sources may come from another checkout for a trial run
 SOURCE_DIR ?= $(PROJECT_DIR)
@@ -137,3 +138,43 @@ views: $(FLOW_FINAL_DEF)
 	cp $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll.v $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_TT.lib \
 	    $(VIEWS_DIR)/isp_pll_FF.lib $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# timing abstract against the routed block
+# Reads what make views wrote. Every session runs even when one before it fails.
+ABSTRACT_DIR = $(PROJECT_DIR)/build/abstract
+ABSTRACT_CORNERS = SS FF
+ABSTRACT_RUN = ABSTRACT_HANDOFF=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) -exit -no_init -threads 4 \
+    $(PROJECT_DIR)/scripts/check_abstract.tcl
+ABSTRACT_LINES = "^(abstract: (SS|TT|FF)|group |pixel |axi |pass |scan |strap |not compared|FAIL |Error)"
+ABSTRACT_BAD_PIN = s_axis_tdata[3]
+
+.PHONY: check-abstract check-abstract-bad
+check-abstract:
+	rm -rf $(ABSTRACT_DIR)
+	mkdir -p $(ABSTRACT_DIR)
+	@status=0; \
+	for corner in $(ABSTRACT_CORNERS); do \
+	    for view in model netlist; do \
+	        ABSTRACT_VIEW=$$view ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(ABSTRACT_DIR) $(ABSTRACT_RUN) \
+	            > $(ABSTRACT_DIR)/$${view}_$$corner.log 2>&1 || status=1; \
+	        grep -E $(ABSTRACT_LINES) $(ABSTRACT_DIR)/$${view}_$$corner.log || true; \
+	    done; \
+	done; \
+	echo "check-abstract: exit $$status"; exit $$status
+
+# The same check on the slow model without one setup arc must fail on that port.
+check-abstract-bad:
+	rm -rf $(ABSTRACT_DIR)/bad
+	mkdir -p $(ABSTRACT_DIR)/bad
+	$(PYTHON) $(PROJECT_DIR)/scripts/drop_arc.py $(HANDOFF_DIR)/isp_cac_SS.lib '$(ABSTRACT_BAD_PIN)' setup_rising \
+	    $(ABSTRACT_DIR)/bad/isp_cac_SS.lib
+	@ABSTRACT_MODEL=$(ABSTRACT_DIR)/bad/isp_cac_SS.lib ABSTRACT_VIEW=model ABSTRACT_CORNER=SS \
+	    ABSTRACT_OUT=$(ABSTRACT_DIR)/bad $(ABSTRACT_RUN) > $(ABSTRACT_DIR)/bad/model_SS.log 2>&1 \
+	    || { tail -20 $(ABSTRACT_DIR)/bad/model_SS.log; exit 1; }; \
+	ABSTRACT_MODEL=$(ABSTRACT_DIR)/bad/isp_cac_SS.lib ABSTRACT_VIEW=netlist ABSTRACT_CORNER=SS \
+	    ABSTRACT_OUT=$(ABSTRACT_DIR)/bad $(ABSTRACT_RUN) > $(ABSTRACT_DIR)/bad/netlist_SS.log 2>&1 \
+	    && status=0 || status=$$?; \
+	grep -E $(ABSTRACT_LINES) $(ABSTRACT_DIR)/bad/netlist_SS.log || true; \
+	echo "check-abstract-bad: slow model without the setup arc of $(ABSTRACT_BAD_PIN), exit $$status"; \
+	test $$status -eq 1 \
+	    && grep -qF "FAIL $(ABSTRACT_BAD_PIN): no setup slack with the model" $(ABSTRACT_DIR)/bad/netlist_SS.log
