@@ -20,6 +20,7 @@ help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make signoff     the whole flow to GDS, the sign-off command, the project's own checks and the views"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
+	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state
@@ -60,8 +61,9 @@ check-slvt: place
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
 # whole sign-off from the committed files: the flow to GDS, the sign-off command, the
-# project's own checks that the command does not make, and the hand-off views. Every
-# step runs even when one before it fails, and the target fails if any failed.
+# project's own checks that the command does not make, the hand-off views and the check
+# of their timing models. Every step runs even when one before it fails, and the target
+# fails if any failed.
 # SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, after a
 # change of layout that moves them.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.odb.def
@@ -75,6 +77,7 @@ signoff: finish four-state check-floorplan check-slvt
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(abspath build/scan/final) || status=1; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF) || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) check-abstract || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
