@@ -10,84 +10,219 @@ the design in *isp_cac specification*.
 Hand-off views
 --------------
 
+``make views`` writes every view into ``build/handoff`` from the routed block,
+and ``make signoff`` runs it after the sign-off run. Each timing model and each
+mode's constraints come from a session of their own.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
+   * - ``isp_cac.gds``
      - the routed block merged with the kit cells and SRAM views. The PLL is
        a black box, and its layout comes from the analog team.
-   * - LEF
+   * - ``isp_cac.lef``
      - outline, pins in their final positions, routing obstructions, supply
        pins ``VDD`` and ``VSS`` on M9 and the PLL supply pins ``VDDA`` and
        ``VSSA``
-   * - Liberty
-     - block timing model for each corner (SS, TT, FF), each written with that
-       corner alone loaded and without a driving cell at the inputs
-   * - netlist
+   * - ``isp_cac.v``
      - the routed Verilog netlist with stitched scan chains
-   * - SPEF
+   * - ``isp_cac.spef``
      - parasitics of the routed block
-   * - SDC
-     - the constraints of the ``func`` mode as the layout wrote them; the
-       repository holds those of the ``func`` and ``shift`` modes
-   * - timing abstract
-     - the Liberty models for the port timing, and for each corner a file of
-       the clock latencies that the ISP top needs (``isp_clk`` and
-       ``axil_aclk`` at their pins, and the mean arrival at each tree's flops)
-   * - PLL views
-     - LEF, Liberty for SS, TT and FF and a Verilog stub of ``isp_pll``
+   * - ``isp_cac_func.sdc``
+     - the constraints of the ``func`` mode as the timer holds them on the
+       routed block at SS, every port delay with its reference register named
+   * - ``isp_cac_shift.sdc``
+     - the same for the ``shift`` mode
+   * - ``isp_cac_SS.lib``, ``isp_cac_TT.lib``, ``isp_cac_FF.lib``
+     - the block's timing model at each corner, written with that corner alone
+       loaded and without a driving cell at the inputs (section "Timing
+       models")
+   * - ``isp_cac_SS.clocks``, ``isp_cac_TT.clocks``, ``isp_cac_FF.clocks``
+     - the arrival at the ``isp_clk`` and ``axil_aclk`` pins, early and late,
+       and the mean arrival at the flops of each tree, in ps after
+       ``u_pll/CLKOUT``, in the ``func`` mode
+   * - ``isp_pll.lef``, ``isp_pll.v``, ``isp_pll_SS.lib``, ``isp_pll_TT.lib``,
+       ``isp_pll_FF.lib``
+     - LEF, Verilog stub and Liberty of ``isp_pll``
+   * - ``views_SS.log`` and the like
+     - the log of each session
 
-All of them are built by ``make views`` into ``build/handoff``, and by
-``make signoff`` after the sign-off run.
+The constraint files of the repository source a file of the sign-off
+installation for the port budgets, so the ISP top takes the two written files
+instead. Their reference registers were chosen with the slow corner alone loaded.
+
+Timing models
+-------------
+
+Every signal port that reaches a check inside the block has its arcs against the
+clock pin that its neighbor uses. Inputs carry a setup and a hold check, and
+outputs an early and a late clock-to-output delay. The tables run over the
+transition at the pin and the load on it, and those on ``fabric_clk`` also over
+that clock's transition. The three corners hold the same arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - ports
+     - arcs
+     - against
+   * - pixel input
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``m_axis_tready``
+     - setup, hold
+     - ``isp_clk``
+   * - pixel output
+     - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tuser``,
+       ``m_axis_tlast``, ``s_axis_tready``
+     - clock-to-output, early and late
+     - ``isp_clk``
+   * - AXI4-Lite input
+     - ``s_axil_awaddr[7:2]``, ``s_axil_araddr[7:2]``, ``s_axil_awvalid``,
+       ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``,
+       ``s_axil_bready``, ``s_axil_arvalid``, ``s_axil_rready``
+     - setup, hold
+     - ``axil_aclk``
+   * - AXI4-Lite output
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bresp[1:0]``,
+       ``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rdata[31:0]``,
+       ``s_axil_rresp[1:0]``, ``s_axil_rvalid``
+     - clock-to-output, early and late
+     - ``axil_aclk``
+   * - pass-through input
+     - ``ptn_data[255:0]``, ``ptn_strb[31:0]``, ``ptn_valid``, ``ptn_rst_n``,
+       ``pts_credit``
+     - setup, hold
+     - ``fabric_clk``
+   * - pass-through output
+     - ``pts_data[255:0]``, ``pts_strb[31:0]``, ``pts_valid``, ``ptn_credit``
+     - clock-to-output, early and late
+     - ``fabric_clk``
+   * - scan chain 0 (core)
+     - ``scan_in[0]``, ``scan_out[0]``
+     - setup and hold, clock-to-output
+     - ``isp_clk``
+   * - scan chain 1 (AXI)
+     - ``scan_in[1]``, ``scan_out[1]``
+     - setup and hold, clock-to-output
+     - ``axil_aclk``
+   * - scan chain 2 (fabric)
+     - ``scan_in[2]``, ``scan_out[2]``
+     - setup and hold, clock-to-output
+     - ``fabric_clk``
+   * - fabric clock
+     - ``fabric_clk``
+     - clock tree delay, pulse width, period
+     - ``fabric_clk``
+   * - PLL reference
+     - ``pll_ref_clk``
+     - clock tree delay
+     - none
+   * - no arc
+     - ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``
+     - none, the byte address bits have no load inside the block
+     -
+   * - no arc
+     - ``pll_refdiv``, ``pll_fbdiv``, ``pll_postdiv``
+     - none, the straps reach only the PLL, whose view has no check on them
+     -
+   * - no arc
+     - ``core_rst_n``, ``axil_aresetn``
+     - none, both are asynchronous and pass a synchronizer inside, whose wire
+       the block bounds itself
+     -
+   * - no arc
+     - ``test_mode``, ``scan_en``, ``scan_clk``, ``isp_clk``, ``axil_aclk``
+     - none, held or stopped in the ``func`` mode, or clock sources at the top
+     -
+
+Each scan chain's ports go with the tree that clocks the chain. In the ``shift``
+mode ``isp_clk`` and ``axil_aclk`` carry ``scan_clk``, so the tester's registers
+count from the same pins in both modes, while an arc against ``isp_clk`` could not
+describe chain 1, whose flops capture on the 500 MHz AXI clock. The models are
+those of the ``func`` mode, with ``scan_en`` held low, where the scan inputs
+still reach the flops' scan pins. The ``shift`` mode has no model of its own.
+
+Each arc counts from the arrival of its clock at the pin, and holds the block's
+derates and the pessimism removed on the common clock path inside the block, but
+no clock uncertainty. The models written before run ``abstract-236beda`` held
+arcs only for the pass-through ports and ``scan_in[2]`` and ``scan_out[2]``, and
+those without the block's derates, because the model writer times only clocks
+that start at a port.
 
 Clocks at the ISP top
 ---------------------
 
 The neighboring ISP stages run on ``clk_core``, which the block forwards on
 ``isp_clk`` from a tap right after its test clock mux. The latency from
-``u_pll/CLKOUT`` to the ``isp_clk`` pin is limited to about 70 ps. The routed
-layout of commit 236beda gives 67.2 ps at SS from the clock tree script, and the
-hand-off views' latency files give, as the late arrival at the pin's driver:
+``u_pll/CLKOUT`` to the ``isp_clk`` pin is limited to about 70 ps, and the clock
+tree script reads 67.2 ps at SS on the routed layout of commit 236beda (run
+``signoff-236beda``). The latency files of run ``abstract-236beda`` on the same
+layout give, with 5 fF on each forwarded pin:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``isp_clk``
-     - ``axil_aclk``
+     - ``isp_clk``, early / late
+     - ``axil_aclk``, early / late
      - mean over the core flops
      - mean over the AXI flops
+     - neighbors' tree insertion
    * - SS
-     - 66.2 ps
-     - 326.3 ps
+     - 57.4 / 66.9 ps
+     - 280.4 / 327.0 ps
      - 297.0 ps
      - 287.9 ps
+     - 230.1 ps
    * - TT
-     - 49.0 ps
-     - 253.0 ps
+     - 42.8 / 49.7 ps
+     - 218.5 / 253.7 ps
      - 229.6 ps
      - 225.4 ps
+     - 179.9 ps
    * - FF
-     - 39.5 ps
-     - 213.8 ps
+     - 34.7 / 40.1 ps
+     - 185.4 / 214.5 ps
      - 193.6 ps
      - 192.7 ps
+     - 153.5 ps
 
-The block's Liberty models carry no arc for these clocks, since they start at
-the PLL inside the block; the latency files (``isp_cac_SS.clocks`` and its TT and
-FF twins) stand beside the models for that reason.
+The ISP top times the block with its model as follows:
 
-The ISP top roots the trees of the neighboring stages at ``isp_clk`` and
-builds them to an insertion delay equal to that port register arrival minus
-the ``isp_clk`` latency, about 230 ps at SS on this layout. Both sides of each pixel
-port then see the same edge, which the pixel budgets assume (450 ps outside
-the block at the input, 400 ps at the output). In shift mode ``isp_clk``
-carries ``scan_clk``.
+- It creates the block's clocks on the instance's pins: a 1,000 ps clock on
+  ``isp_clk`` and a 2,000 ps clock on ``axil_aclk`` that rises at 0 and falls at
+  500 ps, both propagated. Each takes the pin's early and late arrival from the
+  latency file of the corner as its source latency. The arcs leave that latency
+  out, so it is counted once.
+- It drives ``fabric_clk`` from its own fabric clock as usual. The arcs of the
+  pass-through ports count from that clock's arrival at the block's pin.
+- It sets the instance's cell delay derates to 1.0, because the arcs already hold
+  the block's 5% derates, and keeps its own derates for everything else.
+- It roots the trees of the neighboring stages at ``isp_clk`` and builds them to
+  the insertion delay of the table, the mean arrival at the core flops less the
+  late ``isp_clk`` latency. Both sides of each pixel port then see the same edge,
+  which the pixel budgets assume (450 ps outside the block at the input, 400 ps at
+  the output). In shift mode ``isp_clk`` carries ``scan_clk``.
+- It loads each forwarded pin with about 5 fF, such as one clock buffer and its
+  wire, because the latencies and arcs hold for that load. The pin's arrival
+  moves with its load, by 2.8 ps per fF on ``axil_aclk`` and 0.5 ps per fF on
+  ``isp_clk`` at SS (1.3 and 0.3 at FF), and the model cannot follow it.
 
 The AXI4-Lite master is clocked by ``axil_aclk`` (500 MHz, 25% duty), and the
 1.0 ns AXI4-Lite budget outside the block counts against that pin.
+
+Timed so in a top with a register on every port, the SS and FF models gave each
+port's setup and hold slack within 1.5 ps of the routed netlist on the
+pass-through, scan and output ports, and within 5 ps on the pixel and AXI4-Lite
+inputs but for the AXI4-Lite write data bits whose wire inside the block is
+longest (run ``abstract-236beda``). A Liberty pin holds that wire as a lumped
+capacitance, so the model reads those inputs up to 7 ps worse for setup and up to
+6 ps better for hold than the routed block, depending on the top's driver. The ISP
+top must keep 6 ps of hold margin at the pixel and AXI4-Lite inputs for that
+reason.
 
 Two instances
 -------------
