@@ -133,3 +133,12 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,445 (cell area)
      - signoff_second.rst
+   * - abstract-236beda
+     - hand-off views and their check against the routed netlist, on the build of signoff-236beda
+     - as signoff-236beda; models within 6.0 ps of the netlist, one port over 5 ps at SS and two at FF
+     - as signoff-236beda
+     - as signoff-236beda; models up to 4.0 ps optimistic at the inputs
+     - not run
+     - not run
+     - as signoff-236beda
+     - abstract.rst
