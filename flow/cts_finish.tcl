@@ -195,6 +195,28 @@ source [file join [file dirname [file normalize [info script]]] scan_order.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC_FILE)
 estimate_parasitics -placement
+
+# endpoints that the hold repair will take on, by kind
+set hold_kinds [dict create "scan input" 0 "SRAM" 0 "output port" 0 "functional, from a port" 0 "functional" 0]
+foreach end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+    set end_pin [$end pin]
+    set start_pin [get_property $end startpoint]
+    set end_name [get_full_name $end_pin]
+    if {[string match */SI $end_name]} {
+        set kind "scan input"
+    } elseif {[string match *u_ram_* $end_name] || [string match *u_ram_* [get_full_name $start_pin]]} {
+        set kind "SRAM"
+    } elseif {[$end_pin is_top_level_port]} {
+        set kind "output port"
+    } elseif {[$start_pin is_top_level_port]} {
+        set kind "functional, from a port"
+    } else {
+        set kind "functional"
+    }
+    dict incr hold_kinds $kind
+}
+puts "hold: before repair, endpoints below $::env(HOLD_SLACK_MARGIN) ps by kind: [join [lmap {kind count} $hold_kinds {format {%s %d} $kind $count}] {, }]"
 repair_timing_helper
 detailed_placement
 check_placement -verbose
