@@ -15,9 +15,12 @@ module isp_cac_tb;
   localparam int MAX_ERRORS = 30;
   localparam real STALL_LIMIT_NS = 5000.0;
   localparam int AXIL_TIMEOUT_CYCLES = 200;
-  // A COMMIT or staged write accepted this many core cycles before a start of frame must reach that frame.
-  // The crossing into the core clock is synchronous and takes a few cycles, so eight leaves margin.
-  localparam int COMMIT_SURE_CYCLES = 8;
+  // Core cycles from the handshake of a register write to the input handshake of a start of frame that meets
+  // the write in one core cycle, with the input idle. A write is performed on the next clk_axil edge and its
+  // strobe to the core follows that edge. A start of frame is decided in the cycle after its handshake and
+  // copies the staged set on the second edge after it.
+  localparam int MEET_COMMIT = 1;
+  localparam int MEET_STAGED = 0;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -2088,8 +2091,30 @@ module isp_cac_tb;
 
   function automatic int edge_phase(input realtime edge_time);
     longint cycles;
-    cycles = longint'((edge_time - axil_rise_time) / core_period_ns + 64.5) - 64;
+    cycles = longint'((edge_time - axil_rise_time) / core_period_ns);
     return cycles % 2 == 0 ? 0 : 1;
+  endfunction
+
+  // meeting trials
+  // Each trial is named for the probe run, which watches inside the design for the cycle where both requests
+  // act. A trial is aimed when its requests should act in one core cycle.
+  string meeting_kind = "";
+  int meeting_trial = -1;
+  bit meeting_aims[$];
+
+  function automatic void begin_trial(input string kind);
+    meeting_trial++;
+    meeting_kind = kind;
+    meeting_aims.push_back(1'b0);
+  endfunction
+
+  function automatic void end_trial(input bit aimed);
+    meeting_aims[meeting_trial] = aimed;
+    meeting_kind = "";
+  endfunction
+
+  function automatic longint cycles_between(input realtime earlier, input realtime later);
+    return longint'((later - earlier) / core_period_ns);
   endfunction
 
   // A COMMIT write lands close to a start of frame. CTRL.COMMIT read afterwards tells whether that frame took the new width.
@@ -2110,6 +2135,7 @@ module isp_cac_tb;
     push_beat(random_beat(), 1'b1, 1'b0, gate, 1'b1);
     model_defer_geometry = 1'b1;
     frame = frames_started;
+    begin_trial("commit");
     @(posedge axil_aclk);
     #(CONTROL_NS);
     fork
@@ -2128,12 +2154,11 @@ module isp_cac_tb;
     wait (frames_started > frame);
     wait_axil(2);
     axil_read(ADDR_CTRL, data, response);
-    distance = longint'((last_sof_time - write_accept_time) / core_period_ns + 1000.5) - 1000;
-    if (distance <= 0 && !data[2]) begin
-      fail("commit", $sformatf("COMMIT accepted %0d cycles after the start of frame was taken by that frame", -distance));
-    end
-    if (distance >= COMMIT_SURE_CYCLES && data[2]) begin
-      fail("commit", $sformatf("COMMIT accepted %0d cycles before the start of frame is still pending", distance));
+    distance = cycles_between(write_accept_time, last_sof_time);
+    end_trial(distance == MEET_COMMIT);
+    if (data[2] !== (distance <= MEET_COMMIT)) begin
+      fail("commit", $sformatf("start of frame %0d core cycles after the COMMIT write: CTRL.COMMIT reads %0d, expected %0d",
+        distance, data[2], distance <= MEET_COMMIT));
     end
     if (data[2]) begin
       outcome_old++;
@@ -2171,6 +2196,7 @@ module isp_cac_tb;
     push_frame(24, 12, gate, FRAME_TRUNCATED, 1);
     model_defer_geometry = 1'b1;
     frame = frames_started;
+    begin_trial("staged");
     @(posedge axil_aclk);
     #(CONTROL_NS);
     fork
@@ -2190,13 +2216,11 @@ module isp_cac_tb;
     wait_source_empty();
     wait_core(8);
     axil_read(ADDR_STATUS, data, response);
-    distance = longint'((last_sof_time - write_accept_time) / core_period_ns + 1000.5) - 1000;
+    distance = cycles_between(write_accept_time, last_sof_time);
+    end_trial(distance == MEET_STAGED);
     took = data[9] ? 16 : 24;
-    if (distance <= 0 && took == 16) begin
-      fail("commit", $sformatf("WIDTH written %0d cycles after the start of frame reached that frame", -distance));
-    end
-    if (distance >= COMMIT_SURE_CYCLES && took == 24) begin
-      fail("commit", $sformatf("WIDTH written %0d cycles before the start of frame was not copied", distance));
+    if ((took == 16) !== (distance > MEET_STAGED)) begin
+      fail("commit", $sformatf("start of frame %0d core cycles after the WIDTH write: the frame took width %0d", distance, took));
     end
     if (took == 16) begin
       outcome_new++;
