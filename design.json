@@ -76,7 +76,7 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=joint_reset",
-      "+test=fabric",
+      "+test=meetings",
       "+test=identity",
       "+test=commit",
       "+test=fade"

@@ -15,12 +15,15 @@ module isp_cac_tb;
   localparam int MAX_ERRORS = 30;
   localparam real STALL_LIMIT_NS = 5000.0;
   localparam int AXIL_TIMEOUT_CYCLES = 200;
-  // Core cycles from the handshake of a register write to the input handshake of a start of frame that meets
-  // the write in one core cycle, with the input idle. A write is performed on the next clk_axil edge and its
-  // strobe to the core follows that edge. A start of frame is decided in the cycle after its handshake and
-  // copies the staged set on the second edge after it.
+  // Core cycles from the handshake of a register access to the input handshake of a beat whose effect meets
+  // that access in one core cycle, with the input idle. A write is performed on the next clk_axil edge and its
+  // strobe to the core follows that edge, and a read takes its data on that edge. A beat is decided in the cycle
+  // after its handshake, and its error bit or the copy of its start of frame follows on the second edge.
+  localparam int MEET_CLEAR = 1;
+  localparam int MEET_READ = 0;
   localparam int MEET_COMMIT = 1;
   localparam int MEET_STAGED = 0;
+  localparam int MEET_ENABLE = 2;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h04;
@@ -294,7 +297,7 @@ module isp_cac_tb;
       pll_refdiv = 6'd63;
       pll_fbdiv = 12'd3780;
       pll_postdiv = 3'd6;
-    end else if (name inside {"sizes", "axil", "axil_reset", "fabric", "fade"}) begin
+    end else if (name inside {"sizes", "axil", "axil_reset", "meetings", "fade"}) begin
       pll_refdiv = 6'd9;
       pll_fbdiv = 12'd630;
       pll_postdiv = 3'd7;
@@ -708,6 +711,7 @@ module isp_cac_tb;
   real offered_ns = 0.0;
   realtime last_progress_time = 0.0;
   realtime last_sof_time = 0.0;
+  realtime last_beat_time = 0.0;
   realtime first_input_time = 0.0;
   realtime last_output_time = 0.0;
 
@@ -842,6 +846,7 @@ module isp_cac_tb;
         if (core_reset_edges == 0 && model_waiting && !model_dropping && s_axis_tuser) begin
           last_sof_time = core_rise_time + core_period_ns;
         end
+        last_beat_time = core_rise_time + core_period_ns;
         beat.data = s_axis_tdata;
         beat.user = s_axis_tuser;
         beat.last = s_axis_tlast;
@@ -1070,7 +1075,8 @@ module isp_cac_tb;
     if (s_axil_rvalid && s_axil_rready) begin
       reads_answered++;
     end
-    if (!axil_aresetn) begin
+    // a response may still show until the outputs close, and is lost from then on
+    if (axil_reset_edges >= RESET_CLOSE_EDGES) begin
       writes_addressed = writes_answered;
       writes_with_data = writes_answered;
       reads_addressed = reads_answered;
@@ -2407,6 +2413,299 @@ module isp_cac_tb;
     end
   endtask
 
+  // Starts a register access two clk_axil cycles from now and opens the gate of the next source beat, so that
+  // the beat is handshaken offset core cycles after the access. The offset seen at the ports comes back.
+  task automatic aim_access(input int kind, input logic [7:0] address, input logic [31:0] data, input bit check,
+                            input int gate, input int offset, output int id, output int seen);
+    longint beats;
+    realtime beat_time;
+    beats = accepted_beats;
+    @(posedge axil_aclk);
+    #(CONTROL_NS);
+    fork
+      begin
+        repeat (2) @(posedge axil_aclk);
+        #(CONTROL_NS);
+        id = axil_submit(kind, address, data, 4'hF, 0, 1'b1, check, -1);
+      end
+      begin
+        repeat (5 + offset) @(posedge isp_clk);
+        #(CONTROL_NS);
+        open_gate(gate);
+        wait (accepted_beats > beats);
+        beat_time = last_beat_time;
+      end
+    join
+    wait (axil_completed > id);
+    seen = cycles_between(kind == REQUEST_READ ? read_accept_time : write_accept_time, beat_time);
+    if (seen != offset) begin
+      fail("meeting", $sformatf("%s: beat aimed %0d core cycles after the access came %0d after it", meeting_kind, offset,
+        seen));
+    end
+  endtask
+
+  // A W1C write of ERR_NO_SOF meets the beat without tuser that sets it again. The bit is set beforehand, so it
+  // ends at 1 only where the event comes in the cycle of the clear or later.
+  task automatic clear_race(input int offset);
+    int gate;
+    int id;
+    int seen;
+    bit expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    push_loose_beats(1, 0);
+    wait_source_empty();
+    expect_sticky(ERR_NO_SOF);
+    gate = new_gate();
+    push_loose_beats(1, gate);
+    begin_trial("clear");
+    aim_access(REQUEST_WRITE, ADDR_STATUS, ERR_NO_SOF, 1'b1, gate, offset, id, seen);
+    wait_core(4);
+    axil_read(ADDR_STATUS, data, response);
+    end_trial(seen == MEET_CLEAR);
+    expected = seen >= MEET_CLEAR;
+    $display("NOTE clear: beat %0d core cycles after the W1C write, ERR_NO_SOF reads %0d", seen, data[12]);
+    if (data[12] !== expected) begin
+      fail("clear", $sformatf("beat %0d core cycles after the W1C write: ERR_NO_SOF reads %0d, expected %0d", seen, data[12],
+        expected));
+    end
+    expected_sticky[12] = expected;
+  endtask
+
+  // The same on ERR_SHORT_LINE, with the short last beat of line 3 held at a gate. The frame before sets the bit.
+  task automatic clear_line_race(input int offset);
+    int gate;
+    int id;
+    int seen;
+    bit expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    push_frame(16, 12, 0, FRAME_SHORT_LINE, 1, 5);
+    gate = new_gate();
+    push_frame(16, 12, 0, FRAME_SHORT_LINE, 3, 5);
+    source_queue[source_queue.size() - 8 * 8 - 1].gate = gate;
+    wait_source_at_gate(gate);
+    wait_core(8);
+    expect_sticky(ERR_SHORT_LINE);
+    begin_trial("clear");
+    aim_access(REQUEST_WRITE, ADDR_STATUS, ERR_SHORT_LINE, 1'b1, gate, offset, id, seen);
+    wait_core(4);
+    axil_read(ADDR_STATUS, data, response);
+    end_trial(seen == MEET_CLEAR);
+    expected = seen >= MEET_CLEAR;
+    $display("NOTE clear: short line end %0d core cycles after the W1C write, ERR_SHORT_LINE reads %0d", seen, data[8]);
+    if (data[8] !== expected) begin
+      fail("clear", $sformatf("short line end %0d core cycles after the W1C write: ERR_SHORT_LINE reads %0d, expected %0d",
+        seen, data[8], expected));
+    end
+    expected_sticky[8] = expected;
+    wait_drain();
+  endtask
+
+  // A read of STATUS meets the event that sets ERR_NO_SOF. The read shows the bit only where it was set before
+  // the clk_axil edge that takes the read data, and the next read shows it in every case.
+  task automatic read_race(input int offset);
+    int gate;
+    int id;
+    int seen;
+    bit expected;
+    logic [31:0] data;
+    axil_write(ADDR_STATUS, ERR_NO_SOF);
+    expect_sticky(32'h0);
+    gate = new_gate();
+    push_loose_beats(1, gate);
+    begin_trial("read");
+    aim_access(REQUEST_READ, ADDR_STATUS, 32'h0, 1'b0, gate, offset, id, seen);
+    end_trial(seen == MEET_READ);
+    data = axil_result_data[id];
+    expected = seen < MEET_READ;
+    $display("NOTE read: beat %0d core cycles after the STATUS read, ERR_NO_SOF reads %0d", seen, data[12]);
+    if (data[12] !== expected) begin
+      fail("read", $sformatf("beat %0d core cycles after the STATUS read: ERR_NO_SOF reads %0d, expected %0d", seen, data[12],
+        expected));
+    end
+    wait_core(4);
+    expect_sticky(ERR_NO_SOF);
+  endtask
+
+  // A write of ENABLE = 0 meets the start of frame that waits at the input. The frame starts where its start is
+  // decided in the strobe's cycle or before, and otherwise waits, with at most one more beat taken, until ENABLE
+  // is set again.
+  task automatic enable_race(input int offset);
+    int gate;
+    int id;
+    int seen;
+    bit expected;
+    bit started;
+    longint beats;
+    gate = new_gate();
+    push_frame(16, 12, gate);
+    beats = accepted_beats;
+    begin_trial("enable");
+    aim_access(REQUEST_WRITE, ADDR_CTRL, 32'h0, 1'b1, gate, offset, id, seen);
+    wait_core(24);
+    end_trial(seen == MEET_ENABLE);
+    started = accepted_beats - beats > 2;
+    expected = seen <= MEET_ENABLE;
+    $display("NOTE enable: start of frame %0d core cycles after the write of ENABLE = 0, %0d beats taken", seen,
+      accepted_beats - beats);
+    if (started && !expected) begin
+      fail("enable", $sformatf("start of frame %0d core cycles after the write of ENABLE = 0: the frame ran", seen));
+    end else if (!started && expected) begin
+      fail("enable", $sformatf("start of frame %0d core cycles after the write of ENABLE = 0: the frame waited", seen));
+    end
+    axil_write(ADDR_CTRL, CTRL_ENABLE);
+    wait_drain();
+  endtask
+
+  // A second COMMIT meets the start of frame that takes a pending one, and that start copies the staged set in
+  // any case. The second commit merges with the first where its strobe comes first, and stays pending for the
+  // following start of frame where it comes in the same cycle or later. A width staged after it without a
+  // commit shows which.
+  task automatic second_commit_race(input int offset);
+    int gate;
+    int id;
+    int seen;
+    int width;
+    bit expected;
+    logic [31:0] data;
+    logic [1:0] response;
+    width = model_width == 16 ? 24 : 16;
+    axil_write(ADDR_WIDTH, width);
+    axil_write(ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT);
+    wait_axil(4);
+    gate = new_gate();
+    push_frame(width, 12, gate);
+    begin_trial("commit");
+    aim_access(REQUEST_WRITE, ADDR_CTRL, CTRL_ENABLE | CTRL_COMMIT, 1'b1, gate, offset, id, seen);
+    wait_axil(2);
+    axil_read(ADDR_CTRL, data, response);
+    end_trial(seen == MEET_COMMIT);
+    expected = seen <= MEET_COMMIT;
+    $display("NOTE commit: start of frame %0d core cycles after a second COMMIT, CTRL.COMMIT reads %0d", seen, data[2]);
+    if (data[2] !== expected) begin
+      fail("commit", $sformatf("start of frame %0d core cycles after a second COMMIT: CTRL.COMMIT reads %0d, expected %0d",
+        seen, data[2], expected));
+    end
+    shadow_pending = expected;
+    wait_drain();
+    width = model_width == 16 ? 24 : 16;
+    axil_write(ADDR_WIDTH, width);
+    wait_axil(4);
+    push_frame(expected ? width : model_width, 12, 0);
+    wait_drain();
+    check_register(ADDR_CTRL);
+  endtask
+
+  // A write of ENABLE during a core reset answers OKAY and leaves ENABLE at 0, after the reset as well
+  task automatic enable_in_reset();
+    wait_drain();
+    core_rst_n = 1'b0;
+    wait_core(RESET_CLOSE_EDGES + 4);
+    begin_trial("reset");
+    axil_write(ADDR_CTRL, CTRL_ENABLE);
+    end_trial(1'b1);
+    shadow_register[ADDR_CTRL >> 2][0] = 1'b0;
+    enable_known_off = 1'b1;
+    check_register(ADDR_CTRL);
+    core_rst_n = 1'b1;
+    wait_core(RESET_CLOSE_EDGES + 8);
+    check_register(ADDR_CTRL);
+    axil_write(ADDR_CTRL, CTRL_ENABLE);
+    push_frame(shadow_register[ADDR_WIDTH >> 2], shadow_register[ADDR_HEIGHT >> 2], 0);
+    wait_drain();
+  endtask
+
+  // An AXI reset while a write response and read data wait for their ready. Neither arrives after the reset,
+  // and the registers return to their defaults with ENABLE kept.
+  task automatic axil_reset_in_flight();
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    @(posedge axil_aclk);
+    #(DRIVE_NS);
+    s_axil_awaddr = ADDR_CENTER_X;
+    s_axil_wdata = 32'd5;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = ADDR_COEF_RED;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    for (int cycle = 0; cycle < AXIL_TIMEOUT_CYCLES && !(address_done && data_done && read_done); cycle++) begin
+      @(negedge axil_aclk);
+      address_done = address_done || (s_axil_awvalid && s_axil_awready);
+      data_done = data_done || (s_axil_wvalid && s_axil_wready);
+      read_done = read_done || (s_axil_arvalid && s_axil_arready);
+      @(posedge axil_aclk);
+      #(DRIVE_NS);
+      s_axil_awvalid = !address_done;
+      s_axil_wvalid = !data_done;
+      s_axil_arvalid = !read_done;
+    end
+    wait_axil(4);
+    if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) begin
+      fail("axil", "the write response or read data is not waiting before the AXI reset");
+    end
+    #(CONTROL_NS);
+    axil_aresetn = 1'b0;
+    wait_axil(8);
+    @(posedge axil_aclk);
+    #(CONTROL_NS);
+    axil_aresetn = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    repeat (16) begin
+      @(negedge axil_aclk);
+      if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0) begin
+        fail("axil", "a response came for a transaction that the AXI reset cut off");
+      end
+    end
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    check_all_registers();
+  endtask
+
+  task automatic test_meetings();
+    int commit_offsets[5] = '{MEET_COMMIT - 1, MEET_COMMIT, MEET_COMMIT + 1, MEET_COMMIT + 2, MEET_COMMIT + 5};
+
+    // fabric resets against beats and credits in the pass-through stations
+    test_fabric();
+    wait_drain();
+
+    // W1C write and error event of one bit
+    for (int offset = MEET_CLEAR - 2; offset <= MEET_CLEAR + 1; offset++) begin
+      clear_race(offset);
+    end
+    axil_write(ADDR_STATUS, ERR_NO_SOF);
+    for (int offset = MEET_CLEAR - 1; offset <= MEET_CLEAR; offset++) begin
+      clear_line_race(offset);
+      axil_write(ADDR_STATUS, STICKY_MASK);
+    end
+
+    // read of STATUS and error event
+    for (int offset = MEET_READ - 2; offset <= MEET_READ + 1; offset++) begin
+      read_race(offset);
+    end
+    axil_write(ADDR_STATUS, STICKY_MASK);
+
+    // ENABLE and start of frame
+    for (int offset = MEET_ENABLE - 1; offset <= MEET_ENABLE + 2; offset++) begin
+      enable_race(offset);
+    end
+
+    // second COMMIT and start of frame
+    foreach (commit_offsets[index]) begin
+      second_commit_race(commit_offsets[index]);
+    end
+
+    // resets against register accesses
+    enable_in_reset();
+    axil_reset_in_flight();
+  endtask
+
   // Each test runs in a process of its own, which keeps the compiled bench small.
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -2453,8 +2752,8 @@ module isp_cac_tb;
 
   initial begin
     wait (test_started);
-    if (test_name == "fabric") begin
-      test_fabric();
+    if (test_name == "meetings") begin
+      test_meetings();
       test_finished = 1'b1;
     end
   end
@@ -2551,7 +2850,7 @@ module isp_cac_tb;
       join_none
     end
 
-    if (test_name inside {"errors", "axil", "core_reset", "axil_reset", "joint_reset", "fabric", "identity", "sizes"}) begin
+    if (test_name inside {"errors", "axil", "core_reset", "axil_reset", "joint_reset", "meetings", "identity", "sizes"}) begin
       test_started = 1'b1;
       wait (test_finished);
     end else if (names.size() == 0) begin
