@@ -13,7 +13,7 @@ SIM_MODELS = tb/cell_models.sv tb/fakeram_256x64_model.sv tb/isp_pll_model.sv
 FOURSTATE_DIR = $(PROJECT_DIR)/build/fourstate
 FOURSTATE_BENCH = tests/fourstate/fourstate_tb.sv
 
-.PHONY: four-state four-state-bad scan-flush scan-flush-bad
+.PHONY: four-state four-state-bad meeting-probe meeting-probe-bad meetings-bad scan-flush scan-flush-bad
 
 # four-state reset run on the RTL
 four-state:
@@ -34,6 +34,53 @@ four-state-bad:
 	cd $(PROJECT_DIR) && ! $(FOURSTATE_SIM) -f $(FOURSTATE_BAD_DIR)/files.f --top fourstate_tb --seed $(SIM_SEED) \
 	    > $(FOURSTATE_BAD_DIR)/four-state.log 2>&1
 	grep 's_axil_bvalid is x after its domain left reset' $(FOURSTATE_BAD_DIR)/four-state.log
+
+# meeting probe
+# The sign-off bench with a second top that watches inside the design. Every meeting trial of
+# the tests below must meet in one core cycle where the bench aims it, and nowhere else.
+PROBE_DIR = $(PROJECT_DIR)/build/probe
+PROBE_BENCH = tb/isp_cac_tb.sv tests/probe/meeting_probe.sv
+PROBE_TESTS = axil meetings
+PROBE_SIM = $(FOURSTATE_SIM) --top isp_cac_tb --top meeting_probe --seed $(SIM_SEED)
+
+meeting-probe:
+	@mkdir -p $(PROBE_DIR)
+	@printf '%s\n' $(DESIGN_RTL) $(SIM_MODELS) $(PROBE_BENCH) > $(PROBE_DIR)/files.f
+	cd $(PROJECT_DIR) && for test in $(PROBE_TESTS); do \
+	    $(PROBE_SIM) -f $(PROBE_DIR)/files.f +test=$$test > $(PROBE_DIR)/$$test.log 2>&1 \
+	        || { grep -v '^ *Time:' $(PROBE_DIR)/$$test.log | tail -20; exit 1; }; \
+	    grep -q '^BENCH PASS' $(PROBE_DIR)/$$test.log; \
+	    grep -E '^probe: [1-9][0-9]* trials, [1-9][0-9]* aimed and met, [0-9]+ apart as aimed, 0 faults' \
+	        $(PROBE_DIR)/$$test.log | sed "s/^/$$test: /"; \
+	done
+
+# The meetings test on a bench copy that aims its W1C trials one core cycle late. It passes
+# only when the probe finds an aimed trial that did not meet.
+PROBE_BAD_DIR = $(PROBE_DIR)/bad_aim
+meeting-probe-bad:
+	@rm -rf $(PROBE_BAD_DIR) && mkdir -p $(PROBE_BAD_DIR)
+	sed 's/localparam int MEET_CLEAR = 1;/localparam int MEET_CLEAR = 2;/' $(PROJECT_DIR)/tb/isp_cac_tb.sv \
+	    > $(PROBE_BAD_DIR)/isp_cac_tb.sv
+	! cmp -s $(PROJECT_DIR)/tb/isp_cac_tb.sv $(PROBE_BAD_DIR)/isp_cac_tb.sv
+	@printf '%s\n' $(DESIGN_RTL) $(SIM_MODELS) $(PROBE_BAD_DIR)/isp_cac_tb.sv tests/probe/meeting_probe.sv \
+	    > $(PROBE_BAD_DIR)/files.f
+	cd $(PROJECT_DIR) && ! $(PROBE_SIM) -f $(PROBE_BAD_DIR)/files.f +test=meetings > $(PROBE_BAD_DIR)/meetings.log 2>&1
+	grep '^probe: trial [0-9]* (clear) aimed at one core cycle, and both requests acted together in 0 cycles' \
+	    $(PROBE_BAD_DIR)/meetings.log
+
+# The meetings test on an RTL copy in which a W1C write wins over an error event of the same
+# core cycle. It passes only when the bench fails on that meeting.
+MEETINGS_BAD_DIR = $(PROBE_DIR)/bad_rtl
+meetings-bad:
+	@rm -rf $(MEETINGS_BAD_DIR) && mkdir -p $(MEETINGS_BAD_DIR)
+	cd $(PROJECT_DIR) && cp --parents $(DESIGN_RTL) $(MEETINGS_BAD_DIR)
+	sed -i 's/status_errors <= (status_errors & ~clear_now) | error_events;/status_errors <= (status_errors | error_events) \& ~clear_now;/' \
+	    $(MEETINGS_BAD_DIR)/rtl/cac_axil_regs.sv
+	! cmp -s $(PROJECT_DIR)/rtl/cac_axil_regs.sv $(MEETINGS_BAD_DIR)/rtl/cac_axil_regs.sv
+	@printf '%s\n' $(addprefix $(MEETINGS_BAD_DIR)/,$(DESIGN_RTL)) $(SIM_MODELS) tb/isp_cac_tb.sv > $(MEETINGS_BAD_DIR)/files.f
+	cd $(PROJECT_DIR) && ! $(FOURSTATE_SIM) -f $(MEETINGS_BAD_DIR)/files.f --top isp_cac_tb --seed $(SIM_SEED) +test=meetings \
+	    > $(MEETINGS_BAD_DIR)/meetings.log 2>&1
+	grep '\[clear\] beat 1 core cycles after the W1C write: ERR_NO_SOF reads 0, expected 1' $(MEETINGS_BAD_DIR)/meetings.log
 
 # scan shift on the placed netlist
 # The platform's cell models are the RVT ones, so the netlist copy takes their names.
