@@ -22,8 +22,8 @@ help:
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 
 # every landing
-ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state
-	@echo "ci: 9 passed, 0 failed"
+ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe
+	@echo "ci: 10 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
