@@ -11,7 +11,9 @@ interface* describe the design with every fix applied.
 The last column names the bench run, project script or flow stage that covers
 each case. The result of that run is recorded in the runs record and the
 README, not here. The bench runs are workload, backpressure, sizes, errors,
-axil, core_reset, axil_reset, joint_reset, fabric, identity, commit and fade.
+axil, core_reset, axil_reset, joint_reset, meetings, identity, commit and fade.
+The fabric reset pulses, which had a run of their own before, open the
+meetings run.
 They take their frames from the test vectors, which include the ``steering``
 case of four 256 x 27 frames. The bench drives ``scan_clk`` at 100 MHz in
 function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
@@ -78,14 +80,16 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
      - medium
      - Commit pending and sticky status bits on ``clk_core``, read as levels,
        written by a one-core-cycle strobe.
-     - commit (start of frame on both ``clk_axil`` phases), errors
+     - axil (start of frame on both ``clk_axil`` phases, commits racing a
+       start of frame), errors, meetings (strobes meeting events in one core
+       cycle)
    * - 8
      - A fabric reset synchronized inside released two edges late and cleared
        a beat sent in the first cycle after reset. Its credit was lost.
      - medium
      - ``ptn_rst_n`` is the fabric's synchronous reset, taken directly by the
        first station of each direction.
-     - fabric
+     - meetings (fabric reset pulses)
    * - 9
      - A reset asserted 60 ps before an edge reset the input flops at that
        edge, while ``s_axis_tready`` fell 40 ps after it, so a beat went to

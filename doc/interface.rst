@@ -511,7 +511,8 @@ Register access
   OKAY. Writing 1 to a W1C bit clears it.
 * ``ENABLE``, ``PLL_LOCK``, ``BUSY``, ``COMMIT`` and the error bits live on
   ``clk_core`` and are read as levels. A write reaches them as a strobe of one
-  core cycle.
+  core cycle, the cycle after the ``clk_axil`` edge on which the write is
+  performed.
 
 Settings and commit
 -------------------
@@ -534,11 +535,10 @@ is included in the copy. A single write that sets ``COMMIT`` together with
 ``BYPASS`` stages ``BYPASS`` first. ``CTRL.ENABLE`` is not staged and acts on
 the next start of frame that the input would accept.
 
-The ``COMMIT`` strobe reaches the core domain in the core cycle after the AXI
-clock edge that takes the write, because the two clocks share one tree and a
-toggle compared with its core copy needs no synchronizer. To make a commit take effect at a
-given frame, software reads ``CTRL.COMMIT`` back as 1 before that frame's
-first beat is offered.
+The ``COMMIT`` strobe (see "Register access") needs no synchronizer, because
+the two clocks share one tree and a toggle compared with its core copy is
+enough. To make a commit take effect at a given frame, software reads
+``CTRL.COMMIT`` back as 1 before that frame's first beat is offered.
 
 Concurrent requests
 -------------------
@@ -561,9 +561,24 @@ Concurrent requests
      - The copy takes the old value. The new value waits for the next commit.
    * - a second ``COMMIT`` write while commit is pending
      - No further effect. One copy is made at the next start of frame.
+   * - the strobe of a second ``COMMIT`` write and the acceptance of the
+       start of frame that takes a pending commit, in one core cycle
+     - That start of frame copies the staged set. The second commit stays
+       pending and takes effect at the following start of frame.
    * - a W1C write to an error bit and an error event of that bit in the same
        core cycle
      - The event wins, and the bit stays 1.
+   * - a read of ``CTRL`` or ``STATUS`` and a change of one of its core bits
+       (an error event, say) on the ``clk_axil`` edge that raises
+       ``s_axil_rvalid``
+     - The read returns the value from before that edge. The next read
+       returns the new value.
+   * - a write of ``CTRL.ENABLE`` and the acceptance of a start of frame in
+       one core cycle
+     - The start of frame follows the old value of ``ENABLE``. With 0
+       written, a start of frame accepted in a later cycle waits at the input
+       until ``ENABLE`` is set again, and the input may have taken that beat
+       and one more.
    * - a core reset and a pending or absent commit
      - Commit pending is set, so the next start of frame copies the staged
        set.
