@@ -133,3 +133,12 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,445 (cell area)
      - signoff_second.rst
+   * - bench-iface
+     - RTL testbench on commit d7595ae: bench, coverage and mutants, meeting probe
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - interface_meetings.rst
