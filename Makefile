@@ -23,8 +23,8 @@ help:
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
-ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state
-	@echo "ci: 9 passed, 0 failed"
+ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe
+	@echo "ci: 10 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place

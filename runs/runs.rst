@@ -142,3 +142,12 @@ Each run has a record beside this file.
      - not run
      - as signoff-236beda
      - abstract.rst
+   * - bench-iface
+     - RTL testbench on commit d7595ae: bench, coverage and mutants, meeting probe
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - interface_meetings.rst
