@@ -122,6 +122,34 @@ set_dont_touch $trunk_net
 # The mux output feeds only the trunk and the isp_clk driver; the tree builder would
 # put a buffer of its own ahead of both.
 set_dont_touch [get_nets -of_objects [get_pins u_clocks.u_mux.u_cell/Y]]
+
+# input buffers at their pins
+# Placement pulls the flow's input buffers toward their loads, up to 70 um from the
+# pin, and the ISP top's driver then sees that wire as a lumped load in the timing
+# model, several ps slower than it is. Each buffer that a signal port drives alone
+# moves beside its pin, and the pin's net is kept as it is by later repairs.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^input[0-9]+$} [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_nets -of_objects [get_pins [$buffer getName]/A]]
+    incr port_buffers
+}
+puts "ports: $port_buffers input buffers moved beside their pins"
 detailed_placement
 
 # slvt buffers
