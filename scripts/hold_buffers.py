@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Count the hold buffers of a routed netlist by the endpoint that each chain of them
-feeds: a scan input, an SRAM input, or a flop's functional input, the last split by
-whether the path starts at a port or at a register."""
+feeds: a scan input, an SRAM input, an output port, or a flop's functional input, the
+last split by whether the path starts at a port (through buffers alone) or at a cell."""
 import argparse
 import re
 import sys
 from collections import Counter, defaultdict
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
+BUS_PART = re.compile(r"\\\S+\s|[^,\s{}]+")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 def read_netlist(path):
@@ -27,12 +29,14 @@ def read_netlist(path):
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
         cells[name.strip()] = cell
-        for pin, net in CONNECTION.findall(body):
-            net = net.strip()
-            if pin in OUTPUTS or (cell.startswith("fakeram") and pin.startswith("rd_out")):
-                drivers[net] = (name.strip(), pin)
-            else:
-                loads[net].append((name.strip(), pin))
+        for pin, connected in CONNECTION.findall(body):
+            nets = BUS_PART.findall(connected) if connected.startswith("{") else [connected]
+            for net in nets:
+                net = net.strip()
+                if pin in OUTPUTS or (cell.startswith("fakeram") and pin.startswith("rd_out")):
+                    drivers[net] = (name.strip(), pin)
+                else:
+                    loads[net].append((name.strip(), pin))
     return cells, loads, drivers, ports
 
 
@@ -53,20 +57,30 @@ def main():
         if hold.match(driver):
             output_of[driver] = net
     input_of = {}
+    repeater_input = {}
     for net, pins in loads.items():
         for name, pin in pins:
             if hold.match(name) and pin == "A":
                 input_of[name] = net
+            elif pin == "A" and REPEATER.match(cells.get(name, "")):
+                repeater_input[name] = net
 
     # each buffer is counted with the endpoints that its chain ends on
     classes = Counter()
     unresolved = 0
     for name in buffers:
-        # start of the chain: walk back through hold buffers
+        # start of the path: walk back through the hold buffers and any other
+        # buffer or inverter, such as the input buffer of a port
         net = input_of.get(name)
         seen = 0
-        while net in drivers and hold.match(drivers[net][0]) and seen < 1000:
-            net = input_of.get(drivers[net][0])
+        while net in drivers and seen < 1000:
+            driver = drivers[net][0]
+            if hold.match(driver):
+                net = input_of.get(driver)
+            elif REPEATER.match(cells.get(driver, "")):
+                net = repeater_input.get(driver)
+            else:
+                break
             seen += 1
         start = drivers.get(net)
         from_port = start is None
@@ -98,7 +112,7 @@ def main():
             elif from_port:
                 kinds.add("functional, from a port")
             else:
-                kinds.add("functional, from a register")
+                kinds.add("functional, from a cell")
         classes[" + ".join(sorted(kinds))] += 1
     print(f"hold buffers in {args.netlist}: {len(buffers)}")
     for kind, count in classes.most_common():
