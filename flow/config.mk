@@ -61,6 +61,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+# The estimates match extraction on the mean and no longer hold slew in hand: after
+# global route 13 scan enable pins came out up to 1.8% over the slow corner's
+# 320 ps transition limit once extracted. Slew and capacitance are repaired to
+# 10% under their limits.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
