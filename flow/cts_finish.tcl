@@ -143,29 +143,88 @@ puts [format "clock: mean flop arrival %.1f ps, SRAM taps first aimed at %.1f ps
 detailed_placement
 estimate_parasitics -placement
 
-# second and third passes with each slot's measured driver delay; a moved stub loads
-# its new net, so the third pass corrects what the second one shifted
+# second and third passes
+# The stub from a tap to its SRAM pair costs more the longer it is, so a slot's delay
+# is modeled as its own offset plus a term in the square of the distance, fitted over
+# the twelve slots of the first pass. A slot more than 10 ps off moves to the net of
+# the best predicted lead within 150 um, and only if that gains 5 ps or more. The
+# stubs on one tree net are held to 160 um of wire together, because their load
+# delays every flop below that net. A moved stub loads its new net, so the third
+# pass corrects what the second one shifted.
+proc ::tap_distance {net pin_x pin_y} {
+    lassign [[$net getFirstOutput] getAvgXY] found tap_x tap_y
+    expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
 for {set pass 2} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     set flop_arrival [::flop_arrival]
     set taps [::tap_nets]
+
+    # delay = offset + slope * distance^2, least squares over the slots
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_xx 0.0
+    set sum_xy 0.0
+    set measured {}
     for {set slot 0} {$slot < 12} {incr slot} {
         lassign [lindex $sram_drivers $slot] buffer pin_x pin_y
-        set input [$buffer findITerm A]
-        set tap_net [$input getNet]
+        set tap_net [[$buffer findITerm A] getNet]
         set delay [expr {[::sram_arrival $slot] - [::tap_arrival $tap_net]}]
+        set square [expr {pow([::tap_distance $tap_net $pin_x $pin_y], 2)}]
+        lappend measured [list $tap_net $delay $square]
+        set sum_x [expr {$sum_x + $square}]
+        set sum_y [expr {$sum_y + $delay}]
+        set sum_xx [expr {$sum_xx + $square * $square}]
+        set sum_xy [expr {$sum_xy + $square * $delay}]
+    }
+    set spread [expr {12 * $sum_xx - $sum_x * $sum_x}]
+    set slope [expr {$spread > 0 ? max(0.0, (12 * $sum_xy - $sum_x * $sum_y) / $spread) : 0.0}]
+    puts [format "clock: pass %d, stub delay %.2e ps per um2" $pass $slope]
+
+    # stub wire on each tap net
+    set stubs [dict create]
+    for {set slot 0} {$slot < 12} {incr slot} {
+        lassign [lindex $sram_drivers $slot] buffer pin_x pin_y
+        set tap_net [[$buffer findITerm A] getNet]
+        set loaded [expr {[dict exists $stubs $tap_net] ? [dict get $stubs $tap_net] : 0.0}]
+        dict set stubs $tap_net [expr {$loaded + [::tap_distance $tap_net $pin_x $pin_y]}]
+    }
+
+    for {set slot 0} {$slot < 12} {incr slot} {
+        lassign [lindex $sram_drivers $slot] buffer pin_x pin_y
+        lassign [lindex $measured $slot] tap_net delay square
         set slot_lead [expr {$flop_arrival - [::sram_arrival $slot]}]
-        if {abs($slot_lead - $lead) <= 10.0} {
+        set error [expr {abs($slot_lead - $lead)}]
+        if {$error <= 10.0} {
             continue
         }
-        set best [::nearest_tap $taps $pin_x $pin_y [expr {$flop_arrival - $lead - $delay}] 10.0]
-        if {$best eq "" || [lindex $best 0] eq $tap_net} {
+        set offset [expr {$delay - $slope * $square}]
+        set best ""
+        set best_error $error
+        foreach tap $taps {
+            lassign $tap net tap_x tap_y arrival
+            set distance [expr {double(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / $units}]
+            set loaded [expr {[dict exists $stubs $net] ? [dict get $stubs $net] : 0.0}]
+            if {$distance > 150.0 || $loaded + $distance > 160.0} {
+                continue
+            }
+            set predicted [expr {$flop_arrival - ($arrival + $offset + $slope * $distance * $distance)}]
+            if {abs($predicted - $lead) < $best_error - 5.0} {
+                set best $net
+                set best_error [expr {abs($predicted - $lead)}]
+                set best_lead $predicted
+            }
+        }
+        if {$best eq "" || $best eq $tap_net} {
             continue
         }
+        set input [$buffer findITerm A]
         $input disconnect
-        $input connect [lindex $best 0]
-        puts [format "clock: pass %d, slot %d moved from %s (lead %.1f ps, driver %.1f ps) to %s" \
-            $pass $slot [$tap_net getName] $slot_lead $delay [[lindex $best 0] getName]]
+        $input connect $best
+        dict set stubs $tap_net [expr {[dict get $stubs $tap_net] - sqrt($square)}]
+        dict set stubs $best [expr {([dict exists $stubs $best] ? [dict get $stubs $best] : 0.0) + [::tap_distance $best $pin_x $pin_y]}]
+        puts [format "clock: pass %d, slot %d moved from %s (lead %.1f ps, driver %.1f ps) to %s (%.1f ps predicted)" \
+            $pass $slot [$tap_net getName] $slot_lead $delay [$best getName] $best_lead]
     }
 }
 estimate_parasitics -placement
