@@ -158,9 +158,9 @@ Clocks at the ISP top
 The neighboring ISP stages run on ``clk_core``, which the block forwards on
 ``isp_clk`` from a tap right after its test clock mux. The latency from
 ``u_pll/CLKOUT`` to the ``isp_clk`` pin is limited to about 70 ps, and the clock
-tree script reads 67.2 ps at SS on the routed layout of commit 236beda (run
-``signoff-236beda``). The latency files of run ``abstract-236beda`` on the same
-layout give, with 5 fF on each forwarded pin:
+tree script reads 67.0 ps at SS on the routed layout of commit 8e6334d (run
+``signoff-8e6334d``). The latency files of the same run give, with 5 fF on each
+forwarded pin:
 
 .. list-table::
    :header-rows: 1
@@ -172,23 +172,23 @@ layout give, with 5 fF on each forwarded pin:
      - mean over the AXI flops
      - neighbors' tree insertion
    * - SS
-     - 57.4 / 66.9 ps
-     - 280.4 / 327.0 ps
-     - 297.0 ps
-     - 287.9 ps
-     - 230.1 ps
+     - 57.7 / 67.2 ps
+     - 298.6 / 347.1 ps
+     - 309.3 ps
+     - 308.0 ps
+     - 242.1 ps
    * - TT
-     - 42.8 / 49.7 ps
-     - 218.5 / 253.7 ps
-     - 229.6 ps
-     - 225.4 ps
-     - 179.9 ps
+     - 43.1 / 49.9 ps
+     - 231.8 / 268.4 ps
+     - 240.2 ps
+     - 240.5 ps
+     - 190.3 ps
    * - FF
-     - 34.7 / 40.1 ps
-     - 185.4 / 214.5 ps
-     - 193.6 ps
-     - 192.7 ps
-     - 153.5 ps
+     - 34.9 / 40.4 ps
+     - 195.8 / 226.0 ps
+     - 203.2 ps
+     - 204.8 ps
+     - 162.8 ps
 
 The ISP top times the block with its model as follows:
 
@@ -209,20 +209,70 @@ The ISP top times the block with its model as follows:
 - It loads each forwarded pin with about 5 fF, such as one clock buffer and its
   wire, because the latencies and arcs hold for that load. The pin's arrival
   moves with its load, by 2.8 ps per fF on ``axil_aclk`` and 0.5 ps per fF on
-  ``isp_clk`` at SS (1.3 and 0.3 at FF), and the model cannot follow it.
+  ``isp_clk`` at SS (1.3 and 0.3 at FF, run ``abstract-236beda``), and the model
+  cannot follow it.
 
 The AXI4-Lite master is clocked by ``axil_aclk`` (500 MHz, 25% duty), and the
 1.0 ns AXI4-Lite budget outside the block counts against that pin.
 
 Timed so in a top with a register on every port, the SS and FF models gave each
-port's setup and hold slack within 1.5 ps of the routed netlist on the
-pass-through, scan and output ports, and within 5 ps on the pixel and AXI4-Lite
-inputs but for the AXI4-Lite write data bits whose wire inside the block is
-longest (run ``abstract-236beda``). A Liberty pin holds that wire as a lumped
-capacitance, so the model reads those inputs up to 7 ps worse for setup and up to
-6 ps better for hold than the routed block, depending on the top's driver. The ISP
-top must keep 6 ps of hold margin at the pixel and AXI4-Lite inputs for that
-reason.
+port's setup and hold slack within 1.5 ps of the routed netlist and its SPEF
+(``make check-abstract``, run signoff-8e6334d). The input buffers of the signal
+ports sit beside their pins, so the wire that a Liberty pin holds as a lumped
+capacitance is a few µm long.
+
+Port budgets
+------------
+
+The block was signed off with the delays below outside it, counted from the
+clock at the neighbor's pin, each input driven by a BUFx2 and each output loaded
+with 5 fF. The ISP top must keep its side of each port within them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, max
+     - min
+   * - pixel inputs (``s_axis_t*``, ``m_axis_tready``)
+     - ``isp_clk``, 1,000 ps
+     - 450 ps (``m_axis_tready`` 400 ps)
+     - 0
+   * - pixel outputs (``m_axis_t*``, ``s_axis_tready``)
+     - ``isp_clk``
+     - 400 ps (``s_axis_tready`` 450 ps)
+     - 0
+   * - AXI4-Lite inputs and outputs
+     - ``axil_aclk``, 2,000 ps
+     - 1,000 ps
+     - 0
+   * - pass-through inputs and outputs
+     - ``fabric_clk``, 909.1 ps
+     - 500 ps
+     - 0
+   * - straps
+     - ``pll_ref_clk``, 10 ns
+     - 4,000 ps, static in operation
+     - 0
+   * - scan ports, shift mode
+     - ``scan_clk``, 10 ns
+     - 4,000 ps (40%)
+     - 0
+   * - ``core_rst_n``, ``axil_aresetn``
+     - none
+     - asynchronous
+     -
+
+Estimates
+---------
+
+The SRAM (``fakeram_256x64``) has one typical timing view, which the block uses
+at every corner with a 10% derate each way, so every path that starts or ends at
+an SRAM pin, and the SRAM clock lead, are estimates. The PLL is timed by its own
+Liberty views as given, and its power and that of the SRAMs are what their views
+state. The IR-drop figure, the power figure and the latencies through the PLL's
+``CLKOUT`` rest on those views as well.
 
 Two instances
 -------------
@@ -231,6 +281,18 @@ Each instance has its own PLL, straps, resets, forwarded clocks, AXI4-Lite
 port and pass-through ports, and the two share no signal inside. The clocks
 of the two ISP pipelines come from different PLLs and are treated as
 asynchronous to each other.
+
+Both instances are placed in the orientation R0, north up, with the origin on a
+2.16 µm grid. That grid is a common multiple of the 0.048 µm pitch of the M4 and
+M5 tracks that the signal pins sit on, the 0.054 µm placement site and the
+0.27 µm row, so the pins land on the ISP top's tracks and the rows around the
+block line up with the block's own. The block is not mirrored or rotated: the
+pixel ports face defect correction on the west edge and demosaic on the east
+edge, the pass-through pins are paired north to south at the same x, and the
+PLL's reference pin is on the north edge at the west end. No other orientation
+has been checked against the SRAM and PLL views. Each instance needs its own
+``VDDA`` and ``VSSA`` bump pair for its PLL and its own set of straps, which may
+share SoC pins if both PLLs run at the same setting.
 
 PLL supply and keep-out
 -----------------------
@@ -245,7 +307,10 @@ the north at the west end.
 
 The block's static IR-drop limit of 2% per rail is measured from its M9
 supply pins. The drop in the SoC grid up to those pins adds to it, so the SoC
-supply budget must hold the sum within the chip's own limit.
+supply budget must hold the sum within the chip's own limit. The block's own
+drop is 1.03% on ``VDD`` and 1.13% (7.9 mV) on ``VSS`` at 129.0 mW on the
+workload at TT (run ``signoff-8e6334d``), an estimate, since 106.3 mW of it is
+the SRAMs' and the PLL's power as their views state it.
 
 Straps
 ------
@@ -279,7 +344,11 @@ Test mode and scan
 In function mode ``test_mode`` and ``scan_en`` are tied or driven to 0. In
 shift mode both are 1, ``scan_clk`` and ``fabric_clk`` run at 100 MHz, and
 the ports have 40% of the 10 ns period outside the block. The three chains
-are split by clock tree.
+are split by clock tree. The order of the flops in each chain is set after the
+clock tree is built, by leaf driver and from the latest clock arrival to the
+earliest, so a test program must take it from the routed netlist. Each flop's
+``QN`` feeds the next flop's scan input, so the data inverts at every flop. The
+scan shift run of ``make signoff`` flushes every chain of the routed netlist.
 
 .. list-table::
    :header-rows: 1

@@ -254,15 +254,35 @@ repository's constraints (for example ``clk_core`` setup +77.32 ps and hold
 +36.37 ps in the ``func`` mode, on the flow's own SPEF). That comparison was made
 by hand, not by a make target.
 
+On the reworked layout
+----------------------
+
+The gap on the write data bits came from the wire between each pin and its input
+buffer, which placement had pulled up to 70 µm inward. The clock tree hook now
+moves each input buffer that a signal port drives alone beside its pin. In run
+``signoff-8e6334d`` (``make signoff`` on a clean checkout of commit 8e6334d) the
+check passed at both corners, every port within 1.51 ps:
+
+::
+
+    abstract: SS, model .../build/handoff/isp_cac_SS.lib against the routed netlist, tree delay 242.1 ps
+    group     ports  worst setup gap (model - netlist)  worst hold gap
+    pixel        72  +0.27 ps (m_axis_tdata[1])         +0.44 ps (s_axis_tdata[12])
+    axi          98  +1.42 ps (s_axil_rresp[1])         +1.51 ps (s_axil_araddr[5])
+    pass        581  -0.40 ps (ptn_data[230])           +0.28 ps (ptn_data[230])
+    scan          6  +1.34 ps (scan_out[1])             +1.49 ps (scan_in[1])
+    abstract: SS: 778 ports compared, 0 failed
+    abstract: FF: 778 ports compared, 0 failed
+
+The request for 6 ps of hold margin at the ISP top was dropped from the
+integration notes with it.
+
 Open
 ----
 
-- The check fails on ``s_axil_wdata[2]`` at SS and on ``s_axil_wdata[0]`` and
-  ``s_axil_wdata[2]`` at FF, by up to 1 ps over its 5 ps, on the pessimistic side
-  for setup. ``make signoff`` fails on that step until the gap is closed or the
-  limit is changed. The matching hold gap is optimistic, up to 4.0 ps here and
-  5.2 ps with a buffer driver in the probe, so the integration notes ask for 6 ps
-  of hold margin at the pixel and AXI4-Lite inputs.
+- On the layout of 236beda the check failed on ``s_axil_wdata[2]`` at SS and on
+  ``s_axil_wdata[0]`` and ``s_axil_wdata[2]`` at FF, by up to 1 ps over its 5 ps.
+  That is closed on the reworked layout (section "On the reworked layout").
 - The straps, the resets, ``test_mode`` and ``scan_en`` have no arcs, for the
   reasons given in *isp_cac integration notes*, section "Timing models". The straps are checked to be timed in
   neither view; the resets and test controls have no register in the top and are
