@@ -151,3 +151,30 @@ Each run has a record beside this file.
      - not run
      - not read
      - interface_meetings.rst
+   * - hold-trials
+     - GDS of trial layouts in folders of their own, sign-off ``slack`` and ``electrical``, clock tree script, on the work tree ahead of commits 9d70e04 to 8e6334d
+     - +42.2 to +55.9
+     - 0
+     - +5.2 to +3.2 (FF); one trial failed ``electrical`` on 13 scan enable pins
+     - 90 to 102 edges with free tracks
+     - 0 (router)
+     - not read
+     - hold_rework.rst
+   * - signoff-8e6334d
+     - ``make signoff`` from a clean clone: GDS with the hold ECO, whole sign-off with ``--record``, own checks, views, timing model check
+     - +45.2
+     - 0
+     - +3.2 (FF)
+     - 90 edges with free tracks
+     - 0 (router), 0 beyond stock
+     - 8,887 (cell area)
+     - signoff_third.rst, hold_rework.rst
+   * - release-8cc463a
+     - whole sign-off with ``--release`` of the signoff-8e6334d build, from the working copy at commit 8cc463a, lock and record compared
+     - +45.2
+     - 0
+     - +3.2 (FF)
+     - as signoff-8e6334d
+     - 0 (router), 0 beyond stock
+     - 8,887 (cell area)
+     - signoff_third.rst
