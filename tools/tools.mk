@@ -220,3 +220,86 @@ check-abstract-bad:
 	echo "check-abstract-bad: slow model without the setup arc of $(ABSTRACT_BAD_PIN), exit $$status"; \
 	test $$status -eq 1 \
 	    && grep -qF "FAIL $(ABSTRACT_BAD_PIN): no setup slack with the model" $(ABSTRACT_DIR)/bad/netlist_SS.log
+
+# functional ECO of release 1.1 on the routed database of release 1.0
+# The patched RTL is synthesized for the equivalence check and for the names of the new
+# registers. The ECO logic is synthesized on its own, and its cells join the routed
+# database in two stages run in the flow's environment: the edit (eco/edit.tcl) and the
+# timing and rule closure (eco/close.tcl). The flow's own final stages then write the
+# netlist, the parasitics and the GDS. Each stage waits on a stamp of its inputs' content.
+ECO_WORK = $(PROJECT_DIR)/build/eco/flow
+ECO_VARIANT = eco1
+ECO_RESULTS = $(ECO_WORK)/results/asap7/isp_cac/$(ECO_VARIANT)
+ECO_LOGS = $(ECO_WORK)/logs/asap7/isp_cac/$(ECO_VARIANT)
+ECO_SOURCE_DIR = $(PROJECT_DIR)/build/eco/src
+ECO_SYNTH_NETLIST = $(ECO_WORK)/synth/isp_cac.v
+ECO_LOGIC_DIR = $(PROJECT_DIR)/build/eco/logic
+ECO_CELLS = $(ECO_LOGIC_DIR)/eco_cells.tcl
+ECO_FINAL_DEF = $(ECO_RESULTS)/6_final.odb.def
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+    OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(ECO_SYNTH_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
+    ECO_CELLS=$(ECO_CELLS) -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco-synth eco-logic eco-layout
+eco-synth:
+	test -d $(ECO_SOURCE_DIR)
+	$(MAKE) --no-print-directory synth SOURCE_DIR=$(ECO_SOURCE_DIR) FLOW_WORK=$(ECO_WORK) VIEWS_DIR=$(VIEWS_DIR)
+
+ECO_LOGIC_STAMP = $(ECO_LOGIC_DIR)/inputs.stamp
+ECO_LOGIC_INPUTS = $(PROJECT_DIR)/eco/frame_count_eco.sv $(PROJECT_DIR)/eco/frame_count_eco.sdc \
+    $(PROJECT_DIR)/eco/eco_cells.py $(TOOLS_DIR)/eco_synth.tcl $(ECO_SYNTH_NETLIST)
+
+$(ECO_LOGIC_STAMP): content-check
+	@mkdir -p $(ECO_LOGIC_DIR)
+	@$(CONTENT_STAMP) $@ $(ECO_LOGIC_INPUTS)
+
+$(ECO_CELLS): $(ECO_LOGIC_STAMP)
+	$(SYNTH_TOOL) $(TOOLS_DIR)/eco_synth.tcl $(ECO_LOGIC_DIR) $(PROJECT_DIR)/eco/frame_count_eco.sv frame_count_eco \
+	    $(PROJECT_DIR)/eco/frame_count_eco.sdc > $(ECO_LOGIC_DIR)/synth.log 2>&1 || (tail -30 $(ECO_LOGIC_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|ERROR' $(ECO_LOGIC_DIR)/synth.log
+	$(PYTHON) $(PROJECT_DIR)/eco/eco_cells.py $(ECO_LOGIC_DIR)/frame_count_eco.v $(ECO_SYNTH_NETLIST) $@
+
+eco-logic: $(ECO_CELLS)
+
+# edit: the start database is release 1.0's routed and filled one. A trial on a start
+# database that stands already may pass ECO_BASE empty, so that make never rebuilds it.
+ECO_BASE ?= $(FLOW_FINAL_DEF)
+ECO_EDIT_STAMP = $(ECO_WORK)/edit.stamp
+ECO_EDIT_DB = $(ECO_RESULTS)/6_eco_1_edit.odb
+ECO_EDIT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_CELLS) \
+    $(PROJECT_DIR)/eco/edit.tcl $(PROJECT_DIR)/eco/route.tcl $(PROJECT_DIR)/flow/config.mk
+
+$(ECO_EDIT_STAMP): $(ECO_BASE) $(ECO_CELLS) content-check
+	@mkdir -p $(ECO_WORK)
+	@$(CONTENT_STAMP) $@ $(ECO_EDIT_INPUTS)
+
+$(ECO_EDIT_DB): $(ECO_EDIT_STAMP)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/reports/asap7/isp_cac/$(ECO_VARIANT) \
+	    $(ECO_WORK)/objects/asap7/isp_cac/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/edit.tcl RUN_LOG_NAME_STEM=6_eco_1_edit > /dev/null
+	grep "^eco: [^u]" $(ECO_LOGS)/6_eco_1_edit.log
+	grep -q "^eco: edit done" $(ECO_LOGS)/6_eco_1_edit.log
+
+# closure, fill and the final stages
+ECO_CLOSE_STAMP = $(ECO_WORK)/close.stamp
+ECO_CLOSE_INPUTS = $(ECO_EDIT_DB) $(PROJECT_DIR)/eco/close.tcl $(PROJECT_DIR)/eco/route.tcl \
+    $(PROJECT_DIR)/flow/final_report.tcl
+
+$(ECO_CLOSE_STAMP): $(ECO_EDIT_DB) content-check
+	@$(CONTENT_STAMP) $@ $(ECO_CLOSE_INPUTS)
+
+$(ECO_FINAL_DEF): $(ECO_CLOSE_STAMP)
+	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_2_*
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/close.tcl RUN_LOG_NAME_STEM=6_eco_2_close > /dev/null || true
+	grep "^eco:" $(ECO_LOGS)/6_eco_2_close.log
+	grep -q "^eco: close done" $(ECO_LOGS)/6_eco_2_close.log
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+	$(ECO_ORFS) 6_final.odb.def
+
+eco-layout: $(ECO_FINAL_DEF)
