@@ -89,3 +89,20 @@ doc/layout.png: $(FINAL_DEF)
 
 clean:
 	rm -rf build/flow build/ci
+
+# release 1.1 as an ECO on the routed database of release 1.0
+# The patched copies of the sources stand under build/eco/src, the patched RTL is
+# synthesized into build/eco/flow/synth, and the ECO's stages write build/eco/flow.
+ECO_CONFIG := signoff/isp_cac_eco1.toml
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-source
+eco-source:
+	rm -rf $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp -r rtl tb tests model $(ECO_SOURCE).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
+	rm -rf $(ECO_SOURCE)
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
