@@ -114,14 +114,19 @@ include $(TOOLS_DIR)/sim.mk
 # The routed block's GDS, netlist and SPEF, its constraints of both modes as the timer
 # holds them, its LEF abstract, and one Liberty timing view and one file of clock
 # latencies per corner, each corner and each mode in a session of its own.
-HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
+HANDOFF_DIR ?= $(PROJECT_DIR)/build/handoff
+VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
-VIEWS_RUN = VIEWS_DB=$(FLOW_RESULTS)/6_final.odb VIEWS_SPEF=$(FLOW_RESULTS)/6_final.spef VIEWS_OUT=$(HANDOFF_DIR) \
+VIEWS_RUN = VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef VIEWS_OUT=$(HANDOFF_DIR) \
     VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/flow/views.tcl
 
-.PHONY: views
+.PHONY: views views-only
 views: $(FLOW_FINAL_DEF)
+	$(MAKE) --no-print-directory views-only
+
+# The views of the routed database in VIEWS_RESULTS, as it stands: the ECO's too.
+views-only:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for corner in $(VIEWS_CORNERS); do \
@@ -140,9 +145,9 @@ views: $(FLOW_FINAL_DEF)
 	    ! grep -n "^source" $(HANDOFF_DIR)/isp_cac_$$mode.sdc || exit 1; \
 	done
 	test -s $(HANDOFF_DIR)/isp_cac.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/isp_cac.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/isp_cac.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/isp_cac.spef
+	cp $(VIEWS_RESULTS)/6_final.gds $(HANDOFF_DIR)/isp_cac.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(HANDOFF_DIR)/isp_cac.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(HANDOFF_DIR)/isp_cac.spef
 	cp $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll.v $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_TT.lib \
 	    $(VIEWS_DIR)/isp_pll_FF.lib $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
@@ -183,7 +188,7 @@ hold-correlation:
 
 # timing abstract against the routed block
 # Reads what make views wrote. Every session runs even when one before it fails.
-ABSTRACT_DIR = $(PROJECT_DIR)/build/abstract
+ABSTRACT_DIR ?= $(PROJECT_DIR)/build/abstract
 ABSTRACT_CORNERS = SS FF
 ABSTRACT_RUN = ABSTRACT_HANDOFF=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) -exit -no_init -threads 4 \
     $(PROJECT_DIR)/scripts/check_abstract.tcl
