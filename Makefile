@@ -9,6 +9,8 @@ export TMPDIR := /tmp
 include tools/tools.mk
 
 CONFIG := signoff/isp_cac.toml
+ECO_CONFIG := signoff/isp_cac_eco1.toml
+ECO_DIR := build/eco
 PYTHON ?= python3
 CI_OUT := build/ci
 PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.odb.def
@@ -60,17 +62,26 @@ check-floorplan: place
 check-slvt: place
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
-# whole sign-off from the committed files: the flow to GDS, the sign-off command, the
+# whole sign-off from the committed files: release 1.0 to GDS and its sign-off, then
+# release 1.1 as an ECO on that database and its sign-off, and on both layouts the
 # project's own checks that the command does not make, the hand-off views and the check
-# of their timing models. Every step runs even when one before it fails, and the target
-# fails if any failed.
-# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, after a
+# of their timing models. The checks of release 1.0 run beside the ECO and its sign-off.
+# Every step runs even when one before it fails, and the target fails if any failed.
+# SIGNOFF_ARGS=--record writes the runs' main figures to runs/signoff.csv, after a
 # change of layout that moves them.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.odb.def
 SIGNOFF_ARGS ?=
+.PHONY: base-checks eco eco-signoff eco-checks
 signoff: finish four-state check-floorplan check-slvt
 	@status=0; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -j 2 base-checks eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
+	exit $$status
+
+base-checks:
+	@status=0; \
 	DEF=$(FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl > build/check_clock_tree.log 2>&1 \
 	    || status=1; \
 	grep -E "^(ok|FAIL|PASS|read|  ) " build/check_clock_tree.log || status=1; \
@@ -78,7 +89,37 @@ signoff: finish four-state check-floorplan check-slvt
 	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-abstract || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "base-checks: a step failed, see above"; fi; \
+	exit $$status
+
+# release 1.1: the patched copies, their synthesis, the ECO's logic and its layout
+eco: eco-source
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-layout
+
+eco-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+eco-checks:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@status=0; \
+	DEF=$(ECO_FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl \
+	    > $(ECO_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " $(ECO_CHECKS_DIR)/check_clock_tree.log || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(abspath $(ECO_DIR)/scan) || status=1; \
+	$(MAKE) eco-four-state || status=1; \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(ECO_FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(ECO_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep -v "^\[INFO" $(ECO_CHECKS_DIR)/check_floorplan.log; \
+	$(PYTHON) scripts/check_slvt.py $(ECO_FINAL_DEF) || status=1; \
+	$(MAKE) views-only VIEWS_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(abspath $(ECO_DIR)/handoff) || status=1; \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(ECO_DIR)/handoff) ABSTRACT_DIR=$(abspath $(ECO_DIR)/abstract) \
+	    || status=1; \
+	if [ $$status -ne 0 ]; then echo "eco-checks: a step failed, see above"; fi; \
 	exit $$status
 
 # layout picture of the README, made from the routed design
@@ -88,13 +129,11 @@ doc/layout.png: $(FINAL_DEF)
 	convert build/layout_full.png -resize 560x -colors 64 $@
 
 clean:
-	rm -rf build/flow build/ci
+	rm -rf build/flow build/ci build/eco
 
 # release 1.1 as an ECO on the routed database of release 1.0
 # The patched copies of the sources stand under build/eco/src, the patched RTL is
 # synthesized into build/eco/flow/synth, and the ECO's stages write build/eco/flow.
-ECO_CONFIG := signoff/isp_cac_eco1.toml
-ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
