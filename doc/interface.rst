@@ -7,6 +7,9 @@ pixel arithmetic is given in *isp_cac specification*, section
 "Displacement" and the sections after it, and the reference model computes it
 bit for bit.
 
+The document describes release 1.1. Where release 1.0 differs, the difference
+is stated in place and listed in section "Release 1.1".
+
 Ports
 -----
 
@@ -377,7 +380,7 @@ them are ignored, except in the range checks of ``WIDTH`` and ``HEIGHT``.
      - 31:0
      - ID
      - RO
-     - constant 0x43414301
+     - constant 0x43414302 (0x43414301 in release 1.0)
    * - 0x04
      - ``CTRL``
      - 0
@@ -489,6 +492,20 @@ them are ignored, except in the range checks of ``WIDTH`` and ``HEIGHT``.
      - K1, K2
      - RW, staged
      - 0, 0. Signed blue coefficients.
+   * - 0x2C
+     - ``FRAME_COUNT``
+     - 15:0
+     - IN_FRAMES
+     - RO
+     - 0 after a core reset, kept through an AXI reset. Starts of frame taken
+       by the input, modulo 2^16. Unmapped in release 1.0.
+   * - 0x2C
+     - ``FRAME_COUNT``
+     - 31:16
+     - OUT_FRAMES
+     - RO
+     - 0 after a core reset, kept through an AXI reset. Output beats handed
+       out with ``m_axis_tuser``, modulo 2^16. Unmapped in release 1.0.
 
 Register access
 ---------------
@@ -507,12 +524,17 @@ Register access
 * The range checks apply to the whole merged 32-bit word. A write that leaves
   ``WIDTH`` odd, below 16 or above 2048, or ``HEIGHT`` below 12 or above 8191,
   answers SLVERR and leaves the register unchanged.
-* Writes to ``ID`` and to the RO bits of ``STATUS`` are ignored and answer
-  OKAY. Writing 1 to a W1C bit clears it.
+* Writes to ``ID``, to ``FRAME_COUNT`` and to the RO bits of ``STATUS`` are
+  ignored and answer OKAY. Writing 1 to a W1C bit clears it. In release 1.0
+  the address 0x2C is unmapped, and its reads and writes answer SLVERR.
 * ``ENABLE``, ``PLL_LOCK``, ``BUSY``, ``COMMIT`` and the error bits live on
   ``clk_core`` and are read as levels. A write reaches them as a strobe of one
   core cycle, the cycle after the ``clk_axil`` edge on which the write is
   performed.
+* ``FRAME_COUNT`` lives on ``clk_core`` as well. ``s_axil_rdata`` loads on a
+  ``clk_axil`` edge, which is also a core edge, with the values that both
+  counts held before that edge, so the two halves of a read always come from
+  one core edge.
 
 Settings and commit
 -------------------
@@ -539,6 +561,34 @@ The ``COMMIT`` strobe (see "Register access") needs no synchronizer, because
 the two clocks share one tree and a toggle compared with its core copy is
 enough. To make a commit take effect at a given frame, software reads
 ``CTRL.COMMIT`` back as 1 before that frame's first beat is offered.
+
+Frame counters
+--------------
+
+``FRAME_COUNT`` lets software see that an instance keeps taking and producing
+frames. ``STATUS`` cannot show this, because a stalled source or a stalled
+sink sets no error bit, and ``BUSY`` does not tell a stall from a frame in
+progress or an idle block. Software compares two reads, and because both
+counts wrap, it takes their difference modulo 2^16.
+
+``IN_FRAMES`` counts the starts of frame that the input takes, with or without
+a commit pending. On the core edge on which the input takes a beat as the
+start of a frame, it raises its registered frame-start pulse, and
+``IN_FRAMES`` changes on the following core edge. A beat with
+``s_axis_tuser`` that waits at the input while ``CTRL.ENABLE`` is 0 counts
+only when the input takes it as a start of frame after ``ENABLE`` is set. A
+beat with ``s_axis_tuser`` inside a frame, which sets ``ERR_SOF_IN_LINE`` or
+``ERR_SHORT_FRAME``, is an ordinary beat and does not count, and neither do
+beats dropped with ``ERR_NO_SOF``.
+
+``OUT_FRAMES`` counts output beats handshaken with ``m_axis_tuser`` set, that
+is with ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tuser`` all 1 on one
+core edge. The handshake is registered before it counts, and ``OUT_FRAMES``
+changes on the core edge after the handshake edge. The register keeps the
+counter off the input path of ``m_axis_tready``, which in release 1.1 reaches
+one flop more than in release 1.0. While ``m_axis_tready`` is held low
+across the end of one frame and the start of the next, ``OUT_FRAMES`` moves
+only once the first beat of the next frame is taken.
 
 Concurrent requests
 -------------------
@@ -594,6 +644,51 @@ Concurrent requests
      - Never in the same cycle, and a write never overtakes a read of the same
        line slot. The only visible effect is ``s_axis_tready`` going low while
        the output is held back.
+
+The requests that meet at ``FRAME_COUNT`` (0x2C) are listed below with the
+bench run that checks each outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - requests that meet
+     - outcome
+     - bench run
+   * - a read of ``FRAME_COUNT`` and a change of ``IN_FRAMES`` or
+       ``OUT_FRAMES`` on the ``clk_axil`` edge that raises ``s_axil_rvalid``
+     - The read returns the value from before that edge, as a read of
+       ``STATUS`` does, and both halves come from the same core edge. The next
+       read returns the new value.
+     - meetings. The meeting probe checks that the read met the counting edge
+       in the aimed core cycle.
+   * - a core reset, also in the middle of a frame
+     - Both counts are 0 after it.
+     - core_reset
+   * - an AXI reset
+     - Neither count is cleared, and both keep counting through it.
+     - axil_reset
+   * - a write to 0x2C
+     - Ignored, answers OKAY.
+     - axil
+   * - a start of frame with and without a commit pending
+     - ``IN_FRAMES`` counts both.
+     - commit
+   * - a beat with ``s_axis_tuser`` offered while ``CTRL.ENABLE`` is 0
+     - ``IN_FRAMES`` counts it only once the input takes it as a start of
+       frame after ``ENABLE`` is set.
+     - commit
+   * - a beat with ``s_axis_tuser`` inside a frame
+     - Not counted. ``ERR_SOF_IN_LINE`` or ``ERR_SHORT_FRAME`` is set.
+     - errors
+   * - ``m_axis_tready`` held low across the end of one frame and the start of
+       the next
+     - ``OUT_FRAMES`` changes one core edge after the first beat of the next
+       frame is taken, and not before.
+     - backpressure
+   * - a count at 0xFFFF and the event it counts
+     - The count wraps to 0, and the other half of the register is unchanged.
+     - unit bench ``frames``
 
 Frame rules
 -----------
@@ -680,15 +775,17 @@ below) covers them.
        waits for a start of frame, and commit pending is set, so that start
        copies the staged set. ``CTRL.ENABLE`` is cleared, so no frame starts
        before software sets it, and ``CTRL`` reads 0x4 (with ``BYPASS``
-       clear) until then. The error bits are cleared. The AXI4-Lite port
-       keeps working, because ``axil_aclk`` keeps running, and the staged
-       registers keep their values.
+       clear) until then. The error bits and both counts of
+       ``FRAME_COUNT`` are cleared. The AXI4-Lite port keeps working, because
+       ``axil_aclk`` keeps running, and the staged registers keep their
+       values.
    * - AXI reset alone (``axil_aresetn`` low)
      - The AXI ready and valid outputs go low, and a transaction in progress
        gets no response. The staged registers, ``CTRL.BYPASS`` included,
        return to their reset values, a commit requested through ``CTRL`` is
-       cleared, and the error bits are cleared. ``CTRL.ENABLE`` and the
-       active settings are kept, so video keeps running.
+       cleared, and the error bits are cleared. ``CTRL.ENABLE``, the active
+       settings and ``FRAME_COUNT`` are kept, so video keeps running and the
+       counts go on.
    * - joint reset (both low)
      - Both of the above. In addition the divider is reset and
        ``axil_aclk`` stops low. When it restarts, the AXI domain stays in
@@ -757,3 +854,28 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, ``scan_clk`` runs at
 ``axil_aclk`` then carry ``scan_clk``. Chain 0 (core), chain 1 (AXI) and
 chain 2 (fabric) run from ``scan_in[i]`` to ``scan_out[i]``. Their lengths are
 listed in *isp_cac integration notes*, section "Test mode and scan".
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``FRAME_COUNT`` register and a new ``ID`` value. The
+ports, the pixel streams and every other register are the same in both
+releases. Inside the block, ``m_axis_tready`` reaches one flop more in release
+1.1 (section "Frame counters").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.1
+     - release 1.0
+   * - ``ID``
+     - 0x43414302
+     - 0x43414301
+   * - read of 0x2C
+     - ``FRAME_COUNT``, answers OKAY
+     - unmapped, answers SLVERR with read data 0
+   * - write to 0x2C
+     - ignored, answers OKAY
+     - unmapped, answers SLVERR

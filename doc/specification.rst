@@ -12,7 +12,8 @@ two instances, one per ISP pipeline.
 
 The ports, the register map and the behavior seen at them are given in
 *isp_cac interface*. Where this document and the requirements differ, the
-requirements stand.
+requirements stand. The document describes release 1.1, and section
+"Release 1.1" gives what differs in release 1.0.
 
 Data format
 -----------
@@ -80,7 +81,7 @@ Pipeline
      - cells (estimate)
    * - ``u_in`` (``cac_stream_in``)
      - AXI4-Stream slave, column and line counters, line and frame checks,
-       packs two beats into a 64-bit word
+       packs two beats into a 64-bit word, input frame counter
      - 1,000
    * - ``u_lb`` (``cac_line_buffer``)
      - 24 SRAM wrappers ``u_ram_0`` to ``u_ram_23``, write and read
@@ -100,13 +101,14 @@ Pipeline
      - bilinear estimate, steered green-guided correction, fade, clamp
      - 9,000
    * - ``u_out`` (``cac_stream_out``)
-     - merges green and corrected samples, output FIFO, AXI4-Stream master
+     - merges green and corrected samples, output FIFO, AXI4-Stream master,
+       output frame counter
      - 1,500
    * - ``u_frame`` (``cac_frame_ctrl``)
      - frame and line sequencing, flush, slot interlock, output bank bit
      - 1,000
    * - ``u_axil`` (``cac_axil_regs``)
-     - AXI4-Lite slave, staged registers, commit, status
+     - AXI4-Lite slave, staged registers, commit, status, frame count read
      - 2,000
    * - ``u_pass`` (``cac_pass_through``)
      - two flop stations each way on ``clk_fabric``
@@ -398,6 +400,28 @@ included, is decided before a beat enters the output FIFO and travels with the
 beat as sideband. A bank that a later commit overwrites therefore never
 reaches beats still waiting in the FIFO.
 
+Frame counters
+--------------
+
+The two halves of ``FRAME_COUNT`` are 16-bit counters on ``clk_core``, each in
+the unit whose event it counts, and only the core reset clears them.
+
+* ``u_in`` counts its registered frame-start pulse, the same pulse that clears
+  commit pending. The counter therefore follows the input's own decision that
+  a beat starts a frame, with or without a commit.
+* ``u_out`` registers ``m_axis_tvalid && m_axis_tready && m_axis_tuser`` in one
+  flop and counts the output of that flop. ``m_axis_tready`` then drives one
+  flop more than in release 1.0, and no part of the counter sits on its input
+  path.
+* ``u_axil`` takes the word ``{OUT_FRAMES, IN_FRAMES}`` straight into
+  ``s_axil_rdata`` on the ``clk_axil`` edge that performs the read. Every
+  ``clk_axil`` rising edge is a ``clk_core`` rising edge (section "Clocks"),
+  so the path is timed as synchronous, needs no synchronizer and gives both
+  halves as they stood on one core edge.
+
+The counting rules and the outcome of each meeting at the register are given
+in *isp_cac interface*, sections "Frame counters" and "Concurrent requests".
+
 Clocks
 ------
 
@@ -411,7 +435,7 @@ Clocks
    * - ``clk_core``
      - ``u_pll/CLKOUT``, through the test clock mux
      - 1.000 ns
-     - pixel pipeline, line buffer, commit and status bits
+     - pixel pipeline, line buffer, commit and status bits, frame counters
    * - ``clk_core_out``
      - port ``isp_clk``
      - 1.000 ns
@@ -664,3 +688,18 @@ The displacement pipeline (``DISPLACE_LATENCY``, 12 cycles) runs ahead of the
 window. Sites are sent to it in issue order as far ahead as its 32-entry result
 FIFO has room, so a result waits in the FIFO before its step is issued and the
 displacement adds nothing to the latency.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the frame counters (section "Frame counters") and the
+register ``FRAME_COUNT`` at 0x2C, and ``ID`` reads 0x43414302. Release 1.0 has
+no frame counters, its register map ends at 0x28, and its ``ID`` reads
+0x43414301. The pixel path, the clock and reset schemes and the budgets are the
+same in both releases. The counters add no stage to the pixel path, so the
+stage split of section "Budgets" holds for both.
+
+The cell counts and estimates, the floorplan figures and the measured latency
+and throughput in this document are those of release 1.0. The register
+differences seen at the ports are listed in *isp_cac interface*, section
+"Release 1.1".

@@ -1,4 +1,3 @@
-diff -ruN eco_orig/rtl/cac_axil_regs.sv eco_edit/rtl/cac_axil_regs.sv
 --- a/rtl/cac_axil_regs.sv
 +++ b/rtl/cac_axil_regs.sv
 @@ -26,6 +26,7 @@
@@ -36,7 +35,6 @@ diff -ruN eco_orig/rtl/cac_axil_regs.sv eco_edit/rtl/cac_axil_regs.sv
  
    for (genvar word = WORDS; word < 16; word++) begin : gen_unmapped
      assign register_value[word] = 32'd0;
-diff -ruN eco_orig/rtl/cac_stream_in.sv eco_edit/rtl/cac_stream_in.sv
 --- a/rtl/cac_stream_in.sv
 +++ b/rtl/cac_stream_in.sv
 @@ -17,6 +17,7 @@
@@ -63,7 +61,6 @@ diff -ruN eco_orig/rtl/cac_stream_in.sv eco_edit/rtl/cac_stream_in.sv
    // slot interlock
    // The slot of line n still holds line n-12. Its last reader is row n-7, except for lines
    // 7 to 11 of a frame, whose old lines are mirrored into the last row of the frame before.
-diff -ruN eco_orig/rtl/cac_stream_out.sv eco_edit/rtl/cac_stream_out.sv
 --- a/rtl/cac_stream_out.sv
 +++ b/rtl/cac_stream_out.sv
 @@ -15,7 +15,8 @@
@@ -81,8 +78,8 @@ diff -ruN eco_orig/rtl/cac_stream_out.sv eco_edit/rtl/cac_stream_out.sv
    end
  
 +  // frames handed out
-+  // The handshake of a first beat is registered before it counts, so m_axis_tready still
-+  // reaches only the port register, the valid flags and this one flop.
++  // The handshake of a first beat is registered before it counts, so m_axis_tready
++  // reaches one flop more and no incrementer.
 +  logic first_taken;
 +
 +  always_ff @(posedge clk) begin
@@ -102,7 +99,6 @@ diff -ruN eco_orig/rtl/cac_stream_out.sv eco_edit/rtl/cac_stream_out.sv
 +  end
 +
  endmodule
-diff -ruN eco_orig/rtl/isp_cac.sv eco_edit/rtl/isp_cac.sv
 --- a/rtl/isp_cac.sv
 +++ b/rtl/isp_cac.sv
 @@ -119,6 +119,8 @@
