@@ -22,14 +22,31 @@ set eco_names [dict create]
 foreach cell $eco_cells {
     dict set eco_names [lindex $cell 0] 1
 }
-set frozen 0
+set home [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $eco_names [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
         $inst setDoNotTouch 1
-        incr frozen
+        dict set home [$inst getName] [list [$inst getLocation] [$inst getOrient]]
     }
 }
-puts "eco: $frozen cells of release 1.0 kept as they are"
+puts "eco: [dict size $home] cells of release 1.0 kept as they are"
+
+# The repair may shift a kept cell to make room, though it is dont_touch and locked (a
+# port buffer of release 1.0 moved by two sites). Each kept cell goes back to its place
+# before the placer runs, its nets are routed again, and the count is reported.
+proc ::put_back {} {
+    set moved {}
+    dict for {name place} $::home {
+        set inst [$::block findInst $name]
+        lassign $place location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            lappend moved $name
+        }
+    }
+    return $moved
+}
 
 proc ::center {inst} {
     set box [$inst getBBox]
@@ -113,6 +130,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [$inst getPlacementStatus]
     }
+    dict for {name place} $home {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0 -skip_last_gasp
@@ -123,13 +146,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
             lappend added $inst
         }
     }
+    set put_back [::put_back]
+    puts "eco: round $round put back [llength $put_back] cells of release 1.0 that the repair had moved"
     incr added_total [llength $added]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
     detailed_placement
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -137,7 +156,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
             $inst setPlacementStatus [dict get $before $name]
         }
     }
+    set moved [::put_back]
+    if {[llength $moved] > 0} {
+        utl::error ECO 17 "the placer moved [llength $moved] cells of release 1.0"
+    }
     set touched [dict create]
+    foreach name $put_back {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getName]] && ![dict exists $eco_names [$inst getName]]} {
             continue
@@ -176,6 +207,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+if {[llength [::put_back]] > 0} {
+    utl::error ECO 18 "cells of release 1.0 left their places"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 if {!$clean} {

@@ -193,8 +193,10 @@ remove_fillers
 set inner_nets [dict create]
 set new_flops {}
 set placed_before [dict create]
+set home [dict create]
 foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] [$inst getPlacementStatus]
+    dict set home [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 foreach cell $eco_cells {
     lassign $cell name master_name group pins
@@ -274,11 +276,18 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+set moved_before 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed_before $name]} {
         $inst setPlacementStatus [dict get $placed_before $name]
+        if {[list [$inst getLocation] [$inst getOrient]] ne [dict get $home $name]} {
+            incr moved_before
+        }
     }
+}
+if {$moved_before > 0} {
+    utl::error ECO 10 "the placer moved $moved_before cells of release 1.0"
 }
 set moved 0
 foreach cell $eco_cells {

@@ -72,5 +72,4 @@ reason = "the AXI reset pin is asynchronous and passes one synchronizer on the A
 [frozen]
 start = "build/flow/results/asap7/isp_cac/base/6_final.odb.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill and decap cells are removed where the new cells go and placed again in what stays free"
+reason = "release 1.1 adds cells to release 1.0's routed database and moves none; the check counts fill and decap cells apart, so they need no exception"
