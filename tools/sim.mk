@@ -114,3 +114,73 @@ scan-flush-bad: equiv-inputs
 	    > $(SCAN_BAD_DIR)/scan-flush.log 2>&1
 	grep -v '^ *Time:' $(SCAN_BAD_DIR)/scan-flush.log | tail -8
 	grep -q 'scan-flush: chain 1 failed' $(SCAN_BAD_DIR)/scan-flush.log
+
+# release 1.1
+# The four-state run and the meeting probe on the patched copies that make eco-source
+# writes to build/eco/src, with the RTL list of eco/design.json.
+ECO_SIM_SOURCE = build/eco/src
+ECO_DESIGN_RTL = $(shell cd $(PROJECT_DIR) && $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('eco/design.json'))['files'] if not f.startswith('views/')))")
+ECO_SIM_MODELS = $(addprefix $(ECO_SIM_SOURCE)/,$(SIM_MODELS))
+ECO_SOURCE_CHECK = test -f $(PROJECT_DIR)/$(ECO_SIM_SOURCE)/tb/isp_cac_tb.sv || { echo "no patched sources, run make eco-source"; exit 1; }
+
+ECO_FOURSTATE_DIR = $(PROJECT_DIR)/build/eco/fourstate
+ECO_FOURSTATE_BENCH = $(ECO_SIM_SOURCE)/$(FOURSTATE_BENCH)
+
+.PHONY: eco-four-state eco-four-state-bad eco-meeting-probe eco-meeting-probe-bad
+
+eco-four-state:
+	@$(ECO_SOURCE_CHECK)
+	@mkdir -p $(ECO_FOURSTATE_DIR)
+	@printf '%s\n' $(ECO_DESIGN_RTL) $(ECO_SIM_MODELS) $(ECO_FOURSTATE_BENCH) > $(ECO_FOURSTATE_DIR)/files.f
+	cd $(PROJECT_DIR) && set -o pipefail && $(FOURSTATE_SIM) -f $(ECO_FOURSTATE_DIR)/files.f --top fourstate_tb --seed $(SIM_SEED) \
+	    2>&1 | tee $(ECO_FOURSTATE_DIR)/four-state.log | grep -v '^ *Time:'
+
+# The same run on a copy of the patched RTL whose IN_FRAMES counter has lost its reset. It
+# passes only when the bench fails on the FRAME_COUNT read.
+ECO_FOURSTATE_BAD_DIR = $(ECO_FOURSTATE_DIR)/bad
+eco-four-state-bad:
+	@$(ECO_SOURCE_CHECK)
+	@rm -rf $(ECO_FOURSTATE_BAD_DIR) && mkdir -p $(ECO_FOURSTATE_BAD_DIR)
+	cd $(PROJECT_DIR) && cp --parents $(ECO_DESIGN_RTL) $(ECO_FOURSTATE_BAD_DIR)
+	sed -i "/in_frames <= '0;/d" $(ECO_FOURSTATE_BAD_DIR)/$(ECO_SIM_SOURCE)/rtl/cac_stream_in.sv
+	! cmp -s $(PROJECT_DIR)/$(ECO_SIM_SOURCE)/rtl/cac_stream_in.sv $(ECO_FOURSTATE_BAD_DIR)/$(ECO_SIM_SOURCE)/rtl/cac_stream_in.sv
+	@printf '%s\n' $(addprefix $(ECO_FOURSTATE_BAD_DIR)/,$(ECO_DESIGN_RTL)) $(ECO_SIM_MODELS) $(ECO_FOURSTATE_BENCH) \
+	    > $(ECO_FOURSTATE_BAD_DIR)/files.f
+	cd $(PROJECT_DIR) && ! $(FOURSTATE_SIM) -f $(ECO_FOURSTATE_BAD_DIR)/files.f --top fourstate_tb --seed $(SIM_SEED) \
+	    > $(ECO_FOURSTATE_BAD_DIR)/four-state.log 2>&1
+	grep 'FRAME_COUNT reads' $(ECO_FOURSTATE_BAD_DIR)/four-state.log
+
+ECO_PROBE_DIR = $(PROJECT_DIR)/build/eco/probe
+ECO_PROBE_BENCH = $(addprefix $(ECO_SIM_SOURCE)/,$(PROBE_BENCH))
+
+eco-meeting-probe:
+	@$(ECO_SOURCE_CHECK)
+	@mkdir -p $(ECO_PROBE_DIR)
+	@printf '%s\n' $(ECO_DESIGN_RTL) $(ECO_SIM_MODELS) $(ECO_PROBE_BENCH) > $(ECO_PROBE_DIR)/files.f
+	cd $(PROJECT_DIR) && for test in $(PROBE_TESTS); do \
+	    $(PROBE_SIM) -f $(ECO_PROBE_DIR)/files.f +test=$$test > $(ECO_PROBE_DIR)/$$test.log 2>&1 \
+	        || { grep -v '^ *Time:' $(ECO_PROBE_DIR)/$$test.log | tail -20; exit 1; }; \
+	    grep -q '^BENCH PASS' $(ECO_PROBE_DIR)/$$test.log; \
+	    grep -E '^probe: [1-9][0-9]* trials, [1-9][0-9]* aimed and met, [0-9]+ apart as aimed, 0 faults' \
+	        $(ECO_PROBE_DIR)/$$test.log | sed "s/^/$$test: /"; \
+	done
+	grep -E '^probe: trial [0-9]+ \(frames_in\) met in one core cycle' $(ECO_PROBE_DIR)/meetings.log
+	grep -E '^probe: trial [0-9]+ \(frames_out\) met in one core cycle' $(ECO_PROBE_DIR)/meetings.log
+
+# The meetings test on a bench copy that aims its FRAME_COUNT reads one core cycle late. It
+# passes only when the probe finds aimed trials of both counts that did not meet.
+ECO_PROBE_BAD_DIR = $(ECO_PROBE_DIR)/bad_aim
+eco-meeting-probe-bad:
+	@$(ECO_SOURCE_CHECK)
+	@rm -rf $(ECO_PROBE_BAD_DIR) && mkdir -p $(ECO_PROBE_BAD_DIR)
+	sed -e 's/localparam int MEET_IN_FRAMES = 0;/localparam int MEET_IN_FRAMES = 1;/' \
+	    -e 's/localparam int MEET_OUT_FRAMES = 1;/localparam int MEET_OUT_FRAMES = 2;/' \
+	    $(PROJECT_DIR)/$(ECO_SIM_SOURCE)/tb/isp_cac_tb.sv > $(ECO_PROBE_BAD_DIR)/isp_cac_tb.sv
+	test $$(diff $(PROJECT_DIR)/$(ECO_SIM_SOURCE)/tb/isp_cac_tb.sv $(ECO_PROBE_BAD_DIR)/isp_cac_tb.sv | grep -c '^>') -eq 2
+	@printf '%s\n' $(ECO_DESIGN_RTL) $(ECO_SIM_MODELS) $(ECO_PROBE_BAD_DIR)/isp_cac_tb.sv \
+	    $(ECO_SIM_SOURCE)/tests/probe/meeting_probe.sv > $(ECO_PROBE_BAD_DIR)/files.f
+	cd $(PROJECT_DIR) && ! $(PROBE_SIM) -f $(ECO_PROBE_BAD_DIR)/files.f +test=meetings > $(ECO_PROBE_BAD_DIR)/meetings.log 2>&1
+	grep '^probe: trial [0-9]* (frames_in) aimed at one core cycle, and both requests acted together in 0 cycles' \
+	    $(ECO_PROBE_BAD_DIR)/meetings.log
+	grep '^probe: trial [0-9]* (frames_out) aimed at one core cycle, and both requests acted together in 0 cycles' \
+	    $(ECO_PROBE_BAD_DIR)/meetings.log
