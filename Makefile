@@ -19,14 +19,17 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 .PHONY: ci check-model check-docs function early check-floorplan check-slvt signoff clean help
 
 help:
-	@echo "make ci          the checks that run on every landing"
-	@echo "make signoff     the whole flow to GDS, the sign-off command, the project's own checks and the views"
+	@echo "make ci          the checks that run on every landing, release 1.1's function checks included"
+	@echo "make signoff     release 1.0 to GDS and the ECO of release 1.1, the sign-off command on both,"
+	@echo "                 the project's own checks and the views of both"
+	@echo "make eco         the patched copies, their synthesis and the ECO on release 1.0's routed database"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
-ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe
-	@echo "ci: 10 passed, 0 failed"
+ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
+    eco-function eco-four-state eco-meeting-probe
+	@echo "ci: 13 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -48,6 +51,13 @@ check-docs:
 # testbench on the RTL and its mutants
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
+
+# the same on the patched copies of release 1.1
+.PHONY: eco-function
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco_function
+
+eco-four-state eco-meeting-probe: eco-source
 
 # constraints and taps on the placed design
 early: place
