@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it
 (area and pins against the floorplan, budgets across boundaries and corners,
 the clock and power plans and the design's own hazards). Only faults shown by
 a failing case were kept, and the plan was fixed for each. A second round on
-the revised plan found cases S1 to S6. *isp_cac specification* and *isp_cac
+the revised plan found cases S1 to S6. The plan of release 1.1, the frame
+counters made as an ECO on release 1.0's routed database, was reviewed in the
+same way and gave cases 13 to 17. *isp_cac specification* and *isp_cac
 interface* describe the design with every fix applied.
 
 The last column names the bench run, project script or flow stage that covers
@@ -119,6 +121,51 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
      - Window filled so that the site always sits in the same column. The fix
        holds at the built 14 columns, where the select is 35-way.
      - placed timing of the gather path
+   * - 13
+     - ``OUT_FRAMES`` had no frame-end event at the output. An output beat
+       carries only tuser and tlast, so a count of the row scheduler's last
+       issue counted a frame while up to 18 of its beats still waited behind a
+       held ``m_axis_tready``.
+     - high
+     - ``OUT_FRAMES`` counts beats handshaken at the port with
+       ``m_axis_tuser`` set.
+     - backpressure (sink held low across a frame end, ``FRAME_COUNT`` read
+       before and after the release)
+   * - 14
+     - ``IN_FRAMES`` was tied to the load of the input copy, which happens only
+       when a start of frame meets a pending commit. Frames 2 and 3 without a
+       ``COMMIT`` write left it at 1 while three frames passed.
+     - high
+     - ``IN_FRAMES`` counts the frame-start pulse of ``u_in``, with or
+       without a commit. A tuser beat that waits while ``ENABLE`` is 0 counts
+       only when it is taken.
+     - commit (frames with and without commits, ``ENABLE`` low across a start
+       of frame), errors (a start of frame inside a frame)
+   * - 15
+     - The frozen placement item of the ECO could not pass. Release 1.0's
+       database is filled throughout, and every filler removed to make room
+       counts as a removed start cell.
+     - medium
+     - The fill is excepted in the ECO's ``[frozen]`` table with its reason,
+       and the goals count fill apart.
+     - frozen check of the ECO's sign-off run
+   * - 16
+     - The ECO repaired timing before the new nets, scan hops and clock taps
+       had wires, and the router then moves neighbors, while release 1.0 holds
+       hold at FF by only 3.2 ps.
+     - medium
+     - The ECO routes, extracts as sign-off does, repairs and routes again
+       until the extraction is clean. The clock tree script runs on the ECO
+       layout.
+     - hold at FF and the clock tree script on the ECO layout
+   * - 17
+     - The ECO's rtl check and bench would have read release 1.0's design
+       description. The rtl check then fails on ``ID`` bits 1:0 and the gate
+       simulation on the old SLVERR check at 0x2C.
+     - medium
+     - The ECO has its own design description, which names the patched copies
+       under ``build/``. make writes the copies before any function check.
+     - rtl, bench and gatesim checks of the ECO's sign-off run
    * - S1
      - The correction switched on and off in whole steps as the displacement
        crossed a pixel. On a black scene with one bright column, the output
