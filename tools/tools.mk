@@ -4,6 +4,7 @@ PROJECT_DIR ?= $(patsubst %/,%,$(dir $(TOOLS_DIR)))
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 
 # sources may come from another checkout for a trial run
