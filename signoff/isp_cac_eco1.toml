@@ -73,3 +73,24 @@ reason = "the AXI reset pin is asynchronous and passes one synchronizer on the A
 start = "build/flow/results/asap7/isp_cac/base/6_final.odb.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 adds cells to release 1.0's routed database and moves none; the check counts fill and decap cells apart, so they need no exception"
+
+# bounds of the ECO, from its trial run (eco1-trial: 253 cells added, 378 nets rerouted)
+[[goal]]
+figure = "cells_added"
+max = 260
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 390
