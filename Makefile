@@ -28,8 +28,8 @@ help:
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
-    eco-function eco-four-state eco-meeting-probe
-	@echo "ci: 13 passed, 0 failed"
+    eco-function eco-four-state eco-meeting-probe eco-frames
+	@echo "ci: 14 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -58,6 +58,11 @@ eco-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco_function
 
 eco-four-state eco-meeting-probe: eco-source
+
+# the frame counters through their wrap at 2^16, and on a copy that saturates
+.PHONY: eco-frames
+eco-frames: eco-source
+	sh $(ECO_SOURCE)/tests/unit/frames/run.sh $(abspath $(CI_OUT))/frames
 
 # constraints and taps on the placed design
 early: place
@@ -132,11 +137,11 @@ eco-checks:
 	if [ $$status -ne 0 ]; then echo "eco-checks: a step failed, see above"; fi; \
 	exit $$status
 
-# layout picture of the README, made from the routed design
-doc/layout.png: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=build/layout_full.png IMAGE_RESOLUTION=0.25 \
-	  openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image.log 2>&1
-	convert build/layout_full.png -resize 560x -colors 64 $@
+# layout picture of the README, made from the routed design of release 1.1
+doc/layout.png: $(ECO_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(ECO_DIR)/layout_image.log 2>&1
+	convert $(ECO_DIR)/layout_full.png -resize 560x -colors 64 $@
 
 clean:
 	rm -rf build/flow build/ci build/eco
