@@ -16,3 +16,20 @@ isp_cac,setup_slack_ns,0.045163
 isp_cac,synth_cells,48457
 isp_cac,timed_endpoints,41390
 isp_cac,wire_length_um,818553
+isp_cac-eco1,bench_activity_end_ns,36272.5
+isp_cac-eco1,bench_activity_start_ns,418.5
+isp_cac-eco1,bench_latency_excess_cycles,15
+isp_cac-eco1,bench_throughput_gsps,2
+isp_cac-eco1,cell_area_um2,8918.02
+isp_cac-eco1,core_area_um2,48976.3
+isp_cac-eco1,die_area_um2,50924.2
+isp_cac-eco1,excepted_endpoints,16
+isp_cac-eco1,exceptions,12
+isp_cac-eco1,hold_slack_ns,0.003984
+isp_cac-eco1,max_delays_ns,1
+isp_cac-eco1,period_ns,10
+isp_cac-eco1,power_mw,129.038
+isp_cac-eco1,setup_slack_ns,0.0453
+isp_cac-eco1,synth_cells,48578
+isp_cac-eco1,timed_endpoints,41522
+isp_cac-eco1,wire_length_um,827743
