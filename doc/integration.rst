@@ -7,11 +7,34 @@ ASAP7 with its own PLL, and the SoC contains two instances, one per ISP
 pipeline. Ports and register behavior are given in *isp_cac interface*, and
 the design in *isp_cac specification*.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``FRAME_COUNT`` register at 0x2C and raises ``ID`` to
+0x43414302 (*isp_cac interface*, section "Release 1.1"). It is an ECO on the
+routed database of release 1.0, which keeps every cell of release 1.0 in its
+place and adds 253 cells (run eco1-trial). For the ISP top:
+
+* The outline, the pins, their order and shapes, and the LEF abstract are those
+  of release 1.0. The LEF written from the ECO is the same file.
+* The GDS, the netlist, the SPEF, the timing models, the clock latency files and
+  the written constraints are new and come from ``build/eco/handoff``, which
+  ``make signoff`` fills from the ECO's database.
+* The models of the ECO agree with its routed netlist at every port (section
+  "Timing models", run signoff-1caa03a). The clock latency at the ``isp_clk``
+  pin is that of release 1.0, and at the ``axil_aclk`` pin it is at most 0.2 ps
+  later at each corner.
+* Scan chain 0 gains the 33 flops of the counters (section "Test mode and
+  scan"). A test program takes the new order from the routed netlist.
+* Software sees the new register and the new ``ID`` value. Nothing else changes
+  at the ports.
+
 Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/handoff`` from the routed block,
-and ``make signoff`` runs it after the sign-off run. Each timing model and each
+and ``make signoff`` runs it after the sign-off run. For release 1.1 the same
+views of the ECO's database go to ``build/eco/handoff``. Each timing model and each
 mode's constraints come from a session of their own.
 
 .. list-table::
@@ -360,7 +383,8 @@ scan shift run of ``make signoff`` flushes every chain of the routed netlist.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - core
-     - 8,435 (run place-real-views)
+     - 8,435 in release 1.0 (run place-real-views), 8,468 in release 1.1
+       (run eco1-trial)
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - AXI

@@ -178,3 +178,30 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 8,887 (cell area)
      - signoff_third.rst
+   * - eco1-first
+     - ECO of release 1.1 on the build of release 1.0, working copy at commit 239f2d1; sign-off groups logic, timing, layout and decks
+     - +45.3
+     - 0
+     - +3.8 (FF)
+     - not read (incremental)
+     - 0 (router), 0 beyond stock
+     - 8,918 (cell area)
+     - eco1.rst
+   * - eco1-trial
+     - ECO with the kept cells locked, working copy at commit 47db402 with the patched bench; whole sign-off of variant isp_cac-eco1
+     - +45.3
+     - 0
+     - +4.0 (FF)
+     - not read (incremental)
+     - 0 (router), 0 beyond stock
+     - 8,918 (cell area)
+     - eco1.rst
+   * - signoff-1caa03a
+     - ``make signoff`` from a clean clone: release 1.0 rebuilt and signed off, the ECO of release 1.1 and the sign-off of variant isp_cac-eco1 with ``--record``, own checks and views of both
+     - +45.2 (1.0), +45.3 (1.1)
+     - 0
+     - +3.2 (1.0), +4.0 (1.1) (FF)
+     - as signoff-8e6334d; not read for the ECO (incremental)
+     - 0 (router), 0 beyond stock
+     - 8,887 (1.0), 8,918 (1.1) (cell area)
+     - eco1.rst
