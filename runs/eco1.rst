@@ -241,3 +241,27 @@ only where the input is idle and within a window elsewhere. The mutant draw took
 mutant in the new logic (``u_in.in_frames[2]`` stuck at 0), which the errors run
 caught. The control unit bench's PLL view step does not run on the patched copy,
 whose copy holds no ``views/``; its simulation benches pass there.
+
+Release run
+-----------
+
+``signoff run signoff/isp_cac_eco1.toml -j 8 --release`` then ran from the
+project's working copy at commit ed7efee, where the locked limits are at hand, on
+the build of run ``signoff-1caa03a`` (run ``release-ed7efee``, 37 minutes). Commit
+287652b, made while it ran, changed only documents. It compared the lock and the
+figures that the first run recorded, and found nothing open:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 361 s
+    PASS  slack        36 of 36 items passed, 456 s
+    PASS  mutants      2 of 2 items passed, 2149 s
+    PASS  drc          3 of 3 items passed, 2182 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS isp_cac-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of the first run (setup +45.3 ps, hold +4.0 ps, 129.04 mW,
+827,743 um of wire). Commit ed7efee is release 1.1; its design files are those of
+commit 1caa03a.

@@ -205,3 +205,12 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 8,887 (1.0), 8,918 (1.1) (cell area)
      - eco1.rst
+   * - release-ed7efee
+     - whole sign-off of variant isp_cac-eco1 with ``--release`` on the signoff-1caa03a build, from the working copy at commit ed7efee, lock and record compared
+     - +45.3
+     - 0
+     - +4.0 (FF)
+     - as signoff-1caa03a
+     - 0 (router), 0 beyond stock
+     - 8,918 (cell area)
+     - eco1.rst
