@@ -146,8 +146,11 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
        database is filled throughout, and every filler removed to make room
        counts as a removed start cell.
      - medium
-     - The fill is excepted in the ECO's ``[frozen]`` table with its reason,
-       and the goals count fill apart.
+     - The ECO's ``[frozen]`` table holds ports, pins, pin order, outline and
+       placement. The sign-off command's frozen check counts fill and decap
+       cells apart, so they need no exception; one on ``FILLER_*`` failed as
+       matching no change (run eco1-first) and was dropped. The goals count
+       fill apart as well.
      - frozen check of the ECO's sign-off run
    * - 16
      - The ECO repaired timing before the new nets, scan hops and clock taps
