@@ -118,12 +118,14 @@ scan-flush-bad: equiv-inputs
 # release 1.1
 # The four-state run and the meeting probe on the patched copies that make eco-source
 # writes to build/eco/src, with the RTL list of eco/design.json.
-ECO_SIM_SOURCE = build/eco/src
-ECO_DESIGN_RTL = $(shell cd $(PROJECT_DIR) && $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('eco/design.json'))['files'] if not f.startswith('views/')))")
+# The speed grade runs the same targets on its own copy (ECO_SIM_SOURCE, ECO_DESIGN_JSON).
+ECO_SIM_SOURCE ?= build/eco/src
+ECO_DESIGN_JSON ?= eco/design.json
+ECO_DESIGN_RTL = $(shell cd $(PROJECT_DIR) && $(PYTHON) -c "import json; print(' '.join(f for f in json.load(open('$(ECO_DESIGN_JSON)'))['files'] if not f.startswith('views/')))")
 ECO_SIM_MODELS = $(addprefix $(ECO_SIM_SOURCE)/,$(SIM_MODELS))
 ECO_SOURCE_CHECK = test -f $(PROJECT_DIR)/$(ECO_SIM_SOURCE)/tb/isp_cac_tb.sv || { echo "no patched sources, run make eco-source"; exit 1; }
 
-ECO_FOURSTATE_DIR = $(PROJECT_DIR)/build/eco/fourstate
+ECO_FOURSTATE_DIR ?= $(PROJECT_DIR)/build/eco/fourstate
 ECO_FOURSTATE_BENCH = $(ECO_SIM_SOURCE)/$(FOURSTATE_BENCH)
 
 .PHONY: eco-four-state eco-four-state-bad eco-meeting-probe eco-meeting-probe-bad

@@ -1,7 +1,14 @@
-# gatesyn tools/synth.tcl OUT_DIR [SOURCE_DIR [VIEWS_DIR]]
-lassign $argv out_dir source_dir views_dir
+# gatesyn tools/synth.tcl OUT_DIR [SOURCE_DIR [VIEWS_DIR [SDC [LOGIC_VT]]]]
+# LOGIC_VT is LVT (the default) or "LVT SLVT", which lets the logic take SLVT cells too.
+lassign $argv out_dir source_dir views_dir constraints logic_vt
 if {$out_dir eq ""} {
-    error "usage: gatesyn tools/synth.tcl OUT_DIR \[SOURCE_DIR \[VIEWS_DIR\]\]"
+    error "usage: gatesyn tools/synth.tcl OUT_DIR \[SOURCE_DIR \[VIEWS_DIR \[SDC \[LOGIC_VT\]\]\]\]"
+}
+if {$logic_vt eq ""} {
+    set logic_vt LVT
+}
+if {$logic_vt ni {LVT {LVT SLVT}}} {
+    error "LOGIC_VT is '$logic_vt', not LVT or 'LVT SLVT'"
 }
 if {$source_dir eq ""} {
     set source_dir [file normalize [file join [file dirname [info script]] ..]]
@@ -9,29 +16,47 @@ if {$source_dir eq ""} {
 if {$views_dir eq ""} {
     set views_dir $source_dir/views
 }
-set constraints [file normalize [file join [file dirname [info script]] .. constraints isp_cac_func.sdc]]
+if {$constraints eq ""} {
+    set constraints [file normalize [file join [file dirname [info script]] .. constraints isp_cac_func.sdc]]
+}
 file mkdir $out_dir
 
 set_thread_count 4
 
 # libraries
 # LVT carries the flops and the logic. The RVT buffer library is read only for the
-# driving cell of the constraints and is barred from use.
+# driving cell of the constraints and is barred from use. With LOGIC_VT "LVT SLVT"
+# the SLVT logic libraries are read as well and the logic may take their cells.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASR* *_R *_SL}
-read_liberty -dont_use $dont_use [list \
-    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* DFFASR* *_R}
+set logic_libs [list \
     $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz]
+if {$logic_vt eq "LVT"} {
+    lappend dont_use *_SL
+} else {
+    lappend logic_libs \
+        $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+}
+read_liberty -dont_use $dont_use [list \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    {*}$logic_libs \
     $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
     $views_dir/isp_pll_SS.lib \
     $lib_dir/fakeram_256x64.lib]
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+if {$logic_vt ne "LVT"} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_lef [list \
     $platform/lef/asap7_tech_1x_201209.lef \
-    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    {*}$cell_lefs \
     $platform/lef/fakeram_256x64.lef \
     $views_dir/isp_pll.lef]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}

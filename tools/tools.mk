@@ -14,7 +14,17 @@ FLOW_WORK ?= $(PROJECT_DIR)/build/flow
 SYNTH_DIR = $(FLOW_WORK)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/isp_cac.v
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/isp_cac/base
-FLOW_SDC = $(PROJECT_DIR)/constraints/isp_cac_func.sdc
+
+# Settings that a build other than release 1.0's may give; their defaults are those of
+# release 1.0. CONSTRAINTS_DIR holds the functional and shift constraints, SYNTH_LOGIC_VT
+# is LVT or "LVT SLVT" for the logic of synthesis, and LAYOUT_SETTINGS holds flow
+# variables for the layout (NAME=value words).
+CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+export CONSTRAINTS_DIR
+SYNTH_LOGIC_VT ?= LVT
+LAYOUT_SETTINGS ?=
+FLOW_SDC = $(CONSTRAINTS_DIR)/isp_cac_func.sdc
+FLOW_SETTINGS = $(FLOW_WORK)/settings.txt
 
 RTL_SOURCES = $(wildcard $(SOURCE_DIR)/rtl/*.sv $(SOURCE_DIR)/rtl/cells/*.sv) $(VIEWS_DIR)/isp_pll.v
 PLL_VIEWS = $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_FF.lib
@@ -25,13 +35,18 @@ PLL_VIEWS = $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/is
 CONTENT_STAMP = $(PROJECT_DIR)/scripts/content_stamp
 SYNTH_STAMP = $(SYNTH_DIR)/inputs.stamp
 LAYOUT_STAMP = $(FLOW_WORK)/layout.stamp
-SYNTH_INPUTS = $(RTL_SOURCES) $(PLL_VIEWS) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC)
+SYNTH_INPUTS = $(RTL_SOURCES) $(PLL_VIEWS) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC) $(FLOW_SETTINGS)
 LAYOUT_HOOKS = rc floorplan pins scan_swap pll macros bands pdn pdn_keepout scan_stitch place_checks
-LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(PLL_VIEWS) $(PROJECT_DIR)/flow/config.mk \
+LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(PLL_VIEWS) $(PROJECT_DIR)/flow/config.mk \
     $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,$(LAYOUT_HOOKS))
 
+# The settings are written on every call and stamped by content like the files.
 .PHONY: content-check
 content-check:
+	@mkdir -p $(FLOW_WORK)
+	@printf '%s\n' 'CONSTRAINTS_DIR=$(CONSTRAINTS_DIR)' 'SYNTH_LOGIC_VT=$(SYNTH_LOGIC_VT)' \
+	    'LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)' > $(FLOW_SETTINGS).new
+	@cmp -s $(FLOW_SETTINGS).new $(FLOW_SETTINGS) && rm $(FLOW_SETTINGS).new || mv $(FLOW_SETTINGS).new $(FLOW_SETTINGS)
 
 $(SYNTH_STAMP): content-check
 	@$(CONTENT_STAMP) $@ $(SYNTH_INPUTS)
@@ -44,7 +59,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(SOURCE_DIR) $(VIEWS_DIR) \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	    $(FLOW_SDC) '$(SYNTH_LOGIC_VT)' > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|ERROR' $(SYNTH_DIR)/synth.log
 
 .PHONY: synth
@@ -58,7 +73,7 @@ synth: $(SYNTH_NETLIST)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
-    PRE_CTS_TCL=$(TOOLS_DIR)/pre_cts.tcl LAYOUT_CTS_ARGS="-max_skew 40 -no_inverters" \
+    CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) $(LAYOUT_SETTINGS) PRE_CTS_TCL=$(TOOLS_DIR)/pre_cts.tcl LAYOUT_CTS_ARGS="-max_skew 40 -no_inverters" \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.odb.def
 FLOW_PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
@@ -83,7 +98,7 @@ place: $(FLOW_PLACED_DEF)
 # clock tree, routing and finishing
 # A change of the placed design or of a back-end hook starts again from the clock tree.
 BACKEND_STAMP = $(FLOW_WORK)/backend.stamp
-BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(PROJECT_DIR)/flow/backend.mk $(TOOLS_DIR)/pre_cts.tcl \
+BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(FLOW_SETTINGS) $(PROJECT_DIR)/flow/backend.mk $(TOOLS_DIR)/pre_cts.tcl \
     $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,cts cts_finish scan_order hold_eco final_report)
 FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.odb.def
 FLOW_FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
@@ -191,7 +206,8 @@ hold-correlation:
 # Reads what make views wrote. Every session runs even when one before it fails.
 ABSTRACT_DIR ?= $(PROJECT_DIR)/build/abstract
 ABSTRACT_CORNERS = SS FF
-ABSTRACT_RUN = ABSTRACT_HANDOFF=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) -exit -no_init -threads 4 \
+ABSTRACT_CORE_PERIOD ?= 1000
+ABSTRACT_RUN = ABSTRACT_HANDOFF=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) ABSTRACT_CORE_PERIOD=$(ABSTRACT_CORE_PERIOD) $(LAYOUT_TOOL) -exit -no_init -threads 4 \
     $(PROJECT_DIR)/scripts/check_abstract.tcl
 ABSTRACT_LINES = "^(abstract: (SS|TT|FF)|group |pixel |axi |pass |scan |strap |not compared|FAIL |Error)"
 ABSTRACT_BAD_PIN = s_axis_tdata[3]
