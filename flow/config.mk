@@ -9,7 +9,10 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/cac_pkg.sv \
     $(filter-out %/cac_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
     $(wildcard $(PROJECT_DIR)/rtl/cells/*.sv) \
     $(PROJECT_DIR)/views/isp_pll.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/isp_cac_func.sdc
+# CONSTRAINTS_DIR holds the functional and shift constraints: the project's own, or
+# another build's copy (the 1.1 GHz speed grade).
+export CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/isp_cac_func.sdc
 
 # threads
 export NUM_CORES = 4
@@ -33,8 +36,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
     $(VIEWS_DIR)/isp_pll_FF.lib
 
 # The platform assigns its own list after this file is read, so the list is set with
-# override. DFFHQx4 has no scan twin, SLVT is kept for the clock tree, and RVT stays out.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_R *_SL
+# override. DFFHQx4 has no scan twin and RVT stays out. SLVT is kept for the clock tree,
+# unless LOGIC_SLVT = 1 lets repair take SLVT cells for the logic too.
+LOGIC_SLVT ?= 0
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_R $(if $(filter 1,$(LOGIC_SLVT)),,*_SL)
 
 # floorplan
 # The die comes from the netlist area in the floorplan hook, not from CORE_UTILIZATION.

@@ -16,6 +16,9 @@ set faults {}
 # nothing has already gone. The project's own file is read again here to see its
 # warnings, and it sets the same values again.
 set constraints [file normalize [file join [file dirname [info script]] .. constraints isp_cac_func.sdc]]
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+    set constraints $::env(CONSTRAINTS_DIR)/isp_cac_func.sdc
+}
 utl::teeStringBegin
 read_sdc $constraints
 set sdc_log [utl::teeStringEnd]

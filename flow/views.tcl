@@ -16,6 +16,9 @@ foreach name {VIEWS_DB VIEWS_SPEF VIEWS_OUT} {
     }
 }
 set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : ""}]
+# CONSTRAINTS_DIR, where set, holds the constraints of another build (the speed grade)
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""
+    ? $::env(CONSTRAINTS_DIR) : "$project/constraints"}]
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : ""}]
 if {$mode ne ""} {
     if {$mode ni {func shift} || $corner ne ""} {
@@ -54,7 +57,7 @@ set ::clock_tree_built 1
 if {$mode ne ""} {
     # the driving cell of the inputs
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*] 0]
-    read_sdc $project/constraints/isp_cac_$mode.sdc
+    read_sdc $constraints/isp_cac_$mode.sdc
     read_spef $::env(VIEWS_SPEF)
     report_checks -path_delay min_max -group_path_count 1 -format end
     write_sdc -no_timestamp $out/isp_cac_$mode.sdc
@@ -63,7 +66,7 @@ if {$mode ne ""} {
 }
 
 set ::timing_view 1
-read_sdc $project/constraints/isp_cac_func.sdc
+read_sdc $constraints/isp_cac_func.sdc
 read_spef $::env(VIEWS_SPEF)
 
 report_checks -path_delay max -group_path_count 1 -format end

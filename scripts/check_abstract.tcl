@@ -1,5 +1,6 @@
 # usage: ABSTRACT_VIEW=model|netlist ABSTRACT_CORNER=SS|FF ABSTRACT_HANDOFF=dir ABSTRACT_OUT=dir <tool> check_abstract.tcl
-# optional: ABSTRACT_MODEL (a Liberty model in place of the hand-off one), PLATFORM_DIR, VIEWS_DIR
+# optional: ABSTRACT_MODEL (a Liberty model in place of the hand-off one), PLATFORM_DIR, VIEWS_DIR,
+#           ABSTRACT_CORE_PERIOD (the core clock's period in ps, 1000 unless set; the AXI clock's is twice it)
 # The model session runs first; the netlist session compares with its slacks.
 set project [file dirname [file dirname [file normalize [info script]]]]
 foreach name {ABSTRACT_VIEW ABSTRACT_CORNER ABSTRACT_HANDOFF ABSTRACT_OUT} {
@@ -21,6 +22,8 @@ set model_file [expr {[info exists ::env(ABSTRACT_MODEL)] && $::env(ABSTRACT_MOD
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/views"}]
 set tolerance 5.0
+set core_period [expr {[info exists ::env(ABSTRACT_CORE_PERIOD)] && $::env(ABSTRACT_CORE_PERIOD) ne ""
+    ? $::env(ABSTRACT_CORE_PERIOD) : 1000}]
 file mkdir $out
 
 foreach file [list $model_file $handoff/isp_cac_$corner.clocks $handoff/isp_cac.v $handoff/isp_cac.spef] {
@@ -210,14 +213,15 @@ link_design isp_top
 
 # clocks
 if {$view eq "model"} {
-    create_clock -name clk_core -period 1000 [get_pins u_cac/isp_clk]
+    create_clock -name clk_core -period $core_period [get_pins u_cac/isp_clk]
     set_clock_latency -source -early $latency(isp_clk_pin_early) [get_clocks clk_core]
     set_clock_latency -source -late $latency(isp_clk_pin_late) [get_clocks clk_core]
-    create_clock -name clk_axil -period 2000 -waveform {0 500} [get_pins u_cac/axil_aclk]
+    create_clock -name clk_axil -period [expr {2 * $core_period}] -waveform [list 0 [expr {$core_period / 2.0}]] \
+        [get_pins u_cac/axil_aclk]
     set_clock_latency -source -early $latency(axil_aclk_pin_early) [get_clocks clk_axil]
     set_clock_latency -source -late $latency(axil_aclk_pin_late) [get_clocks clk_axil]
 } else {
-    create_clock -name clk_core -period 1000 [get_pins u_cac/u_pll/CLKOUT]
+    create_clock -name clk_core -period $core_period [get_pins u_cac/u_pll/CLKOUT]
     create_generated_clock -name clk_axil -source [get_pins u_cac/u_pll/CLKOUT] -master_clock clk_core \
         -edges {1 2 5} [get_pins {u_cac/u_clocks.u_axil_gate.u_cell/GCLK}]
 }
