@@ -160,3 +160,95 @@ eco-source:
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
 	rm -rf $(ECO_SOURCE)
 	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+
+# release 1.2: the 1.1 GHz speed grade of release 1.1
+# The grade's copy of the sources stands under build/g1100/src: the project's sources and
+# constraints, release 1.1's patches from eco/, then the grade's own from grade1100/. It is
+# laid out anew from synthesis in build/g1100/flow, with the settings of grade1100/flow.mk.
+GRADE_DIR := build/g1100
+GRADE_SOURCE := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard grade1100/*.patch))
+GRADE_CONFIG := signoff/isp_cac_1100.toml
+include grade1100/flow.mk
+GRADE_MAKE = $(MAKE) --no-print-directory SOURCE_DIR=$(abspath $(GRADE_SOURCE)) VIEWS_DIR=$(abspath views) \
+    FLOW_WORK=$(abspath $(GRADE_DIR))/flow CONSTRAINTS_DIR=$(abspath $(GRADE_SOURCE))/constraints \
+    SYNTH_LOGIC_VT='$(GRADE_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(GRADE_LAYOUT_SETTINGS)'
+
+.PHONY: grade-source grade-synth grade-place grade
+grade-source:
+	rm -rf $(GRADE_SOURCE).new
+	mkdir -p $(GRADE_SOURCE).new
+	cp -r rtl tb tests model constraints $(GRADE_SOURCE).new/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SOURCE).new < $$patch || exit 1; done
+	rm -rf $(GRADE_SOURCE)
+	mv $(GRADE_SOURCE).new $(GRADE_SOURCE)
+
+grade-synth: grade-source
+	$(GRADE_MAKE) synth
+
+grade-place: grade-source
+	$(GRADE_MAKE) place
+
+grade: grade-source
+	$(GRADE_MAKE) finish
+
+GRADE_RESULTS := $(GRADE_DIR)/flow/results/asap7/isp_cac/base
+GRADE_FINAL_DEF := $(GRADE_RESULTS)/6_final.odb.def
+GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
+GRADE_HANDOFF := $(GRADE_DIR)/handoff
+GRADE_CORE_PS := 909.1
+GRADE_AXIL_PS := 1818.2
+.PHONY: grade-signoff grade-checks check-periods check-periods-bad grade-four-state
+
+grade-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory grade || status=1; \
+	signoff run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# the grade's periods in the constraints as the timer wrote them, at the floorplan (CI) or
+# in the hand-off views
+PERIODS_SDC ?= $(GRADE_RESULTS)/2_floorplan.sdc
+check-periods:
+	$(PYTHON) scripts/check_periods.py $(PERIODS_SDC) $(GRADE_CORE_PS) $(GRADE_AXIL_PS)
+
+# The same check on release 1.0's constraints as the timer wrote them must fail.
+check-periods-bad:
+	! $(PYTHON) scripts/check_periods.py $(FLOW_RESULTS)/2_floorplan.sdc $(GRADE_CORE_PS) $(GRADE_AXIL_PS) \
+	    > $(CI_OUT)/check_periods_bad.log
+	cat $(CI_OUT)/check_periods_bad.log
+	grep -q "^FAIL  clk_core period 1000.0 ps, not 909.1 ps" $(CI_OUT)/check_periods_bad.log
+
+grade-four-state:
+	$(MAKE) --no-print-directory eco-four-state ECO_SIM_SOURCE=$(GRADE_SOURCE) ECO_DESIGN_JSON=grade1100/design.json \
+	    ECO_FOURSTATE_DIR=$(abspath $(GRADE_DIR))/fourstate
+
+# The project's own checks on the grade's layout, as on the other two. The clock tree
+# figures that the ISP top balances to are printed beside release 1.1's.
+grade-checks:
+	@mkdir -p $(GRADE_CHECKS_DIR)
+	@status=0; \
+	DEF=$(GRADE_FINAL_DEF) SDC=$(abspath $(GRADE_SOURCE))/constraints/isp_cac_func.sdc \
+	    openroad -exit -no_splash scripts/check_clock_tree.tcl > $(GRADE_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " $(GRADE_CHECKS_DIR)/check_clock_tree.log || status=1; \
+	for figure in "isp_clk latency" "clk_core insertion, mean"; do \
+	    for log in $(ECO_CHECKS_DIR)/check_clock_tree.log $(GRADE_CHECKS_DIR)/check_clock_tree.log; do \
+	        grep -h "$$figure" $$log | sed "s|^|$$(basename $$(dirname $$(dirname $$log))) |" || status=1; \
+	    done; \
+	done; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_DIR=$(abspath $(GRADE_DIR)/scan) || status=1; \
+	$(MAKE) grade-four-state || status=1; \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(GRADE_FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(GRADE_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep -v "^\[INFO" $(GRADE_CHECKS_DIR)/check_floorplan.log; \
+	$(PYTHON) scripts/check_slvt.py $(GRADE_FINAL_DEF) || status=1; \
+	$(PYTHON) scripts/compare_macros.py $(FINAL_DEF) $(GRADE_FINAL_DEF) || status=1; \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(GRADE_RESULTS)) HANDOFF_DIR=$(abspath $(GRADE_HANDOFF)) \
+	    CONSTRAINTS_DIR=$(abspath $(GRADE_SOURCE))/constraints || status=1; \
+	$(MAKE) check-periods PERIODS_SDC=$(GRADE_HANDOFF)/isp_cac_func.sdc || status=1; \
+	cmp $(GRADE_HANDOFF)/isp_cac.lef build/handoff/isp_cac.lef && echo "ok    LEF abstract identical to release 1.0's" \
+	    || { echo "FAIL  LEF abstract differs from release 1.0's"; status=1; }; \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(GRADE_HANDOFF)) ABSTRACT_DIR=$(abspath $(GRADE_DIR)/abstract) \
+	    ABSTRACT_CORE_PERIOD=$(GRADE_CORE_PS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "grade-checks: a step failed, see above"; fi; \
+	exit $$status
