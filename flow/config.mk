@@ -38,7 +38,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # The platform assigns its own list after this file is read, so the list is set with
 # override. DFFHQx4 has no scan twin and RVT stays out. SLVT is kept for the clock tree,
 # unless LOGIC_SLVT = 1 lets repair take SLVT cells for the logic too.
-LOGIC_SLVT ?= 0
+export LOGIC_SLVT ?= 0
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_R $(if $(filter 1,$(LOGIC_SLVT)),,*_SL)
 
 # floorplan

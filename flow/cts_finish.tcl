@@ -241,7 +241,10 @@ puts [format "clock: mean flop arrival %.1f ps (estimate)" $flop_arrival]
 foreach entry $sram_drivers {
     set_dont_touch [get_cells [[lindex $entry 0] getName]]
 }
-set_dont_use [get_lib_cells *_SL]
+# flops and logic stay LVT, unless the flow setting LOGIC_SLVT lets repair take SLVT
+if {![info exists ::env(LOGIC_SLVT)] || $::env(LOGIC_SLVT) ne "1"} {
+    set_dont_use [get_lib_cells *_SL]
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -137,17 +137,28 @@ foreach chain {0 1 2} {
 
     # head and tail
     # The head net feeds the first scan input now and keeps its driver. The tail is the
-    # pin on the last flop's QN net that leads to scan_out, a port or a repeater input.
+    # pin that leads to scan_out, a port or a repeater input, on the deepest net toward
+    # the last flop that serves scan_out alone. Repair may share a repeater of the QN net
+    # between scan_out and a functional load, and moving that repeater would rewire the
+    # functional path, so the walk takes the tail no further than such a net.
     set head [[[lindex $order 0] findITerm SI] getNet]
     set tail [$block findBTerm "scan_out\[$chain\]"]
     set net [$tail getNet]
+    set private 1
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver [::net_driver $net]
         if {$driver eq "" || ![::is_repeater [$driver getInst]]} {
             break
         }
-        set tail [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-        set net [$tail getNet]
+        set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+        if {$loads + [llength [$net getBTerms]] > 1} {
+            set private 0
+        }
+        set input [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        if {$private} {
+            set tail $input
+        }
+        set net [$input getNet]
     }
     if {$driver eq "" || [$driver getInst] ne [lindex $order end] || [[$driver getMTerm] getName] ne "QN"} {
         utl::error FLW 982 "chain $chain: scan_out is not driven from [[lindex $order end] getName]/QN through repeaters"
