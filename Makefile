@@ -64,6 +64,14 @@ eco-four-state eco-meeting-probe: eco-source
 eco-frames: eco-source
 	sh $(ECO_SOURCE)/tests/unit/frames/run.sh $(abspath $(CI_OUT))/frames
 
+# the control, pixel and arithmetic unit benches on the patched copies of release 1.1
+.PHONY: eco-unit
+eco-unit: eco-source
+	VIEWS_DIR=$(abspath views) sh $(ECO_SOURCE)/tests/unit/control/run.sh $(abspath $(CI_OUT))/eco_unit/control
+	sh $(ECO_SOURCE)/tests/unit/pixel/run.sh verilator $(abspath $(CI_OUT))/eco_unit/pixel
+	$(MAKE) --no-print-directory -f $(ECO_SOURCE)/tests/unit/arith/Makefile BUILD=$(abspath $(CI_OUT))/eco_unit/arith \
+	    all bad
+
 # constraints and taps on the placed design
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j 8 --out $(CI_OUT)/early
@@ -127,6 +135,7 @@ eco-checks:
 	grep -E "^(ok|FAIL|PASS|read|  ) " $(ECO_CHECKS_DIR)/check_clock_tree.log || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(abspath $(ECO_DIR)/scan) || status=1; \
 	$(MAKE) eco-four-state || status=1; \
+	$(MAKE) eco-unit || status=1; \
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(ECO_FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(ECO_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
 	grep -v "^\[INFO" $(ECO_CHECKS_DIR)/check_floorplan.log; \

@@ -1,9 +1,4 @@
-# release 1.1, second stage: timing and design rules of the edited database
-# Each round extracts the routed database as sign-off extracts it, repairs setup, hold,
-# slew and capacitance against that extraction, places what the repair added, and
-# routes the changed nets again, until a round finds nothing to mend. The fill, which
-# the edit took out, goes back at the end. The cells of release 1.0 are not touched: the repair may only add buffers and
-# size the cells that the ECO added.
+# edited database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_1_edit.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
@@ -12,12 +7,17 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_CELLS)
 source [file join [file dirname [file normalize [info script]]] route.tcl]
+
+# repair settings
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 2}]
 set rounds [expr {[env_var_exists_and_non_empty ECO_ROUNDS] ? $::env(ECO_ROUNDS) : 4}]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# cells of release 1.0 kept
+# The cells of release 1.0 are not touched. The repair may only add buffers and size the
+# cells that the ECO added.
 set eco_names [dict create]
 foreach cell $eco_cells {
     dict set eco_names [lindex $cell 0] 1
@@ -114,7 +114,7 @@ proc ::summary {label} {
     return [expr {$misses + $slew + $cap + $fanout}]
 }
 
-# rounds
+# repair rounds
 set clean 0
 set added_total 0
 for {set round 1} {$round <= $rounds} {incr round} {

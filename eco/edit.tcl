@@ -1,13 +1,12 @@
-# release 1.1, first stage: the new cells join the routed database of release 1.0
-# Runs in the flow's environment. ECO_CELLS names the cell list that eco_cells.py wrote
-# from the synthesized ECO logic. Only the new cells are placed; every cell of release 1.0
-# keeps its place.
+# routed database of release 1.0
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+
+# cells of the ECO logic
 source $::env(ECO_CELLS)
 source [file join [file dirname [file normalize [info script]]] route.tcl]
 

@@ -1,4 +1,6 @@
-ROOT := $(abspath ../../..)
+# paths from this file, so that a patched copy of the sources tests its own RTL and model
+HERE := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT := $(abspath $(HERE)/../../..)
 BUILD ?= $(ROOT)/build/arith
 PYTHON ?= python3
 SEED ?= 1
@@ -24,19 +26,19 @@ all: $(RUNS)
 define run_template
 $(1): $(BUILD)/$(1)/pass
 
-$(BUILD)/$(1)/vectors.vec: make_vectors.py arith_model.py
+$(BUILD)/$(1)/vectors.vec: $(HERE)/make_vectors.py $(HERE)/arith_model.py
 	rm -f $(BUILD)/$(1)/agree
 	mkdir -p $(BUILD)/$(1)
-	$(PYTHON) make_vectors.py $(2) $$@ --count $(COUNT_$(2)) --seed $(SEED) --window-cols $(3)
+	$(PYTHON) $(HERE)/make_vectors.py $(2) $$@ --count $(COUNT_$(2)) --seed $(SEED) --window-cols $(3)
 
-$(BUILD)/$(1)/obj/V$(2)_tb: $(2)_tb.sv $(RTL_$(2))
+$(BUILD)/$(1)/obj/V$(2)_tb: $(HERE)/$(2)_tb.sv $(RTL_$(2))
 	mkdir -p $(BUILD)/$(1)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(2)_tb -Mdir $(BUILD)/$(1)/obj \
-	  -GVECTORS='"$(BUILD)/$(1)/vectors.vec"' $(4) $(2)_tb.sv $(RTL_$(2))
+	  -GVECTORS='"$(BUILD)/$(1)/vectors.vec"' $(4) $(HERE)/$(2)_tb.sv $(RTL_$(2))
 
-$(BUILD)/$(1)/agree: crosscheck.py $(ROOT)/model/cac_model.py $(BUILD)/$(1)/vectors.vec
+$(BUILD)/$(1)/agree: $(HERE)/crosscheck.py $(ROOT)/model/cac_model.py $(BUILD)/$(1)/vectors.vec
 	rm -f $$@
-	$(PYTHON) crosscheck.py $(2) $(BUILD)/$(1)/vectors.vec --window-cols $(3)
+	$(PYTHON) $(HERE)/crosscheck.py $(2) $(BUILD)/$(1)/vectors.vec --window-cols $(3)
 	touch $$@
 
 $(BUILD)/$(1)/pass: $(BUILD)/$(1)/obj/V$(2)_tb $(BUILD)/$(1)/vectors.vec $(5)
@@ -59,10 +61,10 @@ define bad_template
 bad_$(1): $(BUILD)/$(1)/vectors.vec
 	rm -rf $(BUILD)/bad_$(1)
 	mkdir -p $(BUILD)/bad_$(1)
-	$(PYTHON) corrupt_vectors.py $(2) $$< $(BUILD)/bad_$(1)/vectors.vec
-	! $(PYTHON) crosscheck.py $(2) $(BUILD)/bad_$(1)/vectors.vec --window-cols $(3)
+	$(PYTHON) $(HERE)/corrupt_vectors.py $(2) $$< $(BUILD)/bad_$(1)/vectors.vec
+	! $(PYTHON) $(HERE)/crosscheck.py $(2) $(BUILD)/bad_$(1)/vectors.vec --window-cols $(3)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(2)_tb -Mdir $(BUILD)/bad_$(1)/obj \
-	  -GVECTORS='"$(BUILD)/bad_$(1)/vectors.vec"' $(4) $(2)_tb.sv $(RTL_$(2))
+	  -GVECTORS='"$(BUILD)/bad_$(1)/vectors.vec"' $(4) $(HERE)/$(2)_tb.sv $(RTL_$(2))
 	! $(BUILD)/bad_$(1)/obj/V$(2)_tb +verilator+seed+$(SEED) > $(BUILD)/bad_$(1)/run.log 2>&1
 	grep 'FAIL $(2): 1 errors' $(BUILD)/bad_$(1)/run.log
 endef

@@ -1,7 +1,7 @@
 # usage: openroad -no_init -exit check_pll_views.tcl
-# run from the repository root with FLOW_HOME set
+# run from the repository root with FLOW_HOME set, and VIEWS_DIR where the views are not in views/
 
-set views views
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "views"}]
 set failures 0
 
 proc fail {message} {

@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/control/unit}
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 cd "$root"
 
 passed=0
@@ -26,7 +27,11 @@ for bench in control pass_through clock_gate_order; do
 done
 
 # PLL views against each other
-if openroad -no_init -exit tests/unit/control/check_pll_views.tcl > "$build/pll_views.log" 2>&1 \
+# A patched copy of the sources has no views folder, so VIEWS_DIR names the project's.
+VIEWS_DIR=${VIEWS_DIR:-$root/views}
+export VIEWS_DIR
+echo "pll_views: views from $VIEWS_DIR" > "$build/pll_views.log"
+if openroad -no_init -exit tests/unit/control/check_pll_views.tcl >> "$build/pll_views.log" 2>&1 \
    && grep -q "^1 passed, 0 failed$" "$build/pll_views.log"; then
   echo "PASS pll_views"
   passed=$((passed + 1))

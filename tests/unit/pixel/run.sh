@@ -1,11 +1,14 @@
 #!/bin/sh
 # Builds the pixel path bench with Verilator and runs the listed cases.
-# Usage: tests/unit/pixel/run.sh [verilator|four-state]
+# Usage: tests/unit/pixel/run.sh [verilator|four-state] [build folder]
 set -e
-cd "$(dirname "$0")/../../.."
+root=$(cd "$(dirname "$0")/../../.." && pwd)
 simulator=${1:-verilator}
-work=build/pixel/$simulator
-mkdir -p "$work"
+build=${2:-$root/build/pixel}
+mkdir -p "$build/$simulator"
+build=$(cd "$build" && pwd)
+work=$build/$simulator
+cd "$root"
 
 case "$simulator" in
   verilator)
@@ -26,14 +29,14 @@ esac
 # A case with a part after " -- " takes its beats from the reference model, which
 # make_case.py runs with those options.
 failures=0
-mkdir -p build/pixel/cases
+mkdir -p "$build/cases"
 while read -r name line; do
   case "$name" in
     ''|'#'*) continue ;;
   esac
   arguments=${line%% -- *}
   if [ "$arguments" != "$line" ]; then
-    case_prefix=build/pixel/cases/$name
+    case_prefix=$build/cases/$name
     if ! python3 tests/unit/pixel/make_case.py "$case_prefix" ${line#* -- } > "$work/$name.model.log" 2>&1; then
       echo "FAIL $name (model, see $work/$name.model.log)"
       failures=$((failures + 1))
