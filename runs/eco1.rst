@@ -232,15 +232,96 @@ pass-through inputs for hold at FF); the new logic is not among them.
 
 Setup, hold and the clock figures moved by at most 0.9 ps. The hold slack at FF of
 the worst endpoint (``ptn_data[161]``, which the ECO did not touch) rose from +3.2 to
-+4.0 ps; its cause was not traced.
++4.0 ps, because its input delay counts from another register (see Hold of the
+pass-through inputs below).
 
 Not checked or weak: the bench's sign-off runs reach at most 42 frames, so bits 6 to
 15 of the counts rest on the unit bench ``tests/unit/frames``, which checks each
 counter at its module's port and not through 0x2C. ``IN_FRAMES`` is checked exactly
 only where the input is idle and within a window elsewhere. The mutant draw took one
 mutant in the new logic (``u_in.in_frames[2]`` stuck at 0), which the errors run
-caught. The control unit bench's PLL view step does not run on the patched copy,
-whose copy holds no ``views/``; its simulation benches pass there.
+caught. The control, pixel and arithmetic unit benches were first run on the project's
+sources only, and the control bench's PLL view step failed on the patched copy, which
+holds no ``views/``. The step now takes the views folder from ``VIEWS_DIR``, and
+``make eco-unit`` (a step of ``make signoff``) runs all three benches on the patched
+copy: control 4 of 4, pixel 21 cases, arithmetic 7 runs and both bad runs failing as
+they must.
+
+Hold of the pass-through inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pass-through inputs take their delays against the mean arrival of ``clk_fabric``.
+``at_mean_arrival`` turns that mean into a reference pin, the clock pin of the
+``u_pass`` register whose arrival, midway between early and late, lies nearest the
+mean, and a hold check launches at the early arrival of that pin.
+
+Both routed layouts of commit ed7efee were timed at FF in the func mode from their
+DEF, one openroad session each, with parasitics extracted by the platform's rules and
+via resistances and the functional constraints read after the extraction, as sign-off
+reads them. They give +3.25 ps for release 1.0 and +3.98 ps for release 1.1 at
+``ptn_data[161]``, the figures of the sign-off runs. The cells, wires, slews and loads of the data path and
+of the capture clock path agree to 0.001 ps. The whole change lies at the start of
+the path, where the input delay counts from another register:
+
+::
+
+    release 1.0
+                  16.181    2.821  112.631 ^ u_pass.gen_group[1].station2_data[29]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            0.000  112.631 v input external delay
+                   4.573    0.040  152.641 v u_pass.station1_data[161]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                     3.247   slack (MET)
+    release 1.1
+                  10.425    0.325  113.367 ^ u_pass.station1_data[45]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            0.000  113.367 v input external delay
+                   4.573    0.040  153.377 v u_pass.station1_data[161]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                     3.984   slack (MET)
+
+Three nets of the slew buffers that the close stage added run beside the fabric tree
+(``net12515``, ``net12519`` and ``net12520``). An extraction that keeps every coupling
+shows that they add 0.39 fF to ``clknet_2_1__f_fabric_clk`` and 0.46 fF to
+``clknet_leaf_1_fabric_clk``, whose own wires are unchanged and whose capacitance to ground moved by less than 0.02 fF. The
+clock of 290 registers, among them the 288 behind the eight station 2 clock gates,
+therefore arrives 0.05 to 0.51 ps later, and the other 290 keep their arrival.
+The mean of the 580 registers moves by 0.12 ps, and another register becomes the
+nearest. The old reference sits behind the clock gate of group 1 and the new one on
+an ungated leaf. Both midpoints lie within 0.002 ps of their mean, but the gated
+branch has more stages and a wider spread between early and late arrival (18.2 ps
+against 16.9 ps), so the early arrival at the new reference is 0.74 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FF, func, hold at ``ptn_data[161]``
+     - release 1.0
+     - release 1.1
+   * - reference register of the input delay
+     - ``u_pass.gen_group[1].station2_data[29]``
+     - ``u_pass.station1_data[45]``
+   * - mean arrival of ``clk_fabric`` over its 580 registers
+     - 121.708 ps
+     - 121.827 ps
+   * - early arrival at the reference pin
+     - 112.631 ps
+     - 113.367 ps
+   * - port to D pin (input buffer and three hold buffers)
+     - 40.010 ps
+     - 40.010 ps
+   * - capture clock with uncertainty and hold time
+     - 149.394 ps
+     - 149.393 ps
+   * - hold slack
+     - +3.247 ps
+     - +3.984 ps
+   * - wire load of ``clknet_2_1__f_fabric_clk`` and ``clknet_leaf_1_fabric_clk``
+     - 13.78 and 6.87 fF
+     - 14.15 and 7.30 fF
+
+The hold figure of every pass-through input thus follows the choice of the reference
+register, which a shift of hundredths of a picosecond in the mean can change. Read
+before the parasitics, as the hand-off views read them, the constraints take
+``u_pass.station1_data[0]`` on both layouts, and both give +4.22 ps. The moves at SS
+and TT (+0.3 and +0.9 ps) and in the shift mode were not timed in this way, and fill
+was not examined apart from the ground capacitance above.
 
 Release run
 -----------
