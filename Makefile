@@ -19,17 +19,18 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 .PHONY: ci check-model check-docs function early check-floorplan check-slvt signoff clean help
 
 help:
-	@echo "make ci          the checks that run on every landing, release 1.1's function checks included"
-	@echo "make signoff     release 1.0 to GDS and the ECO of release 1.1, the sign-off command on both,"
-	@echo "                 the project's own checks and the views of both"
+	@echo "make ci          the checks that run on every landing, release 1.1's and 1.2's function checks included"
+	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1 and the 1.1 GHz grade of release 1.2,"
+	@echo "                 the sign-off command on all three, the project's own checks and the views of each"
 	@echo "make eco         the patched copies, their synthesis and the ECO on release 1.0's routed database"
+	@echo "make grade       the 1.1 GHz grade's copy of the sources, laid out from synthesis to GDS"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
-    eco-function eco-four-state eco-meeting-probe eco-frames
-	@echo "ci: 14 passed, 0 failed"
+    eco-function eco-four-state eco-meeting-probe eco-frames grade-function grade-periods
+	@echo "ci: 16 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -64,6 +65,18 @@ eco-four-state eco-meeting-probe: eco-source
 eco-frames: eco-source
 	sh $(ECO_SOURCE)/tests/unit/frames/run.sh $(abspath $(CI_OUT))/frames
 
+# the grade's copy with its bench patch, and the bench at 1.1 GHz
+.PHONY: grade-function grade-periods grade-floorplan
+grade-function: grade-source
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 8 --out $(CI_OUT)/grade_function
+
+# the grade's periods as the timer wrote them at its floorplan, and the same check failing
+# on release 1.0's and 1.1's constraints
+grade-periods: grade-floorplan floorplan
+	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory check-periods
+	$(MAKE) --no-print-directory check-periods-bad
+
 # the control, pixel and arithmetic unit benches on the patched copies of release 1.1
 .PHONY: eco-unit
 eco-unit: eco-source
@@ -86,9 +99,10 @@ check-slvt: place
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
 # whole sign-off from the committed files: release 1.0 to GDS and its sign-off, then
-# release 1.1 as an ECO on that database and its sign-off, and on both layouts the
-# project's own checks that the command does not make, the hand-off views and the check
-# of their timing models. The checks of release 1.0 run beside the ECO and its sign-off.
+# release 1.1 as an ECO on that database and its sign-off, then the 1.1 GHz grade of
+# release 1.2 laid out anew and its sign-off, and on each layout the project's own checks
+# that the command does not make, the hand-off views and the check of their timing models.
+# The checks of each release run beside the layout and sign-off of the next.
 # Every step runs even when one before it fails, and the target fails if any failed.
 # SIGNOFF_ARGS=--record writes the runs' main figures to runs/signoff.csv, after a
 # change of layout that moves them.
@@ -99,7 +113,8 @@ signoff: finish four-state check-floorplan check-slvt
 	@status=0; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -j 2 base-checks eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 eco-checks grade-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -153,7 +168,7 @@ doc/layout.png: $(ECO_FINAL_DEF)
 	convert $(ECO_DIR)/layout_full.png -resize 560x -colors 64 $@
 
 clean:
-	rm -rf build/flow build/ci build/eco
+	rm -rf build/flow build/ci build/eco build/g1100
 
 # release 1.1 as an ECO on the routed database of release 1.0
 # The patched copies of the sources stand under build/eco/src, the patched RTL is
@@ -194,6 +209,9 @@ grade-source:
 
 grade-synth: grade-source
 	$(GRADE_MAKE) synth
+
+grade-floorplan: grade-source
+	$(GRADE_MAKE) floorplan
 
 grade-place: grade-source
 	$(GRADE_MAKE) place

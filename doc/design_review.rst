@@ -7,7 +7,8 @@ the clock and power plans and the design's own hazards). Only faults shown by
 a failing case were kept, and the plan was fixed for each. A second round on
 the revised plan found cases S1 to S6. The plan of release 1.1, the frame
 counters made as an ECO on release 1.0's routed database, was reviewed in the
-same way and gave cases 13 to 17. *isp_cac specification* and *isp_cac
+same way and gave cases 13 to 17, and the plan of release 1.2, the 1.1 GHz speed
+grade laid out anew in the same outline, gave cases 18 to 22. *isp_cac specification* and *isp_cac
 interface* describe the design with every fix applied.
 
 The last column names the bench run, project script or flow stage that covers
@@ -169,6 +170,62 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
      - The ECO has its own design description, which names the patched copies
        under ``build/``. make writes the copies before any function check.
      - rtl, bench and gatesim checks of the ECO's sign-off run
+   * - 18
+     - Power and IR drop could not be judged at the grade's clock. The bench
+       straps the PLL for 1.0 GHz and fails any ``isp_clk`` period but
+       1.000 ns, while the power check runs the busiest clock at the
+       constraints' period within 1%, so 1.000 ns against 0.9091 ns fails
+       power and IR drop with it.
+     - high
+     - The grade has a bench patch of its own that changes only the PLL straps
+       (1, 11, 1 for the workload, 62, 4092, 6 and 9, 693, 7 for the other
+       runs, which together set every strap bit) and the expected periods, so
+       every run of the grade's bench runs at the PLL model's 0.910 ns.
+     - power and ir checks of the grade's sign-off; the clock checks of every
+       run of its bench
+   * - 19
+     - The throughput goal failed on its own arithmetic. 2.0 x 1.0 / 0.9091 is
+       2.19998, under 2.2, and the PLL model's 1 ps steps make the bench clock
+       0.910 ns, which gives 2.1978.
+     - medium
+     - The grade's target is two samples a cycle at its clock. A goal of the
+       grade's configuration computes samples per cycle from the bench's
+       throughput and the 0.910 ns model clock and bounds it at 2.0. The bench
+       prints the throughput to four places, so half of the last place is added
+       back before the bound (2.1978 x 0.910 alone reads 1.999998).
+     - goal ``samples_per_cycle`` of the grade's sign-off
+   * - 20
+     - The grade's patches would have changed release 1.1's sources. make
+       applies every ``eco/*.patch`` to ``build/eco/src``, which release 1.1's
+       design description and ECO synthesis read, so a grade patch there breaks
+       the ECO's equivalence and its byte-for-byte rebuild.
+     - medium
+     - The grade has its own copy, ``build/g1100/src``: release 1.1's patches,
+       then its own from ``grade1100/``, which ``eco/*.patch`` does not match.
+       Its design description names that copy.
+     - byte-for-byte rebuild of releases 1.0 and 1.1 in ``make signoff``;
+       equiv checks of the three sign-off runs
+   * - 21
+     - The AXI4-Lite clock of the grade is 550 MHz. 1.1 GHz divided by two is
+       550 MHz, and no integer divider gives 500 MHz.
+     - medium
+     - The grade keeps the divide by two and the 1.0 ns outside budget, so the
+       SoC's register master closes at 550 MHz. The specification and the
+       integration notes state the difference.
+     - slack and sdc checks of ``s_axil_*`` in the grade's sign-off; the
+       period check of its written constraints; integration notes
+   * - 22
+     - One set of neighbor clock trees at the ISP top cannot serve both grades.
+       The grade's tree is built anew and may sit anywhere within 350 ps, so
+       neighbors balanced to release 1.1 would see the block's port registers
+       clocked at another time, which takes from the pixel budgets and the
+       input hold.
+     - medium
+     - The outline and LEF are shared, but the ISP top balances its neighbors
+       to the latency files of the grade it takes. The integration notes say
+       so, and the clock tree script prints the grade's ``isp_clk`` latency and
+       mean core arrival beside release 1.1's.
+     - clock tree script of ``make signoff``; the grade's latency files
    * - S1
      - The correction switched on and off in whole steps as the displacement
        crossed a pixel. On a black scene with one bright column, the output
