@@ -259,9 +259,8 @@ grade-checks:
 	    openroad -exit -no_splash scripts/check_clock_tree.tcl > $(GRADE_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
 	grep -E "^(ok|FAIL|PASS|read|  ) " $(GRADE_CHECKS_DIR)/check_clock_tree.log || status=1; \
 	for figure in "isp_clk latency" "clk_core insertion, mean"; do \
-	    for log in $(ECO_CHECKS_DIR)/check_clock_tree.log $(GRADE_CHECKS_DIR)/check_clock_tree.log; do \
-	        grep -h "$$figure" $$log | sed "s|^|$$(basename $$(dirname $$(dirname $$log))) |" || status=1; \
-	    done; \
+	    grep -h "$$figure" $(ECO_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.1  /" || status=1; \
+	    grep -h "$$figure" $(GRADE_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.2  /" || status=1; \
 	done; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_DIR=$(abspath $(GRADE_DIR)/scan) || status=1; \
 	$(MAKE) grade-four-state || status=1; \
