@@ -29,6 +29,70 @@ place and adds 253 cells (run eco1-trial). For the ISP top:
 * Software sees the new register and the new ``ID`` value. Nothing else changes
   at the ports.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 GHz speed grade of release 1.1 (*isp_cac specification*,
+section "Release 1.2"). It is laid out anew from synthesis in release 1.0's outline,
+so the ISP top's floorplan takes either grade unchanged. For the ISP top:
+
+* The outline, the pins, their order and shapes, the SRAM and PLL places and the LEF
+  abstract are those of release 1.0. ``make signoff`` compares the grade's LEF with
+  release 1.0's byte for byte.
+* The clocks are faster: ``isp_clk`` runs at 1.1 GHz and ``axil_aclk`` at 550 MHz.
+  The PLL straps are 1, 11 and 1 from the 100 MHz reference. The SoC's AXI4-Lite
+  master runs at 550 MHz and keeps the 1.0 ns budget outside the block.
+* The GDS, the netlist, the SPEF, the timing models, the written constraints and the
+  clock latency files are the grade's own and come from ``build/g1100/handoff``.
+  The models and the constraints carry the 909.1 ps and 1,818.2 ps periods.
+* The grade's clock tree is new, so the ISP top balances the neighboring stages to
+  the grade's latency files, not to release 1.1's. The two differ by a few
+  picoseconds (table below), which the pixel budgets and the input hold of the
+  neighbors would otherwise lose.
+* Scan has the same three chains with the same lengths (8,468, 238 and 580 flops)
+  in a new order. A test program takes the order from the grade's netlist.
+* Software sees release 1.1's registers and ``ID`` value and cannot tell the grades
+  apart.
+
+The latency files of the grade (run g1100-second), with 5 fF on each forwarded pin,
+in ps after ``u_pll/CLKOUT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``isp_clk``, early / late
+     - ``axil_aclk``, early / late
+     - mean over the core flops
+     - mean over the AXI flops
+     - neighbors' tree insertion
+   * - SS
+     - 55.7 / 65.0
+     - 286.3 / 334.3
+     - 305.4
+     - 307.3
+     - 240.4
+   * - TT
+     - 41.7 / 48.5
+     - 225.2 / 261.7
+     - 237.6
+     - 241.6
+     - 189.1
+   * - FF
+     - 33.8 / 39.2
+     - 192.3 / 222.6
+     - 201.3
+     - 206.5
+     - 162.1
+
+Against release 1.0's files (section "Clocks at the ISP top"), which release 1.1
+shares at ``isp_clk``, the neighbors' trees are 1.7 ps shorter at SS, 1.2 ps at TT
+and 0.7 ps at FF. The clock tree script, which extracts the layout itself, reads the
+grade's ``isp_clk`` latency as 63.7 ps and its mean core arrival as 309.4 ps, against
+67.0 and 311.4 ps on release 1.1's layout. The ISP top times the grade's model as in
+section "Clocks at the ISP top", with a 909.1 ps clock on ``isp_clk`` and a
+1,818.2 ps clock on ``axil_aclk`` that rises at 0 and falls at 454.6 ps.
+
 Hand-off views
 --------------
 
@@ -341,7 +405,9 @@ Straps
 ``pll_refdiv``, ``pll_fbdiv`` and ``pll_postdiv`` are driven by SoC pins. They
 must be nonzero and static while the block runs, and the nominal settings 1,
 10 and 1 give 1.0 GHz from the 100 MHz reference (*isp_cac interface*,
-section "Ports"). The pixel pipeline stays in reset until the synchronized
+section "Ports"). The 1.1 GHz grade of release 1.2 is strapped 1, 11 and 1.
+Releases 1.0 and 1.1 are timed for 1.0 GHz only and must not be strapped for
+1.1 GHz. The pixel pipeline stays in reset until the synchronized
 lock is high, while the AXI4-Lite port already answers.
 
 Resets

@@ -879,3 +879,41 @@ releases. Inside the block, ``m_axis_tready`` reaches one flop more in release
    * - write to 0x2C
      - ignored, answers OKAY
      - unmapped, answers SLVERR
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1: the same function, registers and
+``ID`` value (0x43414302), laid out for a 1.1 GHz core clock. The ports, their
+order and the pixel streams are those of release 1.1. The one difference seen at
+the ports is the clock rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.2
+     - releases 1.0 and 1.1
+   * - ``isp_clk``
+     - 1.1 GHz (0.9091 ns)
+     - 1.0 GHz
+   * - ``axil_aclk``
+     - 550 MHz (1.8182 ns), 25% duty
+     - 500 MHz, 25% duty
+   * - PLL straps (``pll_refdiv``, ``pll_fbdiv``, ``pll_postdiv``)
+     - 1, 11, 1
+     - 1, 10, 1
+   * - throughput
+     - 2.2 Gsample/s
+     - 2.0 Gsample/s
+
+The AXI4-Lite clock stays the core clock divided by two, so the register master
+runs at 550 MHz with the same 1.0 ns budget outside the block. Latency and every
+rule of this document hold in cycles, unchanged.
+
+Software cannot tell the grades apart. ``ID`` reads 0x43414302 in both, and no
+register holds the straps or the clock rate. The SoC knows which grade it
+instantiates and the straps it ties, and software that needs the grade takes it
+from the SoC's own description.
+

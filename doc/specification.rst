@@ -703,3 +703,52 @@ The cell counts and estimates, the floorplan figures and the measured latency
 and throughput in this document are those of release 1.0. The register
 differences seen at the ports are listed in *isp_cac interface*, section
 "Release 1.1".
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 GHz speed grade of release 1.1, for an ISP pipeline that
+needs 2.2 Gsample/s. Its function is release 1.1's, ``FRAME_COUNT`` and the ``ID``
+value included, and it is laid out again from synthesis in release 1.0's outline,
+with the same pins, SRAM and PLL places and LEF abstract, so that the ISP top takes
+either grade unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - release 1.2
+     - releases 1.0 and 1.1
+   * - ``clk_core``, ``clk_core_out``
+     - 0.9091 ns (1.1 GHz)
+     - 1.000 ns
+   * - ``clk_axil``, ``clk_axil_out``
+     - 1.8182 ns (550 MHz), 25% duty
+     - 2.000 ns (500 MHz), 25% duty
+   * - ``clk_fabric``, ``clk_ref``, ``clk_scan``
+     - 0.9091, 10.0, 10.0 ns
+     - the same
+
+The PLL is strapped 1, 11 and 1, which gives 1.1 GHz from the 100 MHz reference.
+``clk_axil`` stays ``clk_core`` divided by two, because no integer divider gives
+500 MHz from 1.1 GHz, so the AXI4-Lite port runs at 550 MHz with the same 1.0 ns
+budget outside the block. This is the grade's one difference at the ports. With the
+outside budgets unchanged, the share inside the block after the 30 ps uncertainty is
+429 ps on the pixel inputs, 479 ps on the pixel outputs and 788 ps on AXI4-Lite. The
+bounds on the reset and lock inputs follow the core period (909.1 ps).
+
+The pipeline, the stage split and the latency in cycles are those of release 1.1,
+and throughput stays two samples a cycle, which is 2.2 Gsample/s at 1.1 GHz. The
+testbench measures 2.1978 Gsample/s at the PLL model's 0.910 ns clock (its 1 ps
+steps), which is two samples a cycle. The port budgets outside the block, the
+uncertainties, derates, corners, insertion delay, skew, SLVT, IR-drop, DRC, LVS,
+scan and model limits are release 1.1's.
+
+The floorplan, power grid, pin and macro placement are release 1.0's. The cells,
+the clock tree and the scan order are new, so the grade's clock latencies at
+``isp_clk`` and its mean arrival at the core flops differ from release 1.1's, and
+the ISP top balances its neighbors to the latency files of the grade that it
+takes (*isp_cac integration notes*, section "Release 1.2"). Synthesis maps the
+logic to LVT as before, and repair may take SLVT cells for the logic as well as
+for the clock tree.
+
