@@ -214,3 +214,21 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 8,918 (cell area)
      - eco1.rst
+   * - g1100-first
+     - 1.1 GHz grade from synthesis to GDS, working copy at commit ce5e7a0; whole sign-off of variant isp_cac-1100
+     - +50.1 (sign-off), +27.0 placed, +37.6 after the tree, +28.3 routed (flow)
+     - 0
+     - +7.1 (FF)
+     - 369 tracks over the adjusted capacity, all edges with free tracks (global route)
+     - 0 (router), 0 beyond stock
+     - not read (equivalence, RTL match and gate simulation failed)
+     - grade1100.rst
+   * - g1100-second
+     - the same with the scan restitch fixed, working copy at commit b1b8f92; whole sign-off of variant isp_cac-1100 and the own checks
+     - +64.3 (sign-off), +38.0 after the tree, +49.1 routed (flow)
+     - 0
+     - +7.0 (FF)
+     - 369 tracks over the adjusted capacity, all edges with free tracks (global route)
+     - 0 (router), 0 beyond stock
+     - 9,042.5 (cell area)
+     - grade1100.rst
