@@ -278,3 +278,9 @@ grade-checks:
 	    ABSTRACT_CORE_PERIOD=$(GRADE_CORE_PS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "grade-checks: a step failed, see above"; fi; \
 	exit $$status
+
+# picture of the 1.1 GHz grade's routed design
+doc/layout_1100.png: $(GRADE_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(GRADE_FINAL_DEF) IMAGE_FILE=$(GRADE_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(GRADE_DIR)/layout_image.log 2>&1
+	convert $(GRADE_DIR)/layout_full.png -resize 560x -colors 64 $@
