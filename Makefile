@@ -222,6 +222,7 @@ grade: grade-source
 GRADE_RESULTS := $(GRADE_DIR)/flow/results/asap7/isp_cac/base
 GRADE_FINAL_DEF := $(GRADE_RESULTS)/6_final.odb.def
 GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
+GRADE_VIEWS := $(GRADE_DIR)/views
 GRADE_HANDOFF := $(GRADE_DIR)/handoff
 GRADE_CORE_PS := 909.1
 GRADE_AXIL_PS := 1818.2
@@ -240,8 +241,10 @@ check-periods:
 	$(PYTHON) scripts/check_periods.py $(PERIODS_SDC) $(GRADE_CORE_PS) $(GRADE_AXIL_PS)
 
 # The same check on release 1.0's constraints as the timer wrote them must fail.
+BAD_PERIODS_SDC ?= $(FLOW_RESULTS)/2_floorplan.sdc
 check-periods-bad:
-	! $(PYTHON) scripts/check_periods.py $(FLOW_RESULTS)/2_floorplan.sdc $(GRADE_CORE_PS) $(GRADE_AXIL_PS) \
+	@mkdir -p $(CI_OUT)
+	! $(PYTHON) scripts/check_periods.py $(BAD_PERIODS_SDC) $(GRADE_CORE_PS) $(GRADE_AXIL_PS) \
 	    > $(CI_OUT)/check_periods_bad.log
 	cat $(CI_OUT)/check_periods_bad.log
 	grep -q "^FAIL  clk_core period 1000.0 ps, not 909.1 ps" $(CI_OUT)/check_periods_bad.log
@@ -269,15 +272,31 @@ grade-checks:
 	grep -v "^\[INFO" $(GRADE_CHECKS_DIR)/check_floorplan.log; \
 	$(PYTHON) scripts/check_slvt.py $(GRADE_FINAL_DEF) || status=1; \
 	$(PYTHON) scripts/compare_macros.py $(FINAL_DEF) $(GRADE_FINAL_DEF) || status=1; \
-	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(GRADE_RESULTS)) HANDOFF_DIR=$(abspath $(GRADE_HANDOFF)) \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(GRADE_RESULTS)) HANDOFF_DIR=$(abspath $(GRADE_VIEWS)) \
 	    CONSTRAINTS_DIR=$(abspath $(GRADE_SOURCE))/constraints || status=1; \
-	$(MAKE) check-periods PERIODS_SDC=$(GRADE_HANDOFF)/isp_cac_func.sdc || status=1; \
-	cmp $(GRADE_HANDOFF)/isp_cac.lef build/handoff/isp_cac.lef && echo "ok    LEF abstract identical to release 1.0's" \
+	$(MAKE) check-periods PERIODS_SDC=$(GRADE_VIEWS)/isp_cac_func.sdc || status=1; \
+	$(MAKE) check-periods-bad BAD_PERIODS_SDC=$(ECO_DIR)/handoff/isp_cac_func.sdc CI_OUT=$(GRADE_CHECKS_DIR) || status=1; \
+	cmp $(GRADE_VIEWS)/isp_cac.lef build/handoff/isp_cac.lef && echo "ok    LEF abstract identical to release 1.0's" \
 	    || { echo "FAIL  LEF abstract differs from release 1.0's"; status=1; }; \
-	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(GRADE_HANDOFF)) ABSTRACT_DIR=$(abspath $(GRADE_DIR)/abstract) \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(GRADE_VIEWS)) ABSTRACT_DIR=$(abspath $(GRADE_DIR)/abstract) \
 	    ABSTRACT_CORE_PERIOD=$(GRADE_CORE_PS) || status=1; \
+	$(MAKE) grade-handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "grade-checks: a step failed, see above"; fi; \
 	exit $$status
+
+# The grade's hand-off views under names of their own (isp_cac_1100*), so that they
+# never stand in for release 1.1's. The cell inside each is still isp_cac.
+.PHONY: grade-handoff
+grade-handoff:
+	rm -rf $(GRADE_HANDOFF)
+	mkdir -p $(GRADE_HANDOFF)
+	for file in $(GRADE_VIEWS)/isp_cac.* $(GRADE_VIEWS)/isp_cac_*; do \
+	    name=$$(basename $$file); \
+	    cp $$file $(GRADE_HANDOFF)/isp_cac_1100$${name#isp_cac} || exit 1; \
+	done
+	sed -i 's/isp_cac_\(SS\|TT\|FF\)\.lib/isp_cac_1100_\1.lib/' $(GRADE_HANDOFF)/isp_cac_1100_*.clocks
+	cp $(GRADE_VIEWS)/isp_pll* $(GRADE_HANDOFF)/
+	ls $(GRADE_HANDOFF)
 
 # picture of the 1.1 GHz grade's routed design
 doc/layout_1100.png: $(GRADE_FINAL_DEF)

@@ -43,8 +43,12 @@ so the ISP top's floorplan takes either grade unchanged. For the ISP top:
   The PLL straps are 1, 11 and 1 from the 100 MHz reference. The SoC's AXI4-Lite
   master runs at 550 MHz and keeps the 1.0 ns budget outside the block.
 * The GDS, the netlist, the SPEF, the timing models, the written constraints and the
-  clock latency files are the grade's own and come from ``build/g1100/handoff``.
-  The models and the constraints carry the 909.1 ps and 1,818.2 ps periods.
+  clock latency files are the grade's own and come from ``build/g1100/handoff``,
+  named ``isp_cac_1100`` in place of ``isp_cac`` (``isp_cac_1100.gds``,
+  ``isp_cac_1100_SS.lib`` and so on) so that they cannot be taken for release 1.1's.
+  The cell in each is still ``isp_cac``. The LEF is ``isp_cac_1100.lef``, the same
+  file as release 1.0's. The models and the constraints carry the 909.1 ps and
+  1,818.2 ps periods.
 * The grade's clock tree is new, so the ISP top balances the neighboring stages to
   the grade's latency files, not to release 1.1's. The two differ by a few
   picoseconds (table below), which the pixel budgets and the input hold of the
