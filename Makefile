@@ -194,7 +194,7 @@ GRADE_SOURCE := $(GRADE_DIR)/src
 GRADE_PATCHES := $(sort $(wildcard grade1100/*.patch))
 GRADE_CONFIG := signoff/isp_cac_1100.toml
 include grade1100/flow.mk
-GRADE_MAKE = $(MAKE) --no-print-directory SOURCE_DIR=$(abspath $(GRADE_SOURCE)) VIEWS_DIR=$(abspath views) \
+GRADE_MAKE = $(MAKE) --no-print-directory -j1 SOURCE_DIR=$(abspath $(GRADE_SOURCE)) VIEWS_DIR=$(abspath views) \
     FLOW_WORK=$(abspath $(GRADE_DIR))/flow CONSTRAINTS_DIR=$(abspath $(GRADE_SOURCE))/constraints \
     SYNTH_LOGIC_VT='$(GRADE_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(GRADE_LAYOUT_SETTINGS)'
 
