@@ -161,6 +161,33 @@ macro moved and no RTL change was made.
      - not reached
      - 1.25% (``VSS``), 1.20% (``VDD``)
 
+Run signoff-3e81db1
+-------------------
+
+The first ``make signoff`` from a clean checkout with all three layouts, at commit
+3e81db1 with ``--record``, beside the locked files. Release 1.0 rebuilt with the
+synthesized netlist, routed netlist and routed DEF of the release 1.1 build (tag
+v1.1, built from a clean clone at the start of this work), byte for byte, and release
+1.1's ECO synthesis, routed netlist and DEF likewise. Both signed off:
+
+::
+
+    SIGNOFF PASS isp_cac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The grade's layout never started. ``make signoff`` builds it inside ``make -j 2``
+beside release 1.1's checks, and the flow's own make file, run under that job server,
+took the floorplan's constraints file as a job of its own:
+
+::
+
+    make[4]: *** No rule to make target '.../base/2_1_floorplan.sdc', needed by '.../base/2_floorplan.sdc'.  Stop.
+    SIGNOFF FAIL isp_cac-1100 (not signed off): 6 passed; failed: gatesim, equiv, rtl, ...
+            error run: files.def: there is no file build/g1100/flow/results/asap7/isp_cac/base/6_final.odb.def
+
+The grade's calls of the flow now run as one job (commit c92426c). A ``make -j 2
+grade`` then gave the same netlist and DEF as the serial build of run g1100-second.
+
 Not checked or weak: the order of the method (placement and tree judged before
 routing) was kept only on paper in g1100-first, whose flow ran through in one call.
 The restitch fault was found by sign-off, because the project's CI proves only the

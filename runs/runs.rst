@@ -232,3 +232,12 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,042.5 (cell area)
      - grade1100.rst
+   * - signoff-3e81db1
+     - ``make signoff`` from a clean clone beside the locked files, with ``--record``: releases 1.0 and 1.1 rebuilt byte for byte and signed off; the grade's flow stopped at the floorplan under the parallel make
+     - +45.2 (1.0), +45.3 (1.1); the grade not reached
+     - 0
+     - +3.2 (1.0), +4.0 (1.1) (FF)
+     - as signoff-1caa03a
+     - 0 (router), 0 beyond stock
+     - 8,887 (1.0), 8,918 (1.1) (cell area)
+     - grade1100.rst
