@@ -175,6 +175,26 @@ v1.1, built from a clean clone at the start of this work), byte for byte, and re
     SIGNOFF PASS isp_cac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS isp_cac-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+The SHA-256 sums that both builds share (the first twelve digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sum
+   * - release 1.0, ``build/flow/synth/isp_cac.v``
+     - ecec3a6fbdb8
+   * - release 1.0, ``build/flow/results/asap7/isp_cac/base/6_final.v``
+     - 4d6b02bd4307
+   * - release 1.0, ``build/flow/results/asap7/isp_cac/base/6_final.odb.def``
+     - a982b914df85
+   * - release 1.1, ``build/eco/flow/synth/isp_cac.v``
+     - b463a1e40dbe
+   * - release 1.1, ``build/eco/flow/results/asap7/isp_cac/eco1/6_final.v``
+     - 2c6d9efc5126
+   * - release 1.1, ``build/eco/flow/results/asap7/isp_cac/eco1/6_final.odb.def``
+     - d2fd3c80f9a4
+
 The grade's layout never started. ``make signoff`` builds it inside ``make -j 2``
 beside release 1.1's checks, and the flow's own make file, run under that job server,
 took the floorplan's constraints file as a job of its own:
@@ -187,6 +207,46 @@ took the floorplan's constraints file as a job of its own:
 
 The grade's calls of the flow now run as one job (commit c92426c). A ``make -j 2
 grade`` then gave the same netlist and DEF as the serial build of run g1100-second.
+
+Run signoff-c92426c
+-------------------
+
+``make signoff`` from a clean checkout of commit c92426c beside the locked files, with
+``--record``, in 76 minutes. Releases 1.0 and 1.1 rebuilt byte for byte again (the
+sums above), and the grade's netlist and DEF were those of run g1100-second, byte for
+byte. All three signed off, and every own check passed on each layout:
+
+::
+
+    SIGNOFF PASS isp_cac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_throughput_gsps=2.1978 ... synth_cells=49161 ... power_mw=137.69
+             setup_slack_ns=0.064262 hold_slack_ns=0.007045 ... max_delays_ns=1.9091 samples_per_cycle=2
+
+The grade's own checks printed, among their lines:
+
+::
+
+    release 1.1  ok    isp_clk latency at the pin      67.0 ps (at most 70)
+    release 1.2  ok    isp_clk latency at the pin      63.7 ps (at most 70)
+    release 1.1        clk_core insertion, mean        311.4 ps
+    release 1.2        clk_core insertion, mean        309.4 ps
+    ok    clk_core insertion, max        329.0 ps (at most 350)
+    ok    clk_core skew                   31.6 ps (at most 80)
+    scan-flush: chain 0 compared 64 bits, 0 mismatches
+    four-state: no control output unknown after reset
+    ok    SLVT share 1.98% (at most 25%)
+    compare-macros: PASS
+    ok    clk_core period 0.9091 ns, expected 0.9091 ns
+    ok    clk_axil period 1.8182 ns, expected 1.8182 ns
+    FAIL  clk_core period 1000.0 ps, not 909.1 ps      (release 1.1's written constraints, as it must)
+    ok    LEF abstract identical to release 1.0's
+    abstract: SS: 778 ports compared, 0 failed
+    abstract: FF: 778 ports compared, 0 failed
+
+The record file took the grade's figures from this run, with ``samples_per_cycle`` at
+2.00004 (the bench's 2.1978 with half of its last printed place, times 0.910).
 
 Not checked or weak: the order of the method (placement and tree judged before
 routing) was kept only on paper in g1100-first, whose flow ran through in one call.

@@ -241,3 +241,12 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 8,887 (1.0), 8,918 (1.1) (cell area)
      - grade1100.rst
+   * - signoff-c92426c
+     - ``make signoff`` from a clean clone beside the locked files, with ``--record``: releases 1.0 and 1.1 rebuilt byte for byte, the 1.1 GHz grade laid out, all three signed off, own checks on each
+     - +45.2 (1.0), +45.3 (1.1), +64.3 (1.2)
+     - 0
+     - +3.2 (1.0), +4.0 (1.1), +7.0 (1.2) (FF)
+     - as signoff-1caa03a; 369 tracks over the adjusted capacity, all with free tracks, for 1.2
+     - 0 (router), 0 beyond stock
+     - 8,887 (1.0), 8,918 (1.1), 9,042 (1.2) (cell area)
+     - grade1100.rst

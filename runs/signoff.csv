@@ -16,6 +16,24 @@ isp_cac,setup_slack_ns,0.045163
 isp_cac,synth_cells,48457
 isp_cac,timed_endpoints,41390
 isp_cac,wire_length_um,818553
+isp_cac-1100,bench_activity_end_ns,33038.5
+isp_cac-1100,bench_activity_start_ns,411.4
+isp_cac-1100,bench_latency_excess_cycles,15
+isp_cac-1100,bench_throughput_gsps,2.1978
+isp_cac-1100,cell_area_um2,9042.49
+isp_cac-1100,core_area_um2,48976.3
+isp_cac-1100,die_area_um2,50924.2
+isp_cac-1100,excepted_endpoints,16
+isp_cac-1100,exceptions,12
+isp_cac-1100,hold_slack_ns,0.007045
+isp_cac-1100,max_delays_ns,1.9091
+isp_cac-1100,period_ns,10
+isp_cac-1100,power_mw,137.692
+isp_cac-1100,samples_per_cycle,2.00004
+isp_cac-1100,setup_slack_ns,0.064262
+isp_cac-1100,synth_cells,49161
+isp_cac-1100,timed_endpoints,41522
+isp_cac-1100,wire_length_um,836341
 isp_cac-eco1,bench_activity_end_ns,36272.5
 isp_cac-eco1,bench_activity_start_ns,418.5
 isp_cac-eco1,bench_latency_excess_cycles,15
