@@ -248,6 +248,21 @@ The grade's own checks printed, among their lines:
 The record file took the grade's figures from this run, with ``samples_per_cycle`` at
 2.00004 (the bench's 2.1978 with half of its last printed place, times 0.910).
 
+Run release-424ab67
+-------------------
+
+The release run of the grade, ``signoff run signoff/isp_cac_1100.toml --release``, on
+the build of run signoff-c92426c, from the clean clone at commit 424ab67 beside the
+locked files (the record file then held the grade's figures):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 180 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS isp_cac-1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not checked or weak: the order of the method (placement and tree judged before
 routing) was kept only on paper in g1100-first, whose flow ran through in one call.
 The restitch fault was found by sign-off, because the project's CI proves only the

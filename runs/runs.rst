@@ -250,3 +250,12 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 8,887 (1.0), 8,918 (1.1), 9,042 (1.2) (cell area)
      - grade1100.rst
+   * - release-424ab67
+     - whole sign-off of variant isp_cac-1100 with ``--release`` on the signoff-c92426c build, from its clone at commit 424ab67, lock and record compared
+     - +64.3
+     - 0
+     - +7.0 (FF)
+     - as signoff-c92426c
+     - 0 (router), 0 beyond stock
+     - 9,042 (cell area)
+     - grade1100.rst
