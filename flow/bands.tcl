@@ -55,3 +55,45 @@ if {[dict get $counts north] == 0 || [dict get $counts south] == 0} {
 }
 puts [format "bands: %d cells north, %d south, x %.3f to %.3f um" [dict get $counts north] \
     [dict get $counts south] [expr {double($band_x0) / $units}] [expr {double($band_x1) / $units}]]
+
+# read staging in the channels
+# With PLACE_STAGING_FENCES = 1, each pair-column's channel is an exclusive fence for
+# the capture flops and clock gates of its six macros, so that read data never leaves
+# the channel unregistered and no other logic takes the room that their pins need.
+if {[info exists ::env(PLACE_STAGING_FENCES)] && $::env(PLACE_STAGING_FENCES)} {
+    set channels [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_lb[./]u_ram_([0-9]+)[./]u_macro$} [$inst getName] -> index] && $index % 2 == 0} {
+            set bank0 [$inst getBBox]
+            set bank1 [[$block findInst [regsub {u_ram_[0-9]+} [$inst getName] u_ram_[expr {$index + 1}]]] getBBox]
+            set column [$bank0 xMax]
+            if {![dict exists $channels $column]} {
+                dict set channels $column [list [$bank0 xMax] [$bank0 yMin] [$bank1 xMin] [$bank0 yMax]]
+            }
+            lassign [dict get $channels $column] x0 y0 x1 y1
+            dict set channels $column [list $x0 [expr {min($y0, [$bank0 yMin])}] $x1 [expr {max($y1, [$bank0 yMax])}]]
+            dict set channel_of $index $column
+            dict set channel_of [expr {$index + 1}] $column
+        }
+    }
+    set groups [dict create]
+    foreach column [dict keys $channels] {
+        lassign [dict get $channels $column] x0 y0 x1 y1
+        set name "staging_[llength [dict keys $groups]]"
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        dict set groups $column [odb::dbGroup_create $region $name]
+    }
+    set staged 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_lb[./]gen_capture\\?\[([0-9]+)\\?\][./](staged|u_gate)} [$inst getName] -> index]} {
+            [dict get $groups [dict get $channel_of $index]] addInst $inst
+            incr staged
+        }
+    }
+    if {$staged != 24 * 65} {
+        utl::error FLW 961 "found $staged capture cells, not [expr {24 * 65}]"
+    }
+    puts "bands: $staged capture cells fenced in [dict size $channels] channels"
+}

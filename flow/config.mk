@@ -55,7 +55,12 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/pll.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# room above the SRAM field and west and east of it, in um
+export MACRO_FIELD_TOP_ROOM ?= 38
+export MACRO_FIELD_SIDE_MARGIN ?= 12
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
+# fences for the read staging in the channels
+export PLACE_STAGING_FENCES ?= 0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_keepout.tcl
 

@@ -36,7 +36,8 @@ set site [um 0.054]
 set row [um 0.27]
 set channel [expr {round(10.0 * $units / $site) * $site}]
 set gap [um 1.08]
-set side_margin [um 12.0]
+# MACRO_FIELD_SIDE_MARGIN is the room west and east of the field (release 1.0: 12 um)
+set side_margin [um $::env(MACRO_FIELD_SIDE_MARGIN)]
 set pair_width [expr {2 * $sram_width + $channel}]
 set column_height [expr {3 * $sram_height + 2 * $gap}]
 
@@ -54,8 +55,9 @@ lappend column_x [expr {$east - $pair_width - $gap}] $east
 
 # rows
 # Above the field lie the PLL with its halo and the north station band, below it the
-# south station band and the AXI4-Lite registers.
-set top_room [um 38.0]
+# south station band and the AXI4-Lite registers. MACRO_FIELD_TOP_ROOM is the room above
+# the field (release 1.0: 38 um).
+set top_room [um $::env(MACRO_FIELD_TOP_ROOM)]
 set bottom [expr {[$core yMax] - $top_room - $column_height}]
 if {$bottom - [$core yMin] < [um 12.0]} {
     utl::error FLW 942 "the core is too low for the SRAM field"
