@@ -1,6 +1,9 @@
 # openroad -exit scripts/check_floorplan.tcl
 # Reads FLOORPLAN_DEF (the floorplan with scan flops) and PLACED_DEF (after global
 # placement), with VIEWS_DIR for the PLL view, and exits 1 on any miss.
+# FLOORPLAN_TARGET is the starting utilization in percent (52 unless given), and
+# PIN_ORDER_DEF a DEF whose order of pins along each edge the placed design must keep
+# (release 1.0's floorplan); without it the check misses.
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/views"}]
@@ -35,6 +38,42 @@ foreach name {FLOORPLAN_DEF PLACED_DEF} {
     }
 }
 
+# pin order along each edge
+# Pins are listed per edge from west to east (north and south) or from south to north
+# (west and east), and each list must equal the reference DEF's.
+proc edge_order {block} {
+    set die [$block getDieArea]
+    set order {north {} south {} west {} east {}}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        if {[$pin yMax] == [$die yMax]} {
+            dict lappend order north [list [$pin xCenter] [$bterm getName]]
+        } elseif {[$pin yMin] == [$die yMin]} {
+            dict lappend order south [list [$pin xCenter] [$bterm getName]]
+        } elseif {[$pin xMin] == [$die xMin]} {
+            dict lappend order west [list [$pin yCenter] [$bterm getName]]
+        } elseif {[$pin xMax] == [$die xMax]} {
+            dict lappend order east [list [$pin yCenter] [$bterm getName]]
+        }
+    }
+    dict for {edge pins} $order {
+        dict set order $edge [lmap pin [lsort -integer -index 0 $pins] {lindex $pin 1}]
+    }
+    return $order
+}
+
+# reference pin order
+set reference_order ""
+if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
+    read_def $::env(PIN_ORDER_DEF)
+    puts "read  $::env(PIN_ORDER_DEF) for the pin order"
+    set reference_order [edge_order [ord::get_db_block]]
+    odb::dbChip_destroy [[ord::get_db] getChip]
+}
+
 # utilization and outline, at the floorplan
 read_def $::env(FLOORPLAN_DEF)
 puts "read  $::env(FLOORPLAN_DEF)"
@@ -51,8 +90,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set aspect [expr {double([$die dx]) / [$die dy]}]
+set target [expr {[info exists ::env(FLOORPLAN_TARGET)] && $::env(FLOORPLAN_TARGET) ne "" ? $::env(FLOORPLAN_TARGET) : 52.0}]
 puts [format "read  die %.3f x %.3f um, core %s" [um [$die dx]] [um [$die dy]] [box_text $core]]
-check [expr {abs($utilization - 52.0) <= 1.0}] [format "utilization %.2f%% (52 +- 1, cells and macros without taps)" $utilization]
+check [expr {abs($utilization - $target) <= 1.0}] [format "utilization %.2f%% (%s +- 1, cells and macros without taps)" $utilization $target]
 check [expr {abs($aspect - 1.3) <= 0.005}] [format "aspect %.4f (1.3)" $aspect]
 odb::dbChip_destroy [[ord::get_db] getChip]
 
@@ -63,6 +103,16 @@ set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE}} {
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+puts [format "read  utilization as placed %.2f%% (cells and macros without taps and fill)" \
+    [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]]
 
 # pll corner, pins, halo and blockage
 set pll [$block findInst u_pll]
@@ -248,6 +298,26 @@ for {set bit 1} {$bit < 256} {incr bit} {
     }
 }
 check [expr {$disorder == 0}] "ptn_data in bit order from west to east"
+
+# pin order
+set placed_order [edge_order $block]
+if {$reference_order ne ""} {
+    foreach edge {north south west east} {
+        set have [dict get $placed_order $edge]
+        set want [dict get $reference_order $edge]
+        set first ""
+        for {set index 0} {$index < max([llength $have], [llength $want])} {incr index} {
+            if {[lindex $have $index] ne [lindex $want $index]} {
+                set first ", first at [lindex $have $index] for [lindex $want $index]"
+                break
+            }
+        }
+        check [expr {$have eq $want}] "$edge pins in the reference order ([llength $have] pins$first)"
+    }
+} else {
+    puts "MISS  pin order not compared: PIN_ORDER_DEF is not given"
+    incr misses
+}
 
 # srams
 set srams {}
