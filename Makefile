@@ -20,17 +20,20 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 
 help:
 	@echo "make ci          the checks that run on every landing, release 1.1's and 1.2's function checks included"
-	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1 and the 1.1 GHz grade of release 1.2,"
-	@echo "                 the sign-off command on all three, the project's own checks and the views of each"
+	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1, the 1.1 GHz grade of release 1.2 and the"
+	@echo "                 compact derivative of release 1.3, the sign-off command on all four, the project's own"
+	@echo "                 checks and the views of each"
 	@echo "make eco         the patched copies, their synthesis and the ECO on release 1.0's routed database"
 	@echo "make grade       the 1.1 GHz grade's copy of the sources, laid out from synthesis to GDS"
+	@echo "make compact     the compact derivative's copy of the sources, laid out from synthesis to GDS"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
-    eco-function eco-four-state eco-meeting-probe eco-frames grade-function grade-periods
-	@echo "ci: 16 passed, 0 failed"
+    eco-function eco-four-state eco-meeting-probe eco-frames grade-function grade-periods \
+    compact-early compact-check-floorplan compact-check-floorplan-bad
+	@echo "ci: 19 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -92,16 +95,17 @@ early: place
 # floorplan and scan targets of the placed design and the flow settings
 check-floorplan: place
 	@mkdir -p $(CI_OUT)
-	set -o pipefail; FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) VIEWS_DIR=$(VIEWS_DIR) \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(CI_OUT)/check_floorplan.log | grep -v "^\[INFO"
+	set -o pipefail; FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) PIN_ORDER_DEF=$(FLOORPLAN_DEF) \
+	  VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(CI_OUT)/check_floorplan.log | grep -v "^\[INFO"
 
 check-slvt: place
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
 # whole sign-off from the committed files: release 1.0 to GDS and its sign-off, then
 # release 1.1 as an ECO on that database and its sign-off, then the 1.1 GHz grade of
-# release 1.2 laid out anew and its sign-off, and on each layout the project's own checks
-# that the command does not make, the hand-off views and the check of their timing models.
+# release 1.2 and the compact derivative of release 1.3, each laid out anew, and their
+# sign-off, and on each layout the project's own checks that the command does not make,
+# the hand-off views and the check of their timing models.
 # The checks of each release run beside the layout and sign-off of the next.
 # Every step runs even when one before it fails, and the target fails if any failed.
 # SIGNOFF_ARGS=--record writes the runs' main figures to runs/signoff.csv, after a
@@ -114,7 +118,8 @@ signoff: finish four-state check-floorplan check-slvt
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -j 2 base-checks eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 eco-checks grade-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 grade-checks compact-signoff || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -151,7 +156,7 @@ eco-checks:
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(abspath $(ECO_DIR)/scan) || status=1; \
 	$(MAKE) eco-four-state || status=1; \
 	$(MAKE) eco-unit || status=1; \
-	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(ECO_FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(ECO_FINAL_DEF) PIN_ORDER_DEF=$(FLOORPLAN_DEF) VIEWS_DIR=$(VIEWS_DIR) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(ECO_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
 	grep -v "^\[INFO" $(ECO_CHECKS_DIR)/check_floorplan.log; \
 	$(PYTHON) scripts/check_slvt.py $(ECO_FINAL_DEF) || status=1; \
@@ -168,7 +173,7 @@ doc/layout.png: $(ECO_FINAL_DEF)
 	convert $(ECO_DIR)/layout_full.png -resize 560x -colors 64 $@
 
 clean:
-	rm -rf build/flow build/ci build/eco build/g1100
+	rm -rf build/flow build/ci build/eco build/g1100 build/compact
 
 # release 1.1 as an ECO on the routed database of release 1.0
 # The patched copies of the sources stand under build/eco/src, the patched RTL is
@@ -267,7 +272,7 @@ grade-checks:
 	done; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_DIR=$(abspath $(GRADE_DIR)/scan) || status=1; \
 	$(MAKE) grade-four-state || status=1; \
-	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(GRADE_FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(GRADE_FINAL_DEF) PIN_ORDER_DEF=$(FLOORPLAN_DEF) VIEWS_DIR=$(VIEWS_DIR) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(GRADE_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
 	grep -v "^\[INFO" $(GRADE_CHECKS_DIR)/check_floorplan.log; \
 	$(PYTHON) scripts/check_slvt.py $(GRADE_FINAL_DEF) || status=1; \
@@ -303,3 +308,126 @@ doc/layout_1100.png: $(GRADE_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(GRADE_FINAL_DEF) IMAGE_FILE=$(GRADE_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(GRADE_DIR)/layout_image.log 2>&1
 	convert $(GRADE_DIR)/layout_full.png -resize 560x -colors 64 $@
+
+# release 1.3: the compact derivative of release 1.1
+# The derivative's copy of the sources stands under build/compact/src: the project's
+# sources and constraints, release 1.1's patches from eco/, then the derivative's own from
+# compact/. It is laid out anew from synthesis in build/compact/flow, with the settings of
+# compact/flow.mk.
+COMPACT_DIR := build/compact
+COMPACT_SOURCE := $(COMPACT_DIR)/src
+COMPACT_PATCHES := $(sort $(wildcard compact/*.patch))
+COMPACT_CONFIG := signoff/isp_cac_compact.toml
+include compact/flow.mk
+COMPACT_MAKE = $(MAKE) --no-print-directory -j1 SOURCE_DIR=$(abspath $(COMPACT_SOURCE)) VIEWS_DIR=$(abspath views) \
+    FLOW_WORK=$(abspath $(COMPACT_DIR))/flow CONSTRAINTS_DIR=$(abspath $(COMPACT_SOURCE))/constraints \
+    SYNTH_LOGIC_VT='$(COMPACT_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(COMPACT_LAYOUT_SETTINGS)'
+
+.PHONY: compact-source compact-synth compact-floorplan compact-place compact
+compact-source:
+	rm -rf $(COMPACT_SOURCE).new
+	mkdir -p $(COMPACT_SOURCE).new
+	cp -r rtl tb tests model constraints $(COMPACT_SOURCE).new/
+	for patch in $(ECO_PATCHES) $(COMPACT_PATCHES); do patch -s -p1 -d $(COMPACT_SOURCE).new < $$patch || exit 1; done
+	rm -rf $(COMPACT_SOURCE)
+	mv $(COMPACT_SOURCE).new $(COMPACT_SOURCE)
+
+compact-synth: compact-source
+	$(COMPACT_MAKE) synth
+
+compact-floorplan: compact-source
+	$(COMPACT_MAKE) floorplan
+
+compact-place: compact-source
+	$(COMPACT_MAKE) place
+
+compact: compact-source
+	$(COMPACT_MAKE) finish
+
+COMPACT_RESULTS := $(COMPACT_DIR)/flow/results/asap7/isp_cac/base
+COMPACT_FLOORPLAN_DEF := $(COMPACT_RESULTS)/2_floorplan.odb.def
+COMPACT_PLACED_DEF := $(COMPACT_RESULTS)/3_3_place_gp.odb.def
+COMPACT_FINAL_DEF := $(COMPACT_RESULTS)/6_final.odb.def
+COMPACT_CHECKS_DIR := $(COMPACT_DIR)/checks
+COMPACT_VIEWS := $(COMPACT_DIR)/views
+COMPACT_HANDOFF := $(COMPACT_DIR)/handoff
+.PHONY: compact-early compact-check-floorplan compact-check-floorplan-bad compact-signoff compact-checks \
+    compact-four-state compact-handoff
+
+# constraints and taps on the derivative's placed design
+compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PLACED_DEF) -j 8 --out $(CI_OUT)/compact_early
+
+# the floorplan check on the derivative's own floorplan, at its own utilization, with
+# release 1.0's pin order
+COMPACT_CHECK_FLOORPLAN = FLOORPLAN_TARGET=$(COMPACT_FLOORPLAN_TARGET) PIN_ORDER_DEF=$(FLOORPLAN_DEF) \
+    FLOORPLAN_DEF=$(COMPACT_FLOORPLAN_DEF) VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash scripts/check_floorplan.tcl
+compact-check-floorplan: compact-place place
+	@mkdir -p $(CI_OUT)
+	set -o pipefail; PLACED_DEF=$(COMPACT_PLACED_DEF) $(COMPACT_CHECK_FLOORPLAN) 2>&1 \
+	    | tee $(CI_OUT)/compact_check_floorplan.log | grep -v "^\[INFO"
+
+# The same check must fail on a copy of the derivative's placed design in which one
+# southbound pass-through pin stands one M5 track east of its northbound twin.
+COMPACT_BAD_PIN := pts_data[7]
+compact-check-floorplan-bad: compact-place place
+	@mkdir -p $(CI_OUT)
+	$(PYTHON) scripts/move_pin.py $(COMPACT_PLACED_DEF) '$(COMPACT_BAD_PIN)' 48 $(CI_OUT)/compact_bad_pin.def
+	! PLACED_DEF=$(CI_OUT)/compact_bad_pin.def $(COMPACT_CHECK_FLOORPLAN) > $(CI_OUT)/compact_check_floorplan_bad.log 2>&1
+	grep "^MISS" $(CI_OUT)/compact_check_floorplan_bad.log
+	grep -q "^MISS  pass-through pins aligned north and south (1 not)" $(CI_OUT)/compact_check_floorplan_bad.log
+	test $$(grep -c "^MISS" $(CI_OUT)/compact_check_floorplan_bad.log) -eq 1
+
+compact-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory compact || status=1; \
+	signoff run $(COMPACT_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+compact-four-state:
+	$(MAKE) --no-print-directory eco-four-state ECO_SIM_SOURCE=$(COMPACT_SOURCE) ECO_DESIGN_JSON=compact/design.json \
+	    ECO_FOURSTATE_DIR=$(abspath $(COMPACT_DIR))/fourstate
+
+# The project's own checks on the derivative's layout, as on the other three. Its clock
+# tree is new, so its figures are printed beside release 1.1's.
+compact-checks:
+	@mkdir -p $(COMPACT_CHECKS_DIR)
+	@status=0; \
+	DEF=$(COMPACT_FINAL_DEF) SDC=$(abspath $(COMPACT_SOURCE))/constraints/isp_cac_func.sdc \
+	    openroad -exit -no_splash scripts/check_clock_tree.tcl > $(COMPACT_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " $(COMPACT_CHECKS_DIR)/check_clock_tree.log || status=1; \
+	for figure in "isp_clk latency" "clk_core insertion, mean"; do \
+	    grep -h "$$figure" $(ECO_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.1  /" || status=1; \
+	    grep -h "$$figure" $(COMPACT_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.3  /" || status=1; \
+	done; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_DIR=$(abspath $(COMPACT_DIR)/scan) || status=1; \
+	$(MAKE) compact-four-state || status=1; \
+	PLACED_DEF=$(COMPACT_FINAL_DEF) $(COMPACT_CHECK_FLOORPLAN) > $(COMPACT_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep -v "^\[INFO" $(COMPACT_CHECKS_DIR)/check_floorplan.log; \
+	$(PYTHON) scripts/check_slvt.py $(COMPACT_FINAL_DEF) || status=1; \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(COMPACT_RESULTS)) HANDOFF_DIR=$(abspath $(COMPACT_VIEWS)) \
+	    CONSTRAINTS_DIR=$(abspath $(COMPACT_SOURCE))/constraints || status=1; \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(COMPACT_VIEWS)) ABSTRACT_DIR=$(abspath $(COMPACT_DIR)/abstract) \
+	    || status=1; \
+	$(MAKE) compact-handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "compact-checks: a step failed, see above"; fi; \
+	exit $$status
+
+# The derivative's hand-off views under names of their own (isp_cac_compact*), LEF
+# included. The cell inside each is still isp_cac.
+compact-handoff:
+	rm -rf $(COMPACT_HANDOFF)
+	mkdir -p $(COMPACT_HANDOFF)
+	for file in $(COMPACT_VIEWS)/isp_cac.* $(COMPACT_VIEWS)/isp_cac_*; do \
+	    name=$$(basename $$file); \
+	    cp $$file $(COMPACT_HANDOFF)/isp_cac_compact$${name#isp_cac} || exit 1; \
+	done
+	sed -i 's/isp_cac_\(SS\|TT\|FF\)\.lib/isp_cac_compact_\1.lib/' $(COMPACT_HANDOFF)/isp_cac_compact_*.clocks
+	cp $(COMPACT_VIEWS)/isp_pll* $(COMPACT_HANDOFF)/
+	ls $(COMPACT_HANDOFF)
+
+# picture of the derivative's routed design
+doc/layout_compact.png: $(COMPACT_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(COMPACT_FINAL_DEF) IMAGE_FILE=$(COMPACT_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(COMPACT_DIR)/layout_image.log 2>&1
+	convert $(COMPACT_DIR)/layout_full.png -resize 560x -colors 64 $@

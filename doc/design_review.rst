@@ -8,8 +8,10 @@ a failing case were kept, and the plan was fixed for each. A second round on
 the revised plan found cases S1 to S6. The plan of release 1.1, the frame
 counters made as an ECO on release 1.0's routed database, was reviewed in the
 same way and gave cases 13 to 17, and the plan of release 1.2, the 1.1 GHz speed
-grade laid out anew in the same outline, gave cases 18 to 22. *isp_cac specification* and *isp_cac
-interface* describe the design with every fix applied.
+grade laid out anew in the same outline, gave cases 18 to 22, and the plan of
+release 1.3, the compact derivative in an outline of its own, gave cases 23 to
+26. *isp_cac specification* and *isp_cac interface* describe the design with
+every fix applied.
 
 The last column names the bench run, project script or flow stage that covers
 each case. The result of that run is recorded in the runs record and the
@@ -226,6 +228,46 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
        so, and the clock tree script prints the grade's ``isp_clk`` latency and
        mean core arrival beside release 1.1's.
      - clock tree script of ``make signoff``; the grade's latency files
+   * - 23
+     - The SRAM field did not fit under the compact derivative's outline. The
+       plan's 237.2 x 182.5 µm is 43,289 µm², over its own goal, and the die
+       that fits the row and site grids is 236.952 x 182.250 µm with a core
+       177.93 µm high. With 38 µm kept above the 128.16 µm field, 11.77 µm
+       remain below it, under the macro script's 12 µm floor, and a strip that
+       low would hold the displacement at 93% against a density of 0.55.
+     - high
+     - Die and core on the grids. The room above the field is a flow variable
+       set to 36 µm (the PLL with its halo), which leaves 13.77 µm below, and
+       the displacement is placed above the field, east of the PLL and under
+       the north station band.
+     - the derivative's first floorplan and placement; the die area and aspect
+       goals of its sign-off
+   * - 24
+     - ``make signoff`` deletes and rewrites release 1.1's copy of the sources
+       in several steps, beside the other layouts' sign-off, so a derivative
+       bench or gate simulation reading that copy fails on missing files.
+     - medium
+     - The derivative has its own copy under ``build/compact/src`` (the frozen
+       sources, release 1.1's patches, then its own), named by its design
+       description.
+     - clean-checkout ``make signoff`` of all four layouts
+   * - 25
+     - The floorplan check bounds utilization at 52 ± 1%, so it fails on the
+       derivative's floorplan (61.6%) or, given release 1.0's floorplan,
+       passes without reading the derivative's.
+     - medium
+     - The target utilization is a setting of the check (52% unless given),
+       and the check reads the derivative's own floorplan against its own
+       figure within 1 point. It also compares the pin order of each edge with
+       release 1.0's floorplan.
+     - the derivative's floorplan check in CI, and the same check failing on a
+       copy with one pass-through pin out of line
+   * - 26
+     - The derivative's locked limits file fails the lock check of every
+       variant until the project holds its copy.
+     - low
+     - The copy landed in the derivative's first commit.
+     - lock check of every variant in CI
    * - S1
      - The correction switched on and off in whole steps as the displacement
        crossed a pixel. On a black scene with one bright column, the output
