@@ -57,9 +57,10 @@ puts [format "bands: %d cells north, %d south, x %.3f to %.3f um" [dict get $cou
     [dict get $counts south] [expr {double($band_x0) / $units}] [expr {double($band_x1) / $units}]]
 
 # read staging in the channels
-# With PLACE_STAGING_FENCES = 1, each pair-column's channel is an exclusive fence for
-# the capture flops and clock gates of its six macros, so that read data never leaves
-# the channel unregistered and no other logic takes the room that their pins need.
+# With PLACE_STAGING_FENCES = 1, each pair-column's channel is a fence for the capture
+# flops and clock gates of its six macros, so that read data never leaves the channel
+# unregistered. PLACE_STAGING_FENCE_TYPE is the region type: EXCLUSIVE keeps other
+# cells out, INCLUSIVE lets the tree's buffers in.
 if {[info exists ::env(PLACE_STAGING_FENCES)] && $::env(PLACE_STAGING_FENCES)} {
     set channels [dict create]
     foreach inst [$block getInsts] {
@@ -81,7 +82,7 @@ if {[info exists ::env(PLACE_STAGING_FENCES)] && $::env(PLACE_STAGING_FENCES)} {
         lassign [dict get $channels $column] x0 y0 x1 y1
         set name "staging_[llength [dict keys $groups]]"
         set region [odb::dbRegion_create $block $name]
-        $region setRegionType EXCLUSIVE
+        $region setRegionType $::env(PLACE_STAGING_FENCE_TYPE)
         odb::dbBox_create $region $x0 $y0 $x1 $y1
         dict set groups $column [odb::dbGroup_create $region $name]
     }

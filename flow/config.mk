@@ -59,8 +59,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_FIELD_TOP_ROOM ?= 38
 export MACRO_FIELD_SIDE_MARGIN ?= 12
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/bands.tcl
-# fences for the read staging in the channels
+# fences for the read staging in the channels, and their region type
 export PLACE_STAGING_FENCES ?= 0
+export PLACE_STAGING_FENCE_TYPE ?= INCLUSIVE
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_keepout.tcl
 

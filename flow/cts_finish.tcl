@@ -1,6 +1,47 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# clock buffers of the read staging
+# With PLACE_STAGING_FENCES, each buffer of the tree whose loads all lie in one channel
+# fence joins that fence. The tree builder places its buffers outside the fences, across
+# the inner SRAMs, so the gated clocks of the capture flops crossed the macros twice and
+# came 20 ps after the other flops. Parents follow once all their loads have joined.
+if {[info exists ::env(PLACE_STAGING_FENCES)] && $::env(PLACE_STAGING_FENCES)} {
+    set moved 0
+    set joined 1
+    while {$joined} {
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+                continue
+            }
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set group ""
+            foreach sink [[$output getNet] getITerms] {
+                if {$sink eq $output} {
+                    continue
+                }
+                set sink_group [[$sink getInst] getGroup]
+                if {$sink_group eq "NULL" || ($group ne "" && $sink_group ne $group)} {
+                    set group ""
+                    break
+                }
+                set group $sink_group
+            }
+            if {$group ne "" && [string match staging_* [$group getName]]} {
+                $group addInst $inst
+                incr moved
+                set joined 1
+            }
+        }
+    }
+    detailed_placement
+    puts "clock: $moved buffers of the capture clocks moved into their channel fences"
+}
+
 # The platform estimates clock wires at about 51 ohm/um, far above the M5 and M6 that
 # the tree is routed on, which put the estimated flop arrival 120 ps late and the
 # SRAM taps after the flops. Clock nets are estimated on M5 here.
