@@ -97,6 +97,34 @@ grade's ``isp_clk`` latency as 63.7 ps and its mean core arrival as 309.4 ps, ag
 section "Clocks at the ISP top", with a 909.1 ps clock on ``isp_clk`` and a
 1,818.2 ps clock on ``axil_aclk`` that rises at 0 and falls at 454.6 ps.
 
+Release 1.3
+-----------
+
+Release 1.3 is a compact derivative of release 1.1 (*isp_cac specification*, section
+"Release 1.3") for an SoC that holds two instances: the same function, registers,
+``ID`` value, constraints and budgets, laid out anew from synthesis in a die of
+236.952 x 182.250 µm (43,184.5 µm², 85% of release 1.0's). For the ISP top:
+
+* The outline, the pin positions and the LEF abstract are new, so the ISP top's
+  floorplan changes. The pins keep release 1.0's edges and their order along each
+  edge, so the connections of the top do not change. The pass-through pins keep their
+  bit order with each south pin under its north twin, now at a 0.632 µm pitch from
+  49.09 µm to 232.95 µm; the other pins keep their pitches.
+* The PLL keeps the northwest corner, its pins facing east, its 6 µm halo and its own
+  supply pins ``VDDA`` and ``VSSA``, so the analog supply bumps stay over the corner.
+  The block's ``VDD`` and ``VSS`` pins are the M9 straps of the smaller die.
+* The GDS, LEF, netlist, SPEF, timing models, written constraints and clock latency
+  files are the derivative's own and come from ``build/compact/handoff``, named
+  ``isp_cac_compact`` in place of ``isp_cac`` (``isp_cac_compact.gds``,
+  ``isp_cac_compact.lef``, ``isp_cac_compact_SS.lib`` and so on). The cell in each is
+  still ``isp_cac``.
+* The clock tree is new, so the ISP top balances the neighboring stages to the
+  derivative's latency files, not to release 1.1's.
+* Scan has the same three chains with the same lengths (8,468, 238 and 580 flops) in a
+  new order, which a test program takes from the derivative's netlist.
+* Software sees release 1.1's registers and ``ID`` value and cannot tell the
+  derivative from release 1.1.
+
 Hand-off views
 --------------
 

@@ -752,3 +752,164 @@ takes (*isp_cac integration notes*, section "Release 1.2"). Synthesis maps the
 logic to LVT as before, and repair may take SLVT cells for the logic as well as
 for the clock tree.
 
+
+Release 1.3
+-----------
+
+Release 1.3 is a compact derivative of release 1.1 for an SoC that holds two
+instances of the block. Its function, registers and ``ID`` value (0x43414302) are
+release 1.1's, and so are the constraints, clocks, budgets and every limit but the
+outline. It is laid out anew from synthesis in an outline of at most 85% of release
+1.0's die area, with an LEF abstract of its own. The pins keep their edges and their
+order, so the ISP top changes its floorplan but not its connections.
+
+Outline
+~~~~~~~
+
+Release 1.0's die is 257.310 x 197.910 µm (50,924.2 µm²), so the derivative may
+take 43,285 µm². At 1.3:1 that is a height of 182.47 µm, which the flow puts on the
+0.27 µm row grid (182.250 µm) and a width that it puts on the 0.054 µm site grid
+(236.952 µm). The die is 236.952 x 182.250 µm (43,184.5 µm², width over height
+1.3001) and the core 232.632 x 177.930 µm inside the 2.16 µm margin. The next row
+up gives 237.276 x 182.520 µm (43,307.6 µm²), over the goal.
+
+The scan netlist counts 8,073.0 µm² of cells (each flop at its scan twin's area),
+16,853.8 µm² of SRAMs and 576.0 µm² for the PLL, so the starting utilization is
+25,502.8 / 41,392.2 = 61.6%, against 52% in release 1.0. The floorplan check holds
+the derivative's floorplan to 61.6% within one point.
+
+SRAM field and hub
+~~~~~~~~~~~~~~~~~~
+
+The field is release 1.0's: four pair-columns of three upright macros, the two
+macros of a pair facing each other across a channel. A pair is 43.43 µm wide (two
+16.72 µm macros and a 9.99 µm channel, 185 sites) and the four with two 1.08 µm
+gaps take 175.88 µm, which leaves 56.75 µm of the core width. A column of three
+42 µm macros with two 1.08 µm gaps is 128.16 µm high, which leaves 49.77 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.0
+   * - room above the field (PLL with halo, north station band)
+     - 36.00 µm
+     - 38.00 µm
+   * - room below the field (south station band, AXI4-Lite registers)
+     - 13.77 µm
+     - 27.54 µm
+   * - west and east margins
+     - 8.00 µm each
+     - 12.00 µm each
+   * - hub
+     - 40.75 µm
+     - 53.11 µm
+
+The room above the field is the PLL's 24 µm with its 6 µm halo and the rounding to
+rows. With 38 µm above, as in release 1.0, only 11.77 µm would remain below, under
+the 12 µm that the macro script requires, so the room above is a flow variable set
+to 36 µm. The margins take 8 µm each because they hold only the pixel ports'
+registers next to their pins: release 1.0's placement put 604 µm² of cells in its
+west margin and 398 µm² in its east margin, 26% to 39% of their area, and 8 µm
+keeps that share near 40%. The rest of the width goes to the hub.
+
+The derivative's global placement shares the cells out as follows (8,689 µm² in
+all, repair buffers included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area (µm²)
+     - cells (µm²)
+     - density
+   * - hub
+     - 5,223
+     - 2,550
+     - 49%
+   * - band above the field, without the PLL and its halo
+     - 7,483
+     - 3,554
+     - 47%
+   * - strip below the field
+     - 3,194
+     - 1,131
+     - 35%
+   * - channels and gaps between pair-columns
+     - 5,298
+     - 635
+     - 12%
+   * - west and east margins
+     - 2,050
+     - 819
+     - 40%
+
+The displacement (414 µm² of its registers) reads no SRAM and is placed above the
+field, east of the PLL: 363 µm² of its registers lie there, with the frame
+controller and part of the window, gather and interpolator, which the 40.75 µm hub
+no longer holds. The strip below the field is too low for the displacement, and it
+keeps the AXI4-Lite registers and the south station band.
+
+Each channel is a fence for the capture flops and clock gates of its six macros
+(1,560 cells in all), which no other cell may enter. Without the fences the
+placement filled the west channels with displacement and frame controller logic and
+put 624 capture flops in the hub, and the SRAMs' read data then crossed the inner
+macros unregistered, which gave most of the 668 tracks of global-route overflow
+of the first attempt (runs record *Release 1.3: the compact derivative*).
+
+Pins
+~~~~
+
+The pins keep release 1.0's edges and their order along each edge. Their
+positions follow the new outline by the same rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - pitch, release 1.3
+     - pitch, release 1.0
+   * - ``s_axis_*``, ``core_rst_n``
+     - west, centered at 45% of the height
+     - 1.0 µm
+     - 1.0 µm
+   * - ``isp_clk``
+     - west, 40 µm under the top edge
+     - one pin
+     - one pin
+   * - ``m_axis_*``
+     - east, centered
+     - 1.0 µm
+     - 1.0 µm
+   * - ``pll_*``, ``scan_clk``, ``test_mode``
+     - north, from 4 µm east of the PLL halo
+     - 0.5 µm
+     - 0.5 µm
+   * - ``s_axil_*``, ``axil_*``, scan
+     - south, from 6 µm
+     - 0.384 µm
+     - 0.384 µm
+   * - ``ptn_*``, ``fabric_clk`` and ``pts_*``
+     - north and south, 49.09 µm to 4 µm short of the east edge, each south
+       pin under its north twin
+     - 0.632 µm
+     - 0.702 µm
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's, by the same script: rails on M1 and M2, straps on M5 to
+M7 at the same pitches and offsets from the core's corner, the M8 and M9 mesh with
+the block's pins on M9, and the PLL's own ``VDDA`` and ``VSSA``. With a smaller die
+the M9 pins are fewer (chip integration places the bumps over them), and the same
+cell and SRAM power comes in over a smaller area.
+
+Clocks
+~~~~~~
+
+The clock tree is built anew by release 1.0's scripts, from the mux at the PLL to
+the center of the hub. The trunk is shorter than release 1.0's, and the new tree's
+latencies differ, so the ISP top balances its neighbors to the derivative's own
+latency files (*isp_cac integration notes*, section "Release 1.3").

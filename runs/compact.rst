@@ -1,0 +1,145 @@
+Release 1.3: the compact derivative
+===================================
+
+Release 1.3 is release 1.1's function laid out anew from synthesis in a die of
+236.952 x 182.250 µm, 85% of release 1.0's area (*isp_cac specification*, section
+"Release 1.3"). make copies the sources and constraints to ``build/compact/src``
+and applies release 1.1's patches from ``eco/``; the derivative has no patch of its
+own. Its layout settings are in ``compact/flow.mk``: the frozen die, 36 µm above the
+SRAM field, 8 µm side margins and the fences of the read staging. Every setting is a
+flow variable whose default is release 1.0's.
+
+Each attempt was judged at global placement and global routing from the worst paths
+at SS, the global router's congestion report and a picture of the placement. The
+overflow counts below are tracks over the capacity that the global router allows
+(the platform's 0.25 adjustment on M2 to M7); the hub is the strip between the
+inner pair-columns, over the field's height. The region figures are cell areas
+from the placed database, repair buffers included.
+
+Attempt compact-first
+---------------------
+
+The floorplan script placed the field with a 40.75 µm hub and 13.77 µm under it, as
+planned, and the floorplan read 61.61% utilization. Global placement met the
+estimated clock (+8.6 ps, ideal clocks) with 724,023 µm of wire. Global routing
+ended with 668 tracks over on 648 edges, 612 of them on M6, the one horizontal layer
+above the SRAMs: 557 tracks over the SRAMs and 90 in the hub, along the hub's edges
+and the inner east channel. The tightest spot was 108% of what detailed routing can
+fill.
+
+The nets on the overflowing edges were mostly SRAM read data: each macro's 64 outputs
+ran unregistered across its neighbor to capture flops in the hub (190 edge crossings
+for ``u_ram_14`` alone). The placement had filled the outer west channel with 248
+displacement and 85 frame controller flops and put 624 of the 1,536 capture flops in
+the hub; that channel held 99 of its 384. The hub was not full (2,450 µm², 47%), but
+the window, gather and interpolator spread into the band above the field (3,206 µm²
+there, against 1,022 in release 1.0).
+
+Attempts compact-a and compact-b
+--------------------------------
+
+To keep the window, gather and interpolator in the hub, compact-a widened the hub to
+46.75 µm (5 µm margins) at a placement density of 0.60, and compact-b kept 8 µm
+margins at 0.62. Both packed more logic into the hub and routed worse: 1,206 and
+1,166 tracks over, 169 and over a hundred in the hub, the same M6 edges along the hub
+and the inner columns. The band above the field still held 3,330 µm². A denser or
+wider hub does not help while the read data cross the macros unregistered, so both
+settings were dropped.
+
+Attempt compact-c and compact-d: fences
+---------------------------------------
+
+compact-d made each pair-column's channel an exclusive fence for the capture flops and
+clock gates of its six macros (1,560 cells), as the plan places them. Global routing
+fell to 154 tracks over, 43 of them in the hub, all single tracks at the hub's edges
+where the staged data leave the inner macros; the tightest spot read 106%. Timing
+after the global router's repair met by +9.8 ps. compact-c added a fence for the
+displacement in the band above the field, east of the PLL: 9,761 tracks over and
+-296 ps, because the displacement's 1,137 cells then pulled their loads up out of
+the hub. Placed freely, 996 of the displacement's flops already lay in that band, so
+its fence was dropped.
+
+compact-e kept a 2 µm strip along each side of the hub free of cells, to give the
+staged data M2 and M4 to spread on: 219 tracks over, 51 in the hub, no better. A 4
+µm strip (compact-f) failed legalization. Both were dropped.
+
+compact-d routed with no violation and met setup (+31.1 ps at the flow's final
+report) and hold (+9.3 ps at FF before the hold stage, which had nothing to mend), and
+sign-off's checks that it reached passed. The project's clock tree script failed it:
+
+::
+
+    FAIL  clk_core insertion, max        367.7 ps (at most 350)
+          clk_core insertion, mean        342.1 ps
+    ok    clk_core skew                   49.1 ps (at most 80)
+    ok    isp_clk latency at the pin      66.5 ps (at most 70)
+
+Clock buffers cannot stand in an exclusive fence, so the tree builder drove the
+capture flops' gated clocks from buffers outside the channels, across the inner SRAMs,
+and balanced the rest of the tree to them: the flow's latency rose from 262 to 279 ps
+in compact-first to 299 to 316 ps.
+
+Attempts compact-g to compact-n: the capture clocks
+---------------------------------------------------
+
+The project's clock tree script on compact-g, the same fences made inclusive, read
+351.6 ps at most. The flops behind the 24 capture clock gates arrived 20 ps after the
+rest (mean 326 against 305 ps), and the latest one took its clock through a leaf
+buffer that stood in the hub, 23 µm west of its gate and 40 µm below it:
+
+::
+
+    u_lb.gen_capture[15].u_gate.u_cell/GCLK    ICGx2_ASAP7_75t_L    288.2 ps
+    clkbuf_leaf_0__010851_/Y                   BUFx8_ASAP7_75t_SL   341.3 ps
+    u_lb.gen_capture[15].staged[17]/CLK                             351.6 ps
+
+In compact-g the channels held the fenced cells alone, inclusive fences or
+not, so the tree's buffers for the channels stood outside them. Fences for each slot
+(compact-i inclusive, compact-j exclusive) kept each gate's flops within their macro's
+height but routed worse (671 and 1,170 tracks over) and read 355.9 and 403.9 ps.
+
+compact-k keeps the inclusive fences of the pair-columns, and the tree stage now adds
+every buffer of the tree whose loads all lie in one fence to that fence before it
+legalizes again (108 buffers). The capture flops then arrived with the rest:
+
+::
+
+    ok    clk_core insertion, max        334.7 ps (at most 350)
+    grp cap_col0..3   mean 299.9 to 315.0 ps, latest 326.4 ps
+
+Global routing ended with 101 tracks over on 99 edges (27 of them in the hub, all
+single tracks at its edges), 969,867 µm of wire, and detailed routing left no
+violation. The routed design met setup by +28.4 ps at the flow's final report and
+hold by +5.0 ps at FF before the hold stage, which had nothing to mend.
+
+Sign-off of compact-k failed two items that the flow's timer does not see:
+
+::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 16 pins over; worst u_lb.gen_capture[4].staged[26]$_DFF_P_/SE
+            0.3476 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail hold/shift/FF: -1.6e-05 ns (at least 0), s_axis_tdata[5] to
+            u_in.spare[5]$_DFFE_PP_/D
+
+The 16 pins are scan enables of capture flops in the outer west channel, on one net
+of 18 pins that a BUFx2 in the west margin drives over 130 µm. Sign-off's parasitics
+of that net (26.9 fF, 4.44 kΩ) agree with the flow's (28.5 fF, 4.40 kΩ), but the
+layout tool's timer reads 0.172 ns at the pins where sign-off reads 0.348 ns, so
+neither the repair nor a slew pass in the hold stage (tried on a copy, with 2% margin)
+changes it. The hold miss is at a pixel input whose reference register sits 33 ps
+before ``u_in.spare[5]`` at FF; the layout tool's timer reads +3.6 ps on the shift
+mode at FF alone, and sign-off reads +1.7 ps in the func mode.
+
+compact-m and compact-n repaired with larger margins (slew 20 and 25%, hold 8 and
+10 ps) to cover both: the tree then came out differently and read 361.1 and
+356.4 ps at most. Both were dropped.
+
+Outcome
+-------
+
+After these attempts compact-k is the derivative's layout: it meets the outline,
+the clock tree targets and every other target of release 1.1, and leaves the two
+sign-off items above, which stand in ``signoff/pending`` with their figures. The
+derivative is not signed off.
