@@ -23,6 +23,10 @@ CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
 export CONSTRAINTS_DIR
 SYNTH_LOGIC_VT ?= LVT
 LAYOUT_SETTINGS ?=
+# HOLD_ECO_SHIFT_MARGIN, in ps, asks for a second pass of the hold stage: the slew swaps
+# that OpenROAD finds on the routed design (flow/slew_swaps.tcl), and hold repair in the
+# shift mode with the fast corner alone, to that margin. Empty by default.
+HOLD_ECO_SHIFT_MARGIN ?=
 FLOW_SDC = $(CONSTRAINTS_DIR)/isp_cac_func.sdc
 FLOW_SETTINGS = $(FLOW_WORK)/settings.txt
 
@@ -45,7 +49,8 @@ LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(PLL_VIEWS) $(PRO
 content-check:
 	@mkdir -p $(FLOW_WORK)
 	@printf '%s\n' 'CONSTRAINTS_DIR=$(CONSTRAINTS_DIR)' 'SYNTH_LOGIC_VT=$(SYNTH_LOGIC_VT)' \
-	    'LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)' > $(FLOW_SETTINGS).new
+	    'LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)' $(if $(HOLD_ECO_SHIFT_MARGIN),'HOLD_ECO_SHIFT_MARGIN=$(HOLD_ECO_SHIFT_MARGIN)') \
+	    > $(FLOW_SETTINGS).new
 	@cmp -s $(FLOW_SETTINGS).new $(FLOW_SETTINGS) && rm $(FLOW_SETTINGS).new || mv $(FLOW_SETTINGS).new $(FLOW_SETTINGS)
 
 $(SYNTH_STAMP): content-check
@@ -99,7 +104,7 @@ place: $(FLOW_PLACED_DEF)
 # A change of the placed design or of a back-end hook starts again from the clock tree.
 BACKEND_STAMP = $(FLOW_WORK)/backend.stamp
 BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(FLOW_SETTINGS) $(PROJECT_DIR)/flow/backend.mk $(TOOLS_DIR)/pre_cts.tcl \
-    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,cts cts_finish scan_order hold_eco final_report)
+    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,cts cts_finish scan_order hold_eco slew_swaps final_report)
 FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.odb.def
 FLOW_FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
@@ -109,6 +114,8 @@ $(BACKEND_STAMP): $(FLOW_PLACED_DEF) content-check
 # The hold ECO runs on the routed database in the flow's environment and, where it
 # mends anything, replaces the routed database that the final stages take.
 HOLD_ECO_LOG = $(FLOW_WORK)/logs/asap7/isp_cac/base/5_4_hold_eco.log
+HOLD_ECO_SHIFT_LOG = $(FLOW_WORK)/logs/asap7/isp_cac/base/5_4_hold_eco_shift.log
+SWAPS_LOG = $(FLOW_WORK)/logs/asap7/isp_cac/base/5_4_swaps.log
 
 $(FLOW_FINAL_DEF): $(BACKEND_STAMP)
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
@@ -116,6 +123,18 @@ $(FLOW_FINAL_DEF): $(BACKEND_STAMP)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco > /dev/null
 	grep "^hold eco:" $(HOLD_ECO_LOG)
 	grep -q "^hold eco: done" $(HOLD_ECO_LOG)
+	if [ -n "$(HOLD_ECO_SHIFT_MARGIN)" ]; then \
+	    $(ORFS) 5_route.odb.def; \
+	    SWAPS_DEF=$(FLOW_RESULTS)/5_route.odb.def SWAPS_SDC=$(FLOW_SDC) SWAPS_OUT=$(FLOW_RESULTS)/5_4_swaps.tcl \
+	        VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash $(PROJECT_DIR)/flow/slew_swaps.tcl > $(SWAPS_LOG) 2>&1 \
+	        || { tail -20 $(SWAPS_LOG); exit 1; }; \
+	    grep "^swaps:" $(SWAPS_LOG); \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_shift \
+	        HOLD_ECO_SDC=$(CONSTRAINTS_DIR)/isp_cac_shift.sdc HOLD_ECO_SWAPS=$(FLOW_RESULTS)/5_4_swaps.tcl \
+	        HOLD_ECO_MARGIN=$(HOLD_ECO_SHIFT_MARGIN) CORNERS=fast > /dev/null; \
+	    grep "^hold eco:" $(HOLD_ECO_SHIFT_LOG); \
+	    grep -q "^hold eco: done" $(HOLD_ECO_SHIFT_LOG); \
+	fi
 	$(ORFS) finish
 	$(ORFS) 6_final.odb.def
 
