@@ -321,7 +321,8 @@ COMPACT_CONFIG := signoff/isp_cac_compact.toml
 include compact/flow.mk
 COMPACT_MAKE = $(MAKE) --no-print-directory -j1 SOURCE_DIR=$(abspath $(COMPACT_SOURCE)) VIEWS_DIR=$(abspath views) \
     FLOW_WORK=$(abspath $(COMPACT_DIR))/flow CONSTRAINTS_DIR=$(abspath $(COMPACT_SOURCE))/constraints \
-    SYNTH_LOGIC_VT='$(COMPACT_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(COMPACT_LAYOUT_SETTINGS)'
+    SYNTH_LOGIC_VT='$(COMPACT_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(COMPACT_LAYOUT_SETTINGS)' \
+    HOLD_ECO_SHIFT_MARGIN=$(COMPACT_HOLD_ECO_SHIFT_MARGIN)
 
 .PHONY: compact-source compact-synth compact-floorplan compact-place compact
 compact-source:

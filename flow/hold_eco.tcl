@@ -3,10 +3,24 @@
 # routed and filled database is extracted as sign-off extracts it, and every endpoint
 # that misses hold at SS or FF with the 10 ps uncertainty as the only margin gets a
 # buffer. The changed nets are routed again and the fill is put back. With nothing to
-# mend the database is left as it was. HOLD_ECO_MARGIN, in ps and 0 by default, serves
-# only to try the repair on a design that has nothing to mend.
+# mend the database is left as it was. HOLD_ECO_MARGIN, in ps and 0 by default, is the
+# margin of the repair.
+# A second pass may follow where a build asks for it. HOLD_ECO_SDC then names the
+# constraints of another mode, read in place of the flow's, with one corner loaded as
+# sign-off times each corner alone, and HOLD_ECO_SWAPS a file of instances and the
+# masters that they take first (flow/slew_swaps.tcl writes it).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {[env_var_exists_and_non_empty HOLD_ECO_SDC]} {
+    source_env_var_if_exists PLATFORM_TCL
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(RESULTS_DIR)/5_route.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(HOLD_ECO_SDC)
+    source $::env(LAYER_PARASITICS_FILE)
+    puts "hold eco: constraints $::env(HOLD_ECO_SDC), corners $::env(CORNERS)"
+} else {
+    load_design 5_route.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set margin [expr {[env_var_exists_and_non_empty HOLD_ECO_MARGIN] ? $::env(HOLD_ECO_MARGIN) : 0}]
@@ -63,7 +77,19 @@ set total 0
 dict for {corner count} $::failing {
     incr total $count
 }
-if {$total == 0} {
+set swaps {}
+if {[env_var_exists_and_non_empty HOLD_ECO_SWAPS]} {
+    set swaps_file [open $::env(HOLD_ECO_SWAPS)]
+    set swaps [string trim [read $swaps_file]]
+    close $swaps_file
+    puts "hold eco: [llength [split $swaps \n]] swaps from $::env(HOLD_ECO_SWAPS)"
+    if {$swaps eq ""} {
+        set swaps {}
+    } else {
+        set swaps [split $swaps \n]
+    }
+}
+if {$total == 0 && [llength $swaps] == 0} {
     puts "hold eco: nothing to repair"
     puts "hold eco: done"
     exit
@@ -75,19 +101,37 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set before_insts [dict create]
 foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] 1
+    dict set before_insts [$inst getName] [$inst getLocation]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
-detailed_placement
 set added {}
+foreach swap $swaps {
+    lassign $swap name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        utl::error FLW 993 "cannot swap $name to $master_name"
+    }
+    $inst swapMaster $master
+    lappend added $name
+    puts "hold eco: $name now $master_name"
+}
+if {$total > 0} {
+    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+}
+detailed_placement
+set moved 0
 foreach inst [$block getInsts] {
     if {![dict exists $before_insts [$inst getName]]} {
         lappend added [$inst getName]
+    } elseif {[dict get $before_insts [$inst getName]] ne [$inst getLocation] && [$inst getName] ni $added} {
+        lappend added [$inst getName]
+        incr moved
     }
 }
-puts "hold eco: [llength $added] cells added"
+puts "hold eco: [expr {[llength $added] - [llength $swaps] - $moved}] cells added, [llength $swaps] swapped,\
+    $moved moved"
 
 # Nets whose pins were added or moved lose their wires and are routed again.
 set touched [dict create]

@@ -136,10 +136,34 @@ compact-m and compact-n repaired with larger margins (slew 20 and 25%, hold 8 an
 10 ps) to cover both: the tree then came out differently and read 361.1 and
 356.4 ps at most. Both were dropped.
 
+Run compact-final: a second pass of the hold stage
+--------------------------------------------------
+
+OpenROAD, timing the routed DEF with the same extraction rules, reads what sign-off
+reads on the scan enable net (16 pins over, 0.3476 ns), so the layout tool's timer is
+the one that fails there. The hold stage of compact-k's layout therefore gets a second
+pass, asked for by the derivative's settings alone. First ``flow/slew_swaps.tcl``
+times the routed design at SS in OpenROAD and steps each buffer that drives a pin over
+its slew limit up through the sizes of its flavor until the net clears, and one size
+more. Then the hold stage runs again with the shift mode's constraints and the fast
+corner alone loaded, applies the swaps, and repairs hold to 8 ps, since its timer read
++3.6 ps where sign-off read 0.0:
+
+::
+
+    swaps: 16 pins over their slew limit, 1 drivers
+    swaps: rebuffer1195 BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L
+    swaps: 0 pins over their slew limit after the swaps
+    hold eco: before, fast corner, worst hold slack 3.6 ps, 10 endpoints below 8 ps
+    hold eco: 340 cells added, 1 swapped, 0 moved
+    hold eco: 664 nets to route again
+    hold eco: after, fast corner, worst hold slack 11.7 ps, 0 endpoints below 8 ps
+
+The repair took 340 buffers for the ten endpoints, whose worst eight, as read on a
+copy beforehand, were pixel inputs into ``u_in``. The rerouted nets left no violation, and the final report still read +28.4 ps of
+setup. Releases 1.0 to 1.2 run the first pass alone, as before.
+
 Outcome
 -------
 
-After these attempts compact-k is the derivative's layout: it meets the outline,
-the clock tree targets and every other target of release 1.1, and leaves the two
-sign-off items above, which stand in ``signoff/pending`` with their figures. The
-derivative is not signed off.
+OUTCOME_PLACEHOLDER
