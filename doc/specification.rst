@@ -806,16 +806,17 @@ gaps take 175.88 µm, which leaves 56.75 µm of the core width. A column of thre
      - 40.75 µm
      - 53.11 µm
 
-The room above the field is the PLL's 24 µm with its 6 µm halo and the rounding to
-rows. With 38 µm above, as in release 1.0, only 11.77 µm would remain below, under
+The room above the field is 36 µm, the PLL's 24 µm with a 6 µm halo on each side,
+so the halo's lower edge stays 6 µm above the field (at 150.05 µm against the field's
+top at 144.09 µm). With 38 µm above, as in release 1.0, only 11.77 µm would remain below, under
 the 12 µm that the macro script requires, so the room above is a flow variable set
 to 36 µm. The margins take 8 µm each because they hold only the pixel ports'
 registers next to their pins: release 1.0's placement put 604 µm² of cells in its
 west margin and 398 µm² in its east margin, 26% to 39% of their area, and 8 µm
 keeps that share near 40%. The rest of the width goes to the hub.
 
-The derivative's global placement shares the cells out as follows (8,689 µm² in
-all, repair buffers included):
+The derivative's global placement shares the cells out as follows (8,694 µm² in
+all, repair buffers included, run compact-k):
 
 .. list-table::
    :header-rows: 1
@@ -826,37 +827,40 @@ all, repair buffers included):
      - density
    * - hub
      - 5,223
-     - 2,550
+     - 2,545
      - 49%
    * - band above the field, without the PLL and its halo
      - 7,483
-     - 3,554
-     - 47%
+     - 3,559
+     - 48%
    * - strip below the field
      - 3,194
-     - 1,131
-     - 35%
+     - 1,134
+     - 36%
    * - channels and gaps between pair-columns
      - 5,298
-     - 635
+     - 634
      - 12%
    * - west and east margins
      - 2,050
-     - 819
+     - 822
      - 40%
 
 The displacement (414 µm² of its registers) reads no SRAM and is placed above the
-field, east of the PLL: 363 µm² of its registers lie there, with the frame
+field, east of the PLL: 366 µm² of its registers lie there, with the frame
 controller and part of the window, gather and interpolator, which the 40.75 µm hub
 no longer holds. The strip below the field is too low for the displacement, and it
 keeps the AXI4-Lite registers and the south station band.
 
 Each channel is a fence for the capture flops and clock gates of its six macros
-(1,560 cells in all), which no other cell may enter. Without the fences the
-placement filled the west channels with displacement and frame controller logic and
-put 624 capture flops in the hub, and the SRAMs' read data then crossed the inner
-macros unregistered, which gave most of the 668 tracks of global-route overflow
-of the first attempt (runs record *Release 1.3: the compact derivative*).
+(1,560 cells in all). Without the fences the placement filled the west channels with
+displacement and frame controller logic and put 624 capture flops in the hub, and the
+SRAMs' read data then crossed the inner macros unregistered, which gave most of the
+668 tracks of global-route overflow of the first attempt (runs record *Release 1.3:
+the compact derivative*). The placer keeps other cells out of the channels, so once
+the clock tree is built, each of its buffers whose loads all lie in one channel joins
+that fence and is placed again inside it; left outside, across the inner macros, they
+made the capture flops the latest of the tree.
 
 Pins
 ~~~~

@@ -259,3 +259,129 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,042 (cell area)
      - grade1100.rst
+   * - compact-first
+     - derivative, global route (no fences)
+     - +6.9 after the global router's repair (flow)
+     - 0
+     - not read
+     - 668 (90 in the hub)
+     - not reached
+     - 8,579 (cells placed)
+     - compact.rst
+   * - compact-a
+     - global route, 5 um margins, density 0.60
+     - +8.9 (flow)
+     - 0
+     - not read
+     - 1,206 (169 in the hub)
+     - not reached
+     - not read
+     - compact.rst
+   * - compact-b
+     - global route, 8 um margins, density 0.62
+     - +5.1 (flow)
+     - 0
+     - not read
+     - 1,166
+     - not reached
+     - not read
+     - compact.rst
+   * - compact-c
+     - global route, staging and displacement fences
+     - -296.2 (flow)
+     - -16,414
+     - not read
+     - 9,761
+     - not reached
+     - not read
+     - compact.rst
+   * - compact-d
+     - routed, exclusive staging fences; sign-off and own checks
+     - +31.1 routed (flow); insertion 367.7 ps, over 350
+     - 0
+     - +9.3 (FF, flow)
+     - 154 (43 in the hub)
+     - 0 (router)
+     - 8,689 (cells placed)
+     - compact.rst
+   * - compact-e
+     - global route, compact-d with 2 um strips along the hub
+     - +8.1 (flow)
+     - 0
+     - not read
+     - 219 (51 in the hub)
+     - not reached
+     - not read
+     - compact.rst
+   * - compact-f
+     - detailed placement failed (4 um strips, DPL-0033)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - compact.rst
+   * - compact-g
+     - routed, inclusive staging fences
+     - +26.9 (flow); insertion 351.6 ps
+     - 0
+     - +6.3 (FF, flow)
+     - 132 (36 in the hub)
+     - 0 (router)
+     - not read
+     - compact.rst
+   * - compact-i
+     - routed, a fence for each slot, inclusive
+     - +14.3 (flow); insertion 355.9 ps
+     - 0
+     - +8.0 (FF, flow)
+     - 671 (217 in the hub)
+     - 0 (router)
+     - not read
+     - compact.rst
+   * - compact-j
+     - routed, a fence for each slot, exclusive
+     - +49.5 (flow); insertion 403.9 ps
+     - 0
+     - +6.4 (FF, flow)
+     - 1,170 (350 in the hub)
+     - 0 (router)
+     - not read
+     - compact.rst
+   * - compact-k
+     - routed, inclusive fences with the tree's buffers joined; sign-off
+     - +28.4 (flow), +37.7 (sign-off); insertion 334.7 ps
+     - 0
+     - -0.016 (shift, FF, sign-off); 16 slew misses
+     - 101 (27 in the hub)
+     - 0 (router)
+     - not read
+     - compact.rst
+   * - compact-m
+     - routed, compact-k with slew margin 20% and hold margin 8 ps
+     - +58.0 (flow); insertion 361.1 ps
+     - 0
+     - +9.7 (FF, flow)
+     - 160 (43 in the hub)
+     - 0 (router)
+     - not read
+     - compact.rst
+   * - compact-n
+     - routed, compact-k with slew margin 25% and hold margin 10 ps
+     - +60.9 (flow); insertion 356.4 ps
+     - 0
+     - +10.0 (FF, flow)
+     - 87 (31 in the hub)
+     - 0 (router)
+     - not read
+     - compact.rst
+   * - compact-final
+     - compact-k with the second hold pass; sign-off
+     - +28.4 (flow)
+     - 0
+     - +11.7 (shift, FF, flow)
+     - 101 (27 in the hub)
+     - 0 (router)
+     - see signoff run
+     - compact.rst
