@@ -34,6 +34,24 @@ isp_cac-1100,setup_slack_ns,0.064262
 isp_cac-1100,synth_cells,49161
 isp_cac-1100,timed_endpoints,41522
 isp_cac-1100,wire_length_um,836341
+isp_cac-compact,bench_activity_end_ns,36272.5
+isp_cac-compact,bench_activity_start_ns,418.5
+isp_cac-compact,bench_latency_excess_cycles,15
+isp_cac-compact,bench_throughput_gsps,2
+isp_cac-compact,cell_area_um2,8940.14
+isp_cac-compact,core_area_um2,41392.2
+isp_cac-compact,die_area_um2,43184.5
+isp_cac-compact,die_aspect,1.30015
+isp_cac-compact,excepted_endpoints,16
+isp_cac-compact,exceptions,12
+isp_cac-compact,hold_slack_ns,0.011084
+isp_cac-compact,max_delays_ns,1
+isp_cac-compact,period_ns,10
+isp_cac-compact,power_mw,128.894
+isp_cac-compact,setup_slack_ns,0.037717
+isp_cac-compact,synth_cells,48578
+isp_cac-compact,timed_endpoints,41522
+isp_cac-compact,wire_length_um,813921
 isp_cac-eco1,bench_activity_end_ns,36272.5
 isp_cac-eco1,bench_activity_start_ns,418.5
 isp_cac-eco1,bench_latency_excess_cycles,15
