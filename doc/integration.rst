@@ -125,6 +125,41 @@ Release 1.3 is a compact derivative of release 1.1 (*isp_cac specification*, sec
 * Software sees release 1.1's registers and ``ID`` value and cannot tell the
   derivative from release 1.1.
 
+The latency files of the derivative (run signoff-3864186), with 5 fF on each
+forwarded pin, in ps after ``u_pll/CLKOUT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``isp_clk``, early / late
+     - ``axil_aclk``, early / late
+     - mean over the core flops
+     - mean over the AXI flops
+     - neighbors' tree insertion
+   * - SS
+     - 58.3 / 67.8
+     - 305.6 / 358.6
+     - 305.1
+     - 317.6
+     - 237.3
+   * - TT
+     - 43.4 / 50.3
+     - 237.7 / 277.0
+     - 234.9
+     - 248.8
+     - 184.6
+   * - FF
+     - 35.2 / 40.7
+     - 201.2 / 233.5
+     - 197.5
+     - 212.5
+     - 156.8
+
+The clock tree script, which extracts the layout itself, reads the derivative's
+``isp_clk`` latency as 68.4 ps and its mean core arrival as 306.7 ps, against 67.0
+and 311.4 ps on release 1.1's layout.
+
 Hand-off views
 --------------
 

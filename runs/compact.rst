@@ -6,7 +6,8 @@ Release 1.3 is release 1.1's function laid out anew from synthesis in a die of
 "Release 1.3"). make copies the sources and constraints to ``build/compact/src``
 and applies release 1.1's patches from ``eco/``; the derivative has no patch of its
 own. Its layout settings are in ``compact/flow.mk``: the frozen die, 36 µm above the
-SRAM field, 8 µm side margins and the fences of the read staging. Every setting is a
+SRAM field, 8 µm side margins, the fences of the read staging and a second pass of
+the hold stage. Every setting is a
 flow variable whose default is release 1.0's.
 
 Each attempt was judged at global placement and global routing from the worst paths
@@ -163,7 +164,92 @@ The repair took 340 buffers for the ten endpoints, whose worst eight, as read on
 copy beforehand, were pixel inputs into ``u_in``. The rerouted nets left no violation, and the final report still read +28.4 ps of
 setup. Releases 1.0 to 1.2 run the first pass alone, as before.
 
+Run signoff-3864186
+-------------------
+
+``make signoff`` from a clean checkout of commit 3864186 beside the locked files, with
+``--record``, in 104 minutes. Release 1.0's synthesized netlist, routed netlist and
+routed DEF, release 1.1's ECO synthesis, routed netlist and DEF, and release 1.2's
+synthesized netlist, routed netlist and DEF came out byte for byte as in the builds
+of runs signoff-3e81db1 and g1100-second (release 1.1's generated ECO cell list differs
+only in the path in its first line). The derivative's routed DEF equals that of run
+compact-final. All four layouts signed off, and every own check passed on each:
+
+::
+
+    SIGNOFF PASS isp_cac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    ok    clk_core insertion, max        334.7 ps (at most 350)
+    ok    clk_core skew                   46.8 ps (at most 80)
+    ok    isp_clk latency at the pin      68.4 ps (at most 70)
+          SRAM lead on the flop mean       59.3 ps (38.8 to 85.5)
+    ok    utilization 61.61% (61.6 +- 1, cells and macros without taps)
+    scan-flush: chain 0 compared 64 bits, 0 mismatches
+    four-state: no control output unknown after reset
+    abstract: SS: 778 ports compared, 0 failed
+    abstract: FF: 778 ports compared, 0 failed
+
+Against release 1.1 (run signoff-1caa03a, the same figures in signoff-3864186):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.3
+   * - die
+     - 257.310 x 197.910 um, 50,924.2 um2
+     - 236.952 x 182.250 um, 43,184.5 um2 (84.8%)
+   * - starting utilization, as placed in the routed design
+     - 52.0%, sign-off's 54.3%
+     - 61.6%, sign-off's 64.3%
+   * - cell area, cells placed
+     - 8,918 um2, 58,129
+     - 8,940 um2, 59,394
+   * - wire length
+     - 827,743 um
+     - 813,921 um
+   * - power on the workload at TT
+     - 129.0 mW
+     - 128.9 mW
+   * - setup at SS (func)
+     - +45.3 ps
+     - +37.7 ps
+   * - hold at FF
+     - +4.0 ps
+     - +11.1 ps
+   * - core insertion, at most and mean
+     - 334.0 and 311.4 ps
+     - 334.7 and 306.7 ps
+   * - static IR drop
+     - 1.13% (7.9 mV)
+     - 1.45% (10.1 mV)
+   * - global-route overflow
+     - 90 tracks (release 1.0's layout)
+     - 101 tracks, 27 in the hub
+   * - hold buffers
+     - 1,572
+     - 1,772
+
+The release run of the derivative (``signoff run signoff/isp_cac_compact.toml
+--release`` in the same clone at commit a7f6162, on that build, run
+release-a7f6162) compared the lock and the recorded figures as well:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       2 of 2 items passed, 177 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS isp_cac-compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Outcome
 -------
 
-OUTCOME_PLACEHOLDER
+The derivative meets the outline goals and every target of release 1.1 and is signed
+off. Two things stay weak. The hub keeps 27 single tracks of global-route overflow at
+its edges, which detailed routing cleared, and the second pass of the hold stage
+rests on OpenROAD's timer for slew, since the layout tool's timer read half of
+sign-off's slew on one net.

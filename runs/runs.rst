@@ -383,5 +383,23 @@ Each run has a record beside this file.
      - +11.7 (shift, FF, flow)
      - 101 (27 in the hub)
      - 0 (router)
-     - see signoff run
+     - 8,940 (cell area, sign-off)
+     - compact.rst
+   * - signoff-3864186
+     - ``make signoff`` from a clean clone beside the locked files, with ``--record``: releases 1.0, 1.1 and 1.2 rebuilt byte for byte and signed off, the compact derivative laid out and signed off, own checks on all four
+     - +45.2 (1.0), +45.3 (1.1), +64.3 (1.2), +37.7 (1.3)
+     - 0
+     - +3.2 (1.0), +4.0 (1.1), +7.0 (1.2), +11.1 (1.3) (FF)
+     - as signoff-c92426c; 101 tracks over the adjusted capacity for 1.3, 27 in the hub
+     - 0 (router), 0 beyond stock
+     - 8,887 (1.0), 8,918 (1.1), 9,042 (1.2), 8,940 (1.3) (cell area)
+     - compact.rst
+   * - release-a7f6162
+     - whole sign-off of variant isp_cac-compact with ``--release`` on the signoff-3864186 build, from its clone at commit a7f6162, lock and record compared
+     - +37.7
+     - 0
+     - +11.1 (FF)
+     - as signoff-3864186
+     - 0 (router), 0 beyond stock
+     - 8,940 (cell area)
      - compact.rst
