@@ -1,5 +1,11 @@
 BACKEND_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
+# spare cells
+# SPARE_CELLS = 1 lays groups of spare cells over the logic after global placement,
+# ahead of repair.
+export SPARE_CELLS ?= 0
+export PRE_RESIZE_TCL = $(BACKEND_DIR)/spares.tcl
+
 # clock tree
 # The tree hooks hold the SRAM clock pins and lay the trunk, and the repair after the
 # tree reads the constraints again. The flow drops SDC_FILE before that step, so the

@@ -117,8 +117,10 @@ foreach swap $swaps {
     lappend added $name
     puts "hold eco: $name now $master_name"
 }
+# HOLD_ECO_REPAIR_ARGS holds further options of the repair that a build may give.
+set repair_args [expr {[env_var_exists_and_non_empty HOLD_ECO_REPAIR_ARGS] ? $::env(HOLD_ECO_REPAIR_ARGS) : {}}]
 if {$total > 0} {
-    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose {*}$repair_args
 }
 detailed_placement
 set moved 0

@@ -111,7 +111,7 @@ proc ::clock_order {order} {
 estimate_parasitics -placement
 set members [dict create 0 {} 1 {} 2 {}]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
         continue
     }
     set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
