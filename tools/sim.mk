@@ -13,7 +13,8 @@ SIM_MODELS = tb/cell_models.sv tb/fakeram_256x64_model.sv tb/isp_pll_model.sv
 FOURSTATE_DIR = $(PROJECT_DIR)/build/fourstate
 FOURSTATE_BENCH = tests/fourstate/fourstate_tb.sv
 
-.PHONY: four-state four-state-bad meeting-probe meeting-probe-bad meetings-bad scan-flush scan-flush-bad
+.PHONY: four-state four-state-bad meeting-probe meeting-probe-bad meetings-bad scan-flush scan-flush-netlist \
+    scan-flush-bad
 
 # four-state reset run on the RTL
 four-state:
@@ -91,6 +92,12 @@ SCAN_MODELS = tb/fakeram_256x64_model.sv tb/isp_pll_model.sv
 SCAN_BENCH = tests/scan/scan_flush_tb.sv
 
 scan-flush: equiv-inputs
+	$(MAKE) --no-print-directory scan-flush-netlist
+
+# The same on the netlist that SCAN_NETLIST names, with no step before it, so that the
+# checks of one layout never rebuild another's.
+scan-flush-netlist:
+	test -s $(SCAN_NETLIST)
 	mkdir -p $(SCAN_DIR)
 	cd $(PROJECT_DIR) && $(PYTHON) tests/scan/make_scan_bench.py $(SCAN_NETLIST) \
 	    --out-netlist $(SCAN_DIR)/placed_sim.v --out-package $(SCAN_DIR)/scan_chains_pkg.sv

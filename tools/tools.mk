@@ -23,12 +23,22 @@ CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
 export CONSTRAINTS_DIR
 SYNTH_LOGIC_VT ?= LVT
 LAYOUT_SETTINGS ?=
+# BACKEND_SETTINGS holds flow variables that act only after global placement (NAME=value
+# words). They enter the stamp of the clock tree and later stages, not the layout's.
+BACKEND_SETTINGS ?=
 # HOLD_ECO_SHIFT_MARGIN, in ps, asks for a second pass of the hold stage: the slew swaps
 # that OpenROAD finds on the routed design (flow/slew_swaps.tcl), and hold repair in the
 # shift mode with the fast corner alone, to that margin. Empty by default.
 HOLD_ECO_SHIFT_MARGIN ?=
+# HOLD_ECO_MISSED_ONLY = 1 has the hold stage buffer only the ends that miss its margin.
+# By default the layout tool's repair also pads ends that already meet it: on release
+# 1.3's routed design the second pass met the margin with 28 buffers in its first
+# iteration and went on to 340 (run spare-hold, 7 buffers with the option).
+HOLD_ECO_MISSED_ONLY ?=
+HOLD_ECO_REPAIR_ARGS = $(if $(filter 1,$(HOLD_ECO_MISSED_ONLY)),-hold_missed_only)
 FLOW_SDC = $(CONSTRAINTS_DIR)/isp_cac_func.sdc
 FLOW_SETTINGS = $(FLOW_WORK)/settings.txt
+BACKEND_SETTINGS_FILE = $(FLOW_WORK)/backend_settings.txt
 
 RTL_SOURCES = $(wildcard $(SOURCE_DIR)/rtl/*.sv $(SOURCE_DIR)/rtl/cells/*.sv) $(VIEWS_DIR)/isp_pll.v
 PLL_VIEWS = $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_FF.lib
@@ -52,6 +62,10 @@ content-check:
 	    'LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)' $(if $(HOLD_ECO_SHIFT_MARGIN),'HOLD_ECO_SHIFT_MARGIN=$(HOLD_ECO_SHIFT_MARGIN)') \
 	    > $(FLOW_SETTINGS).new
 	@cmp -s $(FLOW_SETTINGS).new $(FLOW_SETTINGS) && rm $(FLOW_SETTINGS).new || mv $(FLOW_SETTINGS).new $(FLOW_SETTINGS)
+	@printf '%s\n' 'BACKEND_SETTINGS=$(BACKEND_SETTINGS)' \
+	    $(if $(HOLD_ECO_MISSED_ONLY),'HOLD_ECO_MISSED_ONLY=$(HOLD_ECO_MISSED_ONLY)') > $(BACKEND_SETTINGS_FILE).new
+	@cmp -s $(BACKEND_SETTINGS_FILE).new $(BACKEND_SETTINGS_FILE) && rm $(BACKEND_SETTINGS_FILE).new \
+	    || mv $(BACKEND_SETTINGS_FILE).new $(BACKEND_SETTINGS_FILE)
 
 $(SYNTH_STAMP): content-check
 	@$(CONTENT_STAMP) $@ $(SYNTH_INPUTS)
@@ -78,7 +92,7 @@ synth: $(SYNTH_NETLIST)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
-    CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) $(LAYOUT_SETTINGS) PRE_CTS_TCL=$(TOOLS_DIR)/pre_cts.tcl LAYOUT_CTS_ARGS="-max_skew 40 -no_inverters" \
+    CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS) PRE_CTS_TCL=$(TOOLS_DIR)/pre_cts.tcl LAYOUT_CTS_ARGS="-max_skew 40 -no_inverters" \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.odb.def
 FLOW_PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
@@ -103,8 +117,8 @@ place: $(FLOW_PLACED_DEF)
 # clock tree, routing and finishing
 # A change of the placed design or of a back-end hook starts again from the clock tree.
 BACKEND_STAMP = $(FLOW_WORK)/backend.stamp
-BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(FLOW_SETTINGS) $(PROJECT_DIR)/flow/backend.mk $(TOOLS_DIR)/pre_cts.tcl \
-    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,cts cts_finish scan_order hold_eco slew_swaps final_report)
+BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(FLOW_SETTINGS) $(BACKEND_SETTINGS_FILE) $(PROJECT_DIR)/flow/backend.mk \
+    $(TOOLS_DIR)/pre_cts.tcl $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,spares cts cts_finish scan_order hold_eco slew_swaps final_report)
 FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.odb.def
 FLOW_FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
@@ -120,7 +134,7 @@ SWAPS_LOG = $(FLOW_WORK)/logs/asap7/isp_cac/base/5_4_swaps.log
 $(FLOW_FINAL_DEF): $(BACKEND_STAMP)
 	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(ORFS) route
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco > /dev/null
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_eco.tcl HOLD_ECO_REPAIR_ARGS=$(HOLD_ECO_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_4_hold_eco > /dev/null
 	grep "^hold eco:" $(HOLD_ECO_LOG)
 	grep -q "^hold eco: done" $(HOLD_ECO_LOG)
 	if [ -n "$(HOLD_ECO_SHIFT_MARGIN)" ]; then \
@@ -129,7 +143,7 @@ $(FLOW_FINAL_DEF): $(BACKEND_STAMP)
 	        VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash $(PROJECT_DIR)/flow/slew_swaps.tcl > $(SWAPS_LOG) 2>&1 \
 	        || { tail -20 $(SWAPS_LOG); exit 1; }; \
 	    grep "^swaps:" $(SWAPS_LOG); \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco_shift \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_eco.tcl HOLD_ECO_REPAIR_ARGS=$(HOLD_ECO_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_4_hold_eco_shift \
 	        HOLD_ECO_SDC=$(CONSTRAINTS_DIR)/isp_cac_shift.sdc HOLD_ECO_SWAPS=$(FLOW_RESULTS)/5_4_swaps.tcl \
 	        HOLD_ECO_MARGIN=$(HOLD_ECO_SHIFT_MARGIN) CORNERS=fast > /dev/null; \
 	    grep "^hold eco:" $(HOLD_ECO_SHIFT_LOG); \
@@ -186,6 +200,10 @@ views-only:
 	cp $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll.v $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_TT.lib \
 	    $(VIEWS_DIR)/isp_pll_FF.lib $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# spare groups laid on a copy of a placed database and legalized, for the floorplan
+# check in CI (SPARE_COPY_DB in, SPARE_COPY_DEF out)
+SPARE_COPY_RUN = $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/scripts/spare_copy.tcl
 
 # hold estimate against extraction
 # The hold paths at FF as the flow's estimates see them, at global route and from
