@@ -3,7 +3,8 @@
 # placement), with VIEWS_DIR for the PLL view, and exits 1 on any miss.
 # FLOORPLAN_TARGET is the starting utilization in percent (52 unless given), and
 # PIN_ORDER_DEF a DEF whose order of pins along each edge the placed design must keep
-# (release 1.0's floorplan); without it the check misses.
+# (release 1.0's floorplan); without it the check misses. SPARE_GROUPS is the number of
+# spare groups the placed design must hold; without it no spare cell may be present.
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/views"}]
@@ -492,12 +493,16 @@ foreach chain {0 1 2} {
 set plain 0
 set off_chain 0
 set free_enable 0
+set spare_flops 0
+set expected_groups [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
         incr plain
     }
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_g* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
         if {![dict exists $on_chain [$inst getName]]} {
             incr off_chain
         }
@@ -507,9 +512,329 @@ foreach inst [$block getInsts] {
     }
 }
 puts "read  [dict size $on_chain] flops on chains"
+if {$spare_flops || $expected_groups ne ""} {
+    puts "read  $spare_flops spare flops left out of the scan flop and scan enable items"
+}
 check [expr {$plain == 0}] "no flop or latch without scan ($plain found)"
 check [expr {$off_chain == 0}] "every scan flop on a chain ($off_chain not)"
 check [expr {$free_enable == 0}] "every scan enable on scan_en ($free_enable not)"
+
+# spare flop clocks
+# The root of a clock net is found through buffers, inverters and clock gates, and
+# kept for every net on the way, because a routed tree has many levels of buffers.
+set clock_root_of_net [dict create]
+proc clock_root {net {depth 0}} {
+    global clock_root_of_net
+    set name [$net getName]
+    if {[dict exists $clock_root_of_net $name]} {
+        return [dict get $clock_root_of_net $name]
+    }
+    set result [list $name 0]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {[llength [$net getBTerms]] == 0 && $driver ne ""} {
+        set master [[$driver getMaster] getName]
+        set input ""
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input [$iterm getNet]
+                }
+            }
+        } elseif {[string match ICG* $master]} {
+            set input [[$driver findITerm CLK] getNet]
+        }
+        if {$depth >= 64} {
+            set result [list "" 0]
+        } elseif {$input ne "" && $input ne "NULL"} {
+            lassign [clock_root $input [expr {$depth + 1}]] root gated
+            set result [list $root [expr {$gated || [string match ICG* $master]}]]
+        }
+    }
+    dict set clock_root_of_net $name $result
+    return $result
+}
+proc majority_root {registers} {
+    set votes {}
+    foreach inst $registers {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            dict incr votes [lindex [clock_root $net] 0]
+        }
+    }
+    set best ""
+    dict for {root count} $votes {
+        if {$best eq "" || $count > [dict get $votes $best]} {
+            set best $root
+        }
+    }
+    return $best
+}
+
+# spare cells
+# Only names matching spare_g* are spares, because the input stage has registers of
+# its own named u_in.spare.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+        lappend spares [$inst getName]
+    }
+}
+set spares [lmap name [lsort $spares] {$block findInst $name}]
+if {$expected_groups eq ""} {
+    check [expr {[llength $spares] == 0}] "no spare cells (none expected[expr {[llength $spares] ? ", [llength $spares] found, such as [[lindex $spares 0] getName]" : ""}])"
+} else {
+    # group contents
+    set spare_mix {
+        inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+        and2_0 AND2x2 or2_0 OR2x2 aoi22_0 AOI22x1 oai22_0 OAI22x1 xor2_0 XOR2x1 xnor2_0 XNOR2x1
+        sdfh_0 SDFHx1 sdfh_1 SDFHx1 tiehi_0 TIEHIx1 tielo_0 TIELOx1
+    }
+    set spare_groups {}
+    set group_cells {}
+    set wrong_mix {}
+    foreach inst $spares {
+        if {[regexp {^(spare_g[0-9]{2})_(.+)$} [$inst getName] -> prefix member]} {
+            dict set spare_groups $prefix $member [[$inst getMaster] getName]
+            dict lappend group_cells $prefix $inst
+        } else {
+            lappend wrong_mix "[$inst getName] outside any group"
+        }
+    }
+    dict for {prefix members} $spare_groups {
+        set fault ""
+        dict for {member cell} $spare_mix {
+            if {$fault ne ""} {
+                break
+            }
+            if {![dict exists $members $member]} {
+                set fault "${prefix}_$member missing"
+            } elseif {[dict get $members $member] ne "${cell}_ASAP7_75t_L"} {
+                set fault "${prefix}_$member is [dict get $members $member]"
+            }
+        }
+        dict for {member cell} $members {
+            if {$fault eq "" && ![dict exists $spare_mix $member]} {
+                set fault "${prefix}_$member is extra"
+            }
+        }
+        if {$fault ne ""} {
+            lappend wrong_mix $fault
+        }
+    }
+    set group_count [dict size $spare_groups]
+    check [expr {[string is integer -strict $expected_groups] && $group_count == $expected_groups}] \
+        "spare group count ($group_count found, $expected_groups expected)"
+    check [expr {[llength $wrong_mix] == 0}] "each spare group holds the 17-cell mix ([llength $wrong_mix] not[expr {[llength $wrong_mix] ? ", such as [lindex $wrong_mix 0]" : ""}])"
+
+    # ties
+    # A tie net counts for its group only when the group's own TIELO (L) or TIEHI (H)
+    # is its one driver.
+    set tie_nets {}
+    set outside {}
+    dict for {prefix cells} $group_cells {
+        foreach {kind pin} {tielo L tiehi H} {
+            set net [$block findNet ${prefix}_$kind]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                }
+                if {![string match ${prefix}_* [[$iterm getInst] getName]]} {
+                    lappend outside "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lappend outside "port [$bterm getName] on [$net getName]"
+            }
+            if {$drivers eq [list ${prefix}_${kind}_0/$pin]} {
+                dict set tie_nets [$net getName] $prefix
+            }
+        }
+    }
+    set inputs 0
+    set untied {}
+    foreach inst $spares {
+        set prefix ""
+        regexp {^(spare_g[0-9]{2})_} [$inst getName] -> prefix
+        set flop [string match SDFH* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || ($flop && [[$iterm getMTerm] getName] eq "CLK")} {
+                continue
+            }
+            incr inputs
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![dict exists $tie_nets [$net getName]] || [dict get $tie_nets [$net getName]] ne $prefix} {
+                lappend untied "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+            }
+        }
+    }
+    check [expr {[llength $untied] == 0}] "spare inputs on their group's ties ($inputs inputs, [llength $untied] not[expr {[llength $untied] ? ", such as [lindex $untied 0]" : ""}])"
+    check [expr {[llength $outside] == 0}] "spare ties stay in their group ([dict size $tie_nets] driven tie nets, [llength $outside] outside the group[expr {[llength $outside] ? ", such as [lindex $outside 0]" : ""}])"
+
+    # outputs
+    set outputs 0
+    set used_outputs {}
+    foreach inst $spares {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                lappend used_outputs "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+            }
+        }
+    }
+    check [expr {[llength $used_outputs] == 0}] "spare outputs unconnected ($outputs outputs, [llength $used_outputs] connected[expr {[llength $used_outputs] ? ", such as [lindex $used_outputs 0]" : ""}])"
+
+    # flop clocks
+    set free_registers {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]] &&
+                [$inst getGroup] eq "NULL"} {
+            set cell [$inst getBBox]
+            lappend free_registers [list [expr {([$cell xMin] + [$cell xMax]) / 2}] [expr {([$cell yMin] + [$cell yMax]) / 2}] $inst]
+        }
+    }
+    set group_root {}
+    set spare_flop_list {}
+    foreach inst $spares {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend spare_flop_list $inst
+        }
+    }
+    set wrong_clock {}
+    foreach inst $spare_flop_list {
+        set fence [$inst getGroup]
+        if {$fence ne "NULL"} {
+            if {![dict exists $group_root [$fence getName]]} {
+                set members {}
+                foreach member [$fence getInsts] {
+                    if {[string match SDFH* [[$member getMaster] getName]] && ![string match spare_g* [$member getName]]} {
+                        lappend members $member
+                    }
+                }
+                dict set group_root [$fence getName] [majority_root $members]
+            }
+            set reference [dict get $group_root [$fence getName]]
+        } else {
+            set cell [$inst getBBox]
+            set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            set cell_y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+            set near [lmap register $free_registers {
+                list [expr {abs([lindex $register 0] - $cell_x) + abs([lindex $register 1] - $cell_y)}] [lindex $register 2]
+            }]
+            set reference [majority_root [lmap entry [lrange [lsort -integer -index 0 $near] 0 15] {lindex $entry 1}]]
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set root ""
+        set gated 0
+        if {$net ne "NULL"} {
+            lassign [clock_root $net] root gated
+        }
+        if {$root eq "" || $root ne $reference || $gated} {
+            lappend wrong_clock "[$inst getName] on '$root'[expr {$gated ? " behind a clock gate" : ""}], not '$reference'"
+        }
+    }
+    check [expr {[llength $spare_flop_list] > 0 && [llength $wrong_clock] == 0}] "spare flops on their region's clock root, ungated ([llength $spare_flop_list] flops, [llength $wrong_clock] not[expr {[llength $wrong_clock] ? ", such as [lindex $wrong_clock 0]" : ""}])"
+
+    set chained {}
+    foreach inst $spare_flop_list {
+        if {[dict exists $on_chain [$inst getName]]} {
+            lappend chained [$inst getName]
+        }
+    }
+    check [expr {[llength $chained] == 0}] "spare flops on no chain ([llength $spare_flop_list] flops, [llength $chained] on a chain[expr {[llength $chained] ? ", such as [lindex $chained 0]" : ""}])"
+
+    # reach
+    set centers {}
+    dict for {prefix cells} $group_cells {
+        set cell [[lindex $cells 0] getBBox]
+        lassign [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] x0 y0 x1 y1
+        foreach inst $cells {
+            set cell [$inst getBBox]
+            set x0 [expr {min($x0, [$cell xMin])}]
+            set y0 [expr {min($y0, [$cell yMin])}]
+            set x1 [expr {max($x1, [$cell xMax])}]
+            set y1 [expr {max($y1, [$cell yMax])}]
+        }
+        lappend centers [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    set reach_limit [expr {round(30.0 * $units)}]
+    set logic_cells 0
+    set worst 0
+    set worst_cell ""
+    set beyond 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced] ||
+                [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_g* [$inst getName]]} {
+            continue
+        }
+        incr logic_cells
+        set cell [$inst getBBox]
+        set cell_x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set cell_y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        set nearest ""
+        foreach center $centers {
+            set distance [expr {abs($cell_x - [lindex $center 0]) + abs($cell_y - [lindex $center 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest eq "" || $nearest > $reach_limit} {
+            incr beyond
+        }
+        if {$nearest ne "" && $nearest > $worst} {
+            set worst $nearest
+            set worst_cell [$inst getName]
+        }
+    }
+    check [expr {[llength $centers] > 0 && $beyond == 0}] [format "every logic cell within 30 um of a spare group center (%d cells, worst %.2f um at %s, %d beyond)" \
+        $logic_cells [um $worst] $worst_cell $beyond]
+
+    # keep-outs
+    set pll_box [$pll getBBox]
+    set halo_x0 [expr {[$pll_box xMin] - $halo}]
+    set halo_y0 [expr {[$pll_box yMin] - $halo}]
+    set halo_x1 [expr {[$pll_box xMax] + $halo}]
+    set halo_y1 [expr {[$pll_box yMax] + $halo}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set near_pll {}
+    set on_macro {}
+    foreach inst $spares {
+        set cell [$inst getBBox]
+        if {[$cell xMax] > $halo_x0 && [$cell xMin] < $halo_x1 && [$cell yMax] > $halo_y0 && [$cell yMin] < $halo_y1} {
+            lappend near_pll [$inst getName]
+        }
+        foreach macro $macros {
+            set macro_box [$macro getBBox]
+            if {[$cell xMax] > [$macro_box xMin] && [$cell xMin] < [$macro_box xMax] &&
+                    [$cell yMax] > [$macro_box yMin] && [$cell yMin] < [$macro_box yMax]} {
+                lappend on_macro "[$inst getName] on [$macro getName]"
+            }
+        }
+    }
+    check [expr {[llength $near_pll] == 0}] "no spare cell within 6 um of u_pll ([llength $near_pll] found[expr {[llength $near_pll] ? ", such as [lindex $near_pll 0]" : ""}])"
+    check [expr {[llength $on_macro] == 0}] "no spare cell over a macro ([llength $on_macro] found[expr {[llength $on_macro] ? ", such as [lindex $on_macro 0]" : ""}])"
+}
 
 # layers
 set config [file join $project flow config.mk]

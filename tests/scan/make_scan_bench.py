@@ -98,7 +98,9 @@ def main():
         print(f"chain {chain}: {len(order)} flops, {inversions} inversions")
 
     # every scan flop sits on exactly one chain
-    scan_flops = sum(1 for cell, _ in cells.values() if cell.startswith("SDFH"))
+    # Spare flops (spare_g*) stay off the chains, with their scan inputs tied.
+    scan_flops = sum(1 for name, (cell, _) in cells.items()
+                     if cell.startswith("SDFH") and not name.lstrip("\\").startswith("spare_g"))
     if sum(lengths) != scan_flops:
         sys.exit(f"the chains hold {sum(lengths)} of {scan_flops} scan flops")
 
