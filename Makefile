@@ -20,20 +20,21 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 
 help:
 	@echo "make ci          the checks that run on every landing, release 1.1's and 1.2's function checks included"
-	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1, the 1.1 GHz grade of release 1.2 and the"
-	@echo "                 compact derivative of release 1.3, the sign-off command on all four, the project's own"
-	@echo "                 checks and the views of each"
+	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1, the 1.1 GHz grade of release 1.2, the"
+	@echo "                 compact derivative of release 1.3 and its spare cell layout of release 1.4, the"
+	@echo "                 sign-off command on all five, the project's own checks and the views of each"
 	@echo "make eco         the patched copies, their synthesis and the ECO on release 1.0's routed database"
 	@echo "make grade       the 1.1 GHz grade's copy of the sources, laid out from synthesis to GDS"
 	@echo "make compact     the compact derivative's copy of the sources, laid out from synthesis to GDS"
+	@echo "make spare       release 1.4's copy of the sources, laid out with spare cells from synthesis to GDS"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
     eco-function eco-four-state eco-meeting-probe eco-frames grade-function grade-periods \
-    compact-early compact-check-floorplan compact-check-floorplan-bad
-	@echo "ci: 19 passed, 0 failed"
+    compact-early compact-check-floorplan compact-check-floorplan-bad spare-check-floorplan spare-check-floorplan-bad
+	@echo "ci: 21 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -103,9 +104,9 @@ check-slvt: place
 
 # whole sign-off from the committed files: release 1.0 to GDS and its sign-off, then
 # release 1.1 as an ECO on that database and its sign-off, then the 1.1 GHz grade of
-# release 1.2 and the compact derivative of release 1.3, each laid out anew, and their
-# sign-off, and on each layout the project's own checks that the command does not make,
-# the hand-off views and the check of their timing models.
+# release 1.2, the compact derivative of release 1.3 and release 1.4 with spare cells,
+# each laid out anew, and their sign-off, and on each layout the project's own checks
+# that the command does not make, the hand-off views and the check of their timing models.
 # The checks of each release run beside the layout and sign-off of the next.
 # Every step runs even when one before it fails, and the target fails if any failed.
 # SIGNOFF_ARGS=--record writes the runs' main figures to runs/signoff.csv, after a
@@ -119,7 +120,8 @@ signoff: finish four-state check-floorplan check-slvt
 	$(MAKE) --no-print-directory -j 2 base-checks eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 eco-checks grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 grade-checks compact-signoff || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 compact-checks spare-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -128,7 +130,7 @@ base-checks:
 	DEF=$(FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl > build/check_clock_tree.log 2>&1 \
 	    || status=1; \
 	grep -E "^(ok|FAIL|PASS|read|  ) " build/check_clock_tree.log || status=1; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(abspath build/scan/final) || status=1; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v SCAN_DIR=$(abspath build/scan/final) || status=1; \
 	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-abstract || status=1; \
@@ -153,7 +155,7 @@ eco-checks:
 	DEF=$(ECO_FINAL_DEF) openroad -exit -no_splash scripts/check_clock_tree.tcl \
 	    > $(ECO_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
 	grep -E "^(ok|FAIL|PASS|read|  ) " $(ECO_CHECKS_DIR)/check_clock_tree.log || status=1; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(abspath $(ECO_DIR)/scan) || status=1; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(abspath $(ECO_DIR)/scan) || status=1; \
 	$(MAKE) eco-four-state || status=1; \
 	$(MAKE) eco-unit || status=1; \
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(ECO_FINAL_DEF) PIN_ORDER_DEF=$(FLOORPLAN_DEF) VIEWS_DIR=$(VIEWS_DIR) \
@@ -166,14 +168,14 @@ eco-checks:
 	if [ $$status -ne 0 ]; then echo "eco-checks: a step failed, see above"; fi; \
 	exit $$status
 
-# layout picture of the README, made from the routed design of release 1.1
+# layout picture of release 1.1, made from the routed design of the ECO
 doc/layout.png: $(ECO_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(ECO_DIR)/layout_image.log 2>&1
 	convert $(ECO_DIR)/layout_full.png -resize 560x -colors 64 $@
 
 clean:
-	rm -rf build/flow build/ci build/eco build/g1100 build/compact
+	rm -rf build/flow build/ci build/eco build/g1100 build/compact build/spare
 
 # release 1.1 as an ECO on the routed database of release 1.0
 # The patched copies of the sources stand under build/eco/src, the patched RTL is
@@ -270,7 +272,7 @@ grade-checks:
 	    grep -h "$$figure" $(ECO_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.1  /" || status=1; \
 	    grep -h "$$figure" $(GRADE_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.2  /" || status=1; \
 	done; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_DIR=$(abspath $(GRADE_DIR)/scan) || status=1; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v SCAN_DIR=$(abspath $(GRADE_DIR)/scan) || status=1; \
 	$(MAKE) grade-four-state || status=1; \
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(GRADE_FINAL_DEF) PIN_ORDER_DEF=$(FLOORPLAN_DEF) VIEWS_DIR=$(VIEWS_DIR) \
 	    openroad -exit -no_splash scripts/check_floorplan.tcl > $(GRADE_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
@@ -401,7 +403,7 @@ compact-checks:
 	    grep -h "$$figure" $(ECO_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.1  /" || status=1; \
 	    grep -h "$$figure" $(COMPACT_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.3  /" || status=1; \
 	done; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_DIR=$(abspath $(COMPACT_DIR)/scan) || status=1; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_DIR=$(abspath $(COMPACT_DIR)/scan) || status=1; \
 	$(MAKE) compact-four-state || status=1; \
 	PLACED_DEF=$(COMPACT_FINAL_DEF) $(COMPACT_CHECK_FLOORPLAN) > $(COMPACT_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
 	grep -v "^\[INFO" $(COMPACT_CHECKS_DIR)/check_floorplan.log; \
@@ -432,3 +434,134 @@ doc/layout_compact.png: $(COMPACT_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(COMPACT_FINAL_DEF) IMAGE_FILE=$(COMPACT_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(COMPACT_DIR)/layout_image.log 2>&1
 	convert $(COMPACT_DIR)/layout_full.png -resize 560x -colors 64 $@
+
+# release 1.4: release 1.3 with spare cells for metal-only changes
+# Its copy of the sources stands under build/spare/src, written like the derivative's,
+# and it is laid out anew from synthesis in build/spare/flow with the derivative's
+# settings and the spare groups of spare/flow.mk, which act after global placement.
+SPARE_DIR := build/spare
+SPARE_SOURCE := $(SPARE_DIR)/src
+SPARE_PATCHES := $(sort $(wildcard spare/*.patch))
+SPARE_CONFIG := signoff/isp_cac_spare.toml
+include spare/flow.mk
+SPARE_MAKE = $(MAKE) --no-print-directory -j1 SOURCE_DIR=$(abspath $(SPARE_SOURCE)) VIEWS_DIR=$(abspath views) \
+    FLOW_WORK=$(abspath $(SPARE_DIR))/flow CONSTRAINTS_DIR=$(abspath $(SPARE_SOURCE))/constraints \
+    SYNTH_LOGIC_VT='$(SPARE_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(SPARE_LAYOUT_SETTINGS)' \
+    BACKEND_SETTINGS='$(SPARE_BACKEND_SETTINGS)' HOLD_ECO_SHIFT_MARGIN=$(SPARE_HOLD_ECO_SHIFT_MARGIN) \
+    HOLD_ECO_MISSED_ONLY=$(SPARE_HOLD_ECO_MISSED_ONLY)
+
+.PHONY: spare-source spare-synth spare-floorplan spare-place spare
+spare-source:
+	rm -rf $(SPARE_SOURCE).new
+	mkdir -p $(SPARE_SOURCE).new
+	cp -r rtl tb tests model constraints $(SPARE_SOURCE).new/
+	for patch in $(ECO_PATCHES) $(COMPACT_PATCHES) $(SPARE_PATCHES); do \
+	    patch -s -p1 -d $(SPARE_SOURCE).new < $$patch || exit 1; \
+	done
+	rm -rf $(SPARE_SOURCE)
+	mv $(SPARE_SOURCE).new $(SPARE_SOURCE)
+
+spare-synth: spare-source
+	$(SPARE_MAKE) synth
+
+spare-floorplan: spare-source
+	$(SPARE_MAKE) floorplan
+
+spare-place: spare-source
+	$(SPARE_MAKE) place
+
+spare: spare-source
+	$(SPARE_MAKE) finish
+
+SPARE_RESULTS := $(SPARE_DIR)/flow/results/asap7/isp_cac/base
+SPARE_FLOORPLAN_DEF := $(SPARE_RESULTS)/2_floorplan.odb.def
+SPARE_FINAL_DEF := $(SPARE_RESULTS)/6_final.odb.def
+SPARE_CHECKS_DIR := $(SPARE_DIR)/checks
+SPARE_VIEWS := $(SPARE_DIR)/views
+SPARE_HANDOFF := $(SPARE_DIR)/handoff
+.PHONY: spare-check-floorplan spare-check-floorplan-bad spare-signoff spare-checks spare-four-state spare-handoff
+
+# the floorplan check with the spare items, at the derivative's utilization and with
+# release 1.0's pin order
+SPARE_CHECK_FLOORPLAN = FLOORPLAN_TARGET=$(SPARE_FLOORPLAN_TARGET) PIN_ORDER_DEF=$(FLOORPLAN_DEF) \
+    SPARE_GROUPS=$(SPARE_GROUPS) VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# In CI the spares are laid on a copy of the derivative's placed database and legalized,
+# since the layout of release 1.4 runs only in sign-off. A copy of that with one group
+# removed must fail the check on the group count.
+SPARE_CI_DIR := $(CI_OUT)/spare
+SPARE_CI_DEF := $(SPARE_CI_DIR)/3_spares.def
+SPARE_BAD_GROUP := spare_g07
+spare-check-floorplan: compact-place place
+	@mkdir -p $(SPARE_CI_DIR)
+	SPARE_COPY_DB=$(abspath $(COMPACT_RESULTS))/3_3_place_gp.odb SPARE_COPY_DEF=$(abspath $(SPARE_CI_DEF)) \
+	    $(SPARE_COPY_RUN) > $(SPARE_CI_DIR)/spare_copy.log 2>&1 || { tail -20 $(SPARE_CI_DIR)/spare_copy.log; exit 1; }
+	grep "^spares: [0-9]" $(SPARE_CI_DIR)/spare_copy.log
+	set -o pipefail; FLOORPLAN_DEF=$(COMPACT_FLOORPLAN_DEF) PLACED_DEF=$(SPARE_CI_DEF) $(SPARE_CHECK_FLOORPLAN) 2>&1 \
+	    | tee $(SPARE_CI_DIR)/check_floorplan.log | grep -v "^\[INFO"
+
+spare-check-floorplan-bad: spare-check-floorplan
+	$(PYTHON) scripts/remove_spare_group.py $(SPARE_CI_DEF) $(SPARE_BAD_GROUP) $(SPARE_CI_DIR)/bad_group.def
+	! FLOORPLAN_DEF=$(COMPACT_FLOORPLAN_DEF) PLACED_DEF=$(SPARE_CI_DIR)/bad_group.def $(SPARE_CHECK_FLOORPLAN) \
+	    > $(SPARE_CI_DIR)/check_floorplan_bad.log 2>&1
+	grep "^MISS" $(SPARE_CI_DIR)/check_floorplan_bad.log
+	grep -qF "MISS  spare group count ($$(( $(SPARE_GROUPS) - 1 )) found, $(SPARE_GROUPS) expected)" \
+	    $(SPARE_CI_DIR)/check_floorplan_bad.log
+
+spare-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory spare || status=1; \
+	signoff run $(SPARE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+spare-four-state:
+	$(MAKE) --no-print-directory eco-four-state ECO_SIM_SOURCE=$(SPARE_SOURCE) ECO_DESIGN_JSON=spare/design.json \
+	    ECO_FOURSTATE_DIR=$(abspath $(SPARE_DIR))/fourstate
+
+# The project's own checks on release 1.4's layout, as on the others, with its clock
+# tree figures beside release 1.3's and its LEF abstract against release 1.3's.
+spare-checks:
+	@mkdir -p $(SPARE_CHECKS_DIR)
+	@status=0; \
+	DEF=$(SPARE_FINAL_DEF) SDC=$(abspath $(SPARE_SOURCE))/constraints/isp_cac_func.sdc \
+	    openroad -exit -no_splash scripts/check_clock_tree.tcl > $(SPARE_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " $(SPARE_CHECKS_DIR)/check_clock_tree.log || status=1; \
+	for figure in "isp_clk latency" "clk_core insertion, mean"; do \
+	    grep -h "$$figure" $(COMPACT_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.3  /" || status=1; \
+	    grep -h "$$figure" $(SPARE_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.4  /" || status=1; \
+	done; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(SPARE_RESULTS)/6_final.v SCAN_DIR=$(abspath $(SPARE_DIR)/scan) || status=1; \
+	$(MAKE) spare-four-state || status=1; \
+	FLOORPLAN_DEF=$(SPARE_FLOORPLAN_DEF) PLACED_DEF=$(SPARE_FINAL_DEF) $(SPARE_CHECK_FLOORPLAN) \
+	    > $(SPARE_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep -v "^\[INFO" $(SPARE_CHECKS_DIR)/check_floorplan.log; \
+	$(PYTHON) scripts/check_slvt.py $(SPARE_FINAL_DEF) || status=1; \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(SPARE_RESULTS)) HANDOFF_DIR=$(abspath $(SPARE_VIEWS)) \
+	    CONSTRAINTS_DIR=$(abspath $(SPARE_SOURCE))/constraints || status=1; \
+	cmp $(SPARE_VIEWS)/isp_cac.lef $(COMPACT_VIEWS)/isp_cac.lef && echo "ok    LEF abstract identical to release 1.3's" \
+	    || { echo "FAIL  LEF abstract differs from release 1.3's"; status=1; }; \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(SPARE_VIEWS)) ABSTRACT_DIR=$(abspath $(SPARE_DIR)/abstract) \
+	    || status=1; \
+	$(MAKE) spare-handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "spare-checks: a step failed, see above"; fi; \
+	exit $$status
+
+# Release 1.4's hand-off views under names of their own (isp_cac_spare*), with the list
+# of spare cells by group. The cell inside each is still isp_cac.
+spare-handoff:
+	rm -rf $(SPARE_HANDOFF)
+	mkdir -p $(SPARE_HANDOFF)
+	for file in $(SPARE_VIEWS)/isp_cac.* $(SPARE_VIEWS)/isp_cac_*; do \
+	    name=$$(basename $$file); \
+	    cp $$file $(SPARE_HANDOFF)/isp_cac_spare$${name#isp_cac} || exit 1; \
+	done
+	sed -i 's/isp_cac_\(SS\|TT\|FF\)\.lib/isp_cac_spare_\1.lib/' $(SPARE_HANDOFF)/isp_cac_spare_*.clocks
+	cp $(SPARE_VIEWS)/isp_pll* $(SPARE_HANDOFF)/
+	$(PYTHON) scripts/spare_list.py $(SPARE_FINAL_DEF) $(SPARE_HANDOFF)/isp_cac_spare_cells.csv
+	ls $(SPARE_HANDOFF)
+
+# picture of release 1.4's routed design
+doc/layout_spare.png: $(SPARE_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SPARE_FINAL_DEF) IMAGE_FILE=$(SPARE_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(SPARE_DIR)/layout_image.log 2>&1
+	convert $(SPARE_DIR)/layout_full.png -resize 560x -colors 64 $@
