@@ -565,3 +565,10 @@ doc/layout_spare.png: $(SPARE_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SPARE_FINAL_DEF) IMAGE_FILE=$(SPARE_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(SPARE_DIR)/layout_image.log 2>&1
 	convert $(SPARE_DIR)/layout_full.png -resize 560x -colors 64 $@
+
+# release 1.4's placement with each spare group marked
+doc/spares_spare.png: $(SPARE_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen MARK_SPARES=1 DEF_FILE=$(SPARE_FINAL_DEF) IMAGE_FILE=$(SPARE_DIR)/spares_full.png \
+	  IMAGE_RESOLUTION=0.25 openroad -exit -no_splash scripts/layout_image.tcl > $(SPARE_DIR)/spares_image.log 2>&1
+	grep "^image: [0-9]* spare groups marked" $(SPARE_DIR)/spares_image.log
+	convert $(SPARE_DIR)/spares_full.png -resize 560x -colors 64 $@

@@ -20,5 +20,34 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
+# With MARK_SPARES set, the signal wires are dropped as well and each spare group is
+# marked by a placement blockage a few microns larger than the group.
+if {[info exists ::env(MARK_SPARES)] && $::env(MARK_SPARES)} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set margin [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+            set box [$inst getBBox]
+            if {![dict exists $groups $group]} {
+                dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            lassign [dict get $groups $group] x0 y0 x1 y1
+            dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+    dict for {group box} $groups {
+        lassign $box x0 y0 x1 y1
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+            [expr {$y1 + $margin}]
+    }
+    puts "image: [dict size $groups] spare groups marked"
+}
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
 save_image -resolution $resolution $::env(IMAGE_FILE)
