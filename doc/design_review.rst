@@ -10,7 +10,8 @@ counters made as an ECO on release 1.0's routed database, was reviewed in the
 same way and gave cases 13 to 17, and the plan of release 1.2, the 1.1 GHz speed
 grade laid out anew in the same outline, gave cases 18 to 22, and the plan of
 release 1.3, the compact derivative in an outline of its own, gave cases 23 to
-26. *isp_cac specification* and *isp_cac interface* describe the design with
+26, and the plan of release 1.4, the derivative laid out again with spare cells,
+gave cases 27 to 31. *isp_cac specification* and *isp_cac interface* describe the design with
 every fix applied.
 
 The last column names the bench run, project script or flow stage that covers
@@ -268,6 +269,53 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
      - low
      - The copy landed in the derivative's first commit.
      - lock check of every variant in CI
+   * - 27
+     - The scan order step puts every SDFH on ``clk_core`` into chain 0 and
+       traces 8,468 flops from ``scan_in[0]`` against 8,468 plus the spares,
+       so it stops before routing. The scan flush bench and the floorplan
+       check's chain and scan enable items fail the same way.
+     - high
+     - The scan steps, the flush bench and the floorplan check leave cells
+       matching the anchored ``spare_g*`` out, and the spare check counts
+       them. The RTL's ``u_in.spare`` registers stay on their chain.
+     - clock tree stage of the first attempt; scan flush and floorplan check
+       on release 1.4
+   * - 28
+     - The tree stage moves a buffer into a channel fence only when all its
+       loads belong to the fence's group, so a spare flop outside the group
+       on the same leaf keeps the capture clocks' buffer outside, across an
+       inner SRAM, as in run compact-g (351.6 ps against 350).
+     - high
+     - A group that stands in a channel joins that channel's staging group,
+       and one in a station band joins the band's group.
+     - clock tree script on every attempt
+   * - 29
+     - The derivative's source step deletes its copy, and a new setting in the
+       shared stamps deletes release 1.3's routed results, which are the
+       ``[frozen]`` start and the LEF reference of release 1.4, while release
+       1.3's checks run beside it in ``make signoff``.
+     - medium
+     - Release 1.4 has its own copy of the sources and its own work folder, and
+       the spare switch enters only the stamp of the stages after global
+       placement.
+     - clean-checkout ``make signoff`` of all five layouts; release 1.3
+       rebuilt byte for byte
+   * - 30
+     - CI stops at global placement and the spares come after it, so a fault
+       like case 27 passes every landing and shows first in sign-off.
+     - medium
+     - CI lays the spares on a copy of the derivative's placed database, runs
+       the floorplan check with its spare and chain items on it, and sees a
+       copy with one group removed fail.
+     - CI
+   * - 31
+     - The mix is 17 cells, not 18. The rows in the channels and margins are
+       about 5.8 µm long between the SRAM row halos and the end caps, so a
+       one-row group of 8.05 µm does not fit, and the plan's pitches give 51
+       groups, not 40.
+     - medium
+     - Two rows of about 4.1 µm per group, about 51 groups, 1.5% of the cells.
+     - floorplan check's spare items; placement of the first attempt
    * - S1
      - The correction switched on and off in whole steps as the displacement
        crossed a pixel. On a black scene with one bright column, the output

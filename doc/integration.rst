@@ -160,6 +160,68 @@ The clock tree script, which extracts the layout itself, reads the derivative's
 ``isp_clk`` latency as 68.4 ps and its mean core arrival as 306.7 ps, against 67.0
 and 311.4 ps on release 1.1's layout.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 laid out again with groups of spare cells for metal-only
+changes (*isp_cac specification*, section "Release 1.4"). The function, registers,
+``ID`` value, constraints, outline, pins and LEF abstract are release 1.3's, and the
+LEF is release 1.3's byte for byte, so the ISP top's floorplan and connections do not
+change from release 1.3. For the ISP top:
+
+* The GDS, netlist, SPEF, timing models, written constraints and clock latency files
+  are release 1.4's own and come from ``build/spare/handoff``, named ``isp_cac_spare``
+  in place of ``isp_cac`` (``isp_cac_spare.gds``, ``isp_cac_spare_SS.lib`` and so
+  on). The cell in each is still ``isp_cac``. ``isp_cac_spare.lef`` equals
+  ``isp_cac_compact.lef``.
+* The clock tree is new, so the ISP top balances the neighboring stages to release
+  1.4's latency files.
+* Scan has the same three chains with the same lengths (8,468, 238 and 580 flops) in a
+  new order. The spare flops are on no chain.
+
+A metal-only change may use any cell of a group: the 15 gates and flops of the 52
+groups and, for a new constant, their ties. It takes an input off the tie by cutting
+that via or wire and wires the cell's pins on M2 to M7, the layers of every other
+signal. A spare flop is already on the clock of the registers around it (the core
+clock, or ``fabric_clk`` in the station bands), on a leaf of the balanced tree, so it
+needs no clock wire. Its ``SE`` and ``SI`` stay tied low, which keeps it out of scan.
+Every logic cell lies within 30 µm of a group's center. The hand-off lists the spares
+in ``isp_cac_spare_cells.csv``, one line per cell with its group, instance, master,
+placement status, position in µm (lower left corner) and orientation, written from the
+routed DEF. The gates and ties are fixed and the flops placed, so a change keeps every
+group where it stands.
+
+The latency files of release 1.4 (run spare-a), with 5 fF on each forwarded pin, in ps
+after ``u_pll/CLKOUT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``isp_clk``, early / late
+     - ``axil_aclk``, early / late
+     - mean over the core flops
+     - mean over the AXI flops
+     - neighbors' tree insertion
+   * - SS
+     - 56.9 / 66.3
+     - 311.5 / 364.8
+     - 305.7
+     - 323.8
+     - 239.4
+   * - TT
+     - 42.5 / 49.3
+     - 241.3 / 280.8
+     - 237.1
+     - 252.4
+     - 187.8
+   * - FF
+     - 34.5 / 39.9
+     - 203.3 / 235.6
+     - 200.5
+     - 214.2
+     - 160.6
+
 Hand-off views
 --------------
 

@@ -917,3 +917,147 @@ The clock tree is built anew by release 1.0's scripts, from the mux at the PLL t
 the center of the hub. The trunk is shorter than release 1.0's, and the new tree's
 latencies differ, so the ISP top balances its neighbors to the derivative's own
 latency files (*isp_cac integration notes*, section "Release 1.3").
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 laid out again with groups of spare cells, so that a
+functional change found after the base layers are made can be done in metal and vias
+alone. Function, registers, ``ID`` value (0x43414302), constraints, outline, pins and
+LEF abstract are release 1.3's, and so is every target. The change that will use the
+spares is not known, so the mix is generic and is not chosen for any one change.
+
+Spare group
+~~~~~~~~~~~
+
+Each group holds 17 LVT cells (8.046 µm of row, 2.17 µm²) in two rows of 0.27 µm,
+4.158 µm and 3.888 µm long. A group of one row would be 8.05 µm long, which does not
+fit the rows of the channels and margins (about 5.8 µm between the SRAM halos and the
+end caps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - instance names
+     - inputs tied to
+   * - SDFHx1
+     - 2
+     - ``sdfh_0``, ``sdfh_1``
+     - ``D``, ``SE`` and ``SI`` low
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - ``xor2_0``, ``xnor2_0``
+     - low
+   * - AOI22x1
+     - 1
+     - ``aoi22_0``
+     - high
+   * - OAI22x1
+     - 1
+     - ``oai22_0``
+     - low
+   * - NAND2x1, AND2x2
+     - 2 and 1
+     - ``nand2_0``, ``nand2_1``, ``and2_0``
+     - high
+   * - NOR2x1, OR2x2
+     - 2 and 1
+     - ``nor2_0``, ``nor2_1``, ``or2_0``
+     - low
+   * - INVx2, BUFx2
+     - 2 and 1
+     - ``inv_0``, ``inv_1``, ``buf_0``
+     - low
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - ``tiehi_0``, ``tielo_0``
+     - (drive the group's ties)
+
+One tie of each polarity is the least from which an inverter, a two-input gate of
+either polarity, an XOR, a mux of AOI22 and INV, and one or two registers can be
+built within a few microns. Every input stands on its group's TIELO or TIEHI, so no
+spare switches, and no output is connected. The instances are named
+``spare_g<NN>_<cell>_<index>`` (``spare_g07_nand2_1``, for example) and the ties
+``spare_g<NN>_tielo`` and ``spare_g<NN>_tiehi``, so scripts and a later frozen table
+find them by the anchored pattern ``spare_g*``, which the input stage's own
+``u_in.spare`` registers do not match.
+
+The two flops of a group take the clock of the registers around them at its ungated
+root, so a change that uses one needs no new clock wire, no clock gate enable and no
+new balancing of the tree. In the hub, channels, margins, the band above the field
+and the strip below it that is the core clock at the test clock mux; in the station
+bands it is ``fabric_clk``. Their scan enable and scan input are tied low and they
+stand on no chain.
+
+Grid
+~~~~
+
+The groups stand on a grid over every region where logic cells are placed. The reach,
+the Manhattan distance from a placed logic cell to the nearest group center, is at
+most 30 µm, so the new wires of a change are as long as an ordinary local net. A
+region of w x h µm with a greatest pitch of p across and q up gets ⌈w/p⌉ by ⌈h/q⌉
+groups at its cell centers, and its worst reach is about half of each pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (µm)
+     - greatest pitch (µm)
+     - groups
+     - reach in the region (µm)
+   * - hub
+     - 40.76 x 128.16
+     - 21 x 32
+     - 2 x 4 = 8
+     - 10.2 + 16.0 = 26.2
+   * - four channels
+     - 9.99 x 128.16 each
+     - one group per SRAM row
+     - 4 x 3 = 12
+     - 5.0 + 21.4 = 26.4
+   * - west and east margins
+     - 7.99 x 128.16 each
+     - one group per SRAM row
+     - 2 x 3 = 6
+     - 4.0 + 21.4 = 25.4
+   * - band above the field, under the north station band
+     - 232.63 x 30.64
+     - 20 across
+     - 12
+     - 9.7 + 15.3 = 25.0
+   * - strip below the field, above the south station band
+     - 232.63 x 8.33
+     - 40 across
+     - 6
+     - 19.4 + 4.2 = 23.6
+   * - north and south station bands
+     - 187.72 x 5.40 each
+     - 54 across
+     - 2 x 4 = 8
+     - 23.5 + 2.7 = 26.2
+
+That gives 52 groups, 884 cells and 113.0 µm², about 1.5% of the placed cells and
+1.2% of their area. The band above the field spans the whole core: its groups west
+of the PLL's halo find their rows in the 6 µm between the halo and the field, where
+the global placement puts logic too. No group stands in the PLL's halo or over a
+macro. A group whose region is a fence (a channel or a station band) joins that
+fence's group, because the tree stage moves a buffer into a fence only when all its
+loads belong to it, and a spare flop outside it would hold the capture clocks' leaf
+buffers outside, across the inner SRAMs.
+
+Flow
+~~~~
+
+The groups are laid by the flow after global placement, ahead of repair, with the gates
+and ties fixed and kept from repair and the flops placed but free, so that the tree
+builder takes them as sinks. The step is the flow variable ``SPARE_CELLS`` (off by
+default), which enters only the stamp of the stages after global placement, so
+releases 1.0 to 1.3 are built as before. Release 1.4 has its own copy of the sources
+under ``build/spare/src`` and its own work folder, and its synthesis, floorplan and
+global placement equal release 1.3's. The scan steps, the scan flush bench and the
+floorplan check leave ``spare_g*`` out of the chains, and the floorplan check holds
+the count and mix of the groups, their ties, outputs, clocks and chains, and the
+reach.
