@@ -403,3 +403,48 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 8,940 (cell area)
      - compact.rst
+   * - spare-a
+     - release 1.4's first layout, to GDS: 52 spare groups after global placement
+     - +42.7 (flow)
+     - 0
+     - +8.8 (FF, flow)
+     - 114 (31 in the hub)
+     - 0 (router)
+     - 9,041 (cell area, sign-off)
+     - spare.rst
+   * - spare-a-signoff
+     - sign-off command on spare-a from the working copy, without ``--record``
+     - +52.7
+     - 0
+     - +8.6 (FF)
+     - as spare-a
+     - 0 (router), 0 beyond stock
+     - 9,041 (cell area)
+     - spare.rst
+   * - spare-grt
+     - global route of spare-a's tree stage again, with the M6 adjustment lowered, as a reading of the estimate
+     - not timed
+     - not timed
+     - not timed
+     - 102 as in the flow, 25 at 0.20 and 10 at 0.15 on M6
+     - not run
+     - not read
+     - spare.rst
+   * - spare-hold
+     - the second hold pass of release 1.3 repeated on its routed design, with and without repair of missed ends only
+     - not read
+     - not read
+     - +11.7 with 333 buffers, +8.3 with 7 (shift, FF)
+     - not run
+     - not run
+     - not read
+     - spare.rst
+   * - spare-b
+     - spare-a rebuilt with hold repair of missed ends only; routed netlist and DEF equal to spare-a's
+     - as spare-a
+     - 0
+     - as spare-a
+     - as spare-a
+     - 0 (router)
+     - as spare-a
+     - spare.rst
