@@ -69,3 +69,21 @@ isp_cac-eco1,setup_slack_ns,0.0453
 isp_cac-eco1,synth_cells,48578
 isp_cac-eco1,timed_endpoints,41522
 isp_cac-eco1,wire_length_um,827743
+isp_cac-spare,bench_activity_end_ns,36272.5
+isp_cac-spare,bench_activity_start_ns,418.5
+isp_cac-spare,bench_latency_excess_cycles,15
+isp_cac-spare,bench_throughput_gsps,2
+isp_cac-spare,cell_area_um2,9041.28
+isp_cac-spare,core_area_um2,41392.2
+isp_cac-spare,die_area_um2,43184.5
+isp_cac-spare,die_aspect,1.30015
+isp_cac-spare,excepted_endpoints,16
+isp_cac-spare,exceptions,12
+isp_cac-spare,hold_slack_ns,0.008585
+isp_cac-spare,max_delays_ns,1
+isp_cac-spare,period_ns,10
+isp_cac-spare,power_mw,128.946
+isp_cac-spare,setup_slack_ns,0.052669
+isp_cac-spare,synth_cells,48578
+isp_cac-spare,timed_endpoints,41522
+isp_cac-spare,wire_length_um,813714
