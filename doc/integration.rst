@@ -191,7 +191,8 @@ placement status, position in µm (lower left corner) and orientation, written f
 routed DEF. The gates and ties are fixed and the flops placed, so a change keeps every
 group where it stands.
 
-The latency files of release 1.4 (run spare-a), with 5 fF on each forwarded pin, in ps
+The latency files of release 1.4 (run spare-a, rebuilt byte for byte in run
+signoff-d3f998f), with 5 fF on each forwarded pin, in ps
 after ``u_pll/CLKOUT``:
 
 .. list-table::

@@ -448,3 +448,21 @@ Each run has a record beside this file.
      - 0 (router)
      - as spare-a
      - spare.rst
+   * - signoff-d3f998f
+     - ``make signoff`` from a clean clone beside the locked files, with ``--record``: releases 1.0 to 1.3 rebuilt byte for byte and signed off, release 1.4 laid out and signed off, own checks on all five
+     - +45.2 (1.0), +45.3 (1.1), +64.3 (1.2), +37.7 (1.3), +52.7 (1.4)
+     - 0
+     - +3.2 (1.0), +4.0 (1.1), +7.0 (1.2), +11.1 (1.3), +8.6 (1.4) (FF)
+     - as signoff-3864186; 114 for 1.4, 31 in the hub
+     - 0 (router), 0 beyond stock
+     - 8,887 (1.0), 8,918 (1.1), 9,042 (1.2), 8,940 (1.3), 9,041 (1.4) (cell area)
+     - spare.rst
+   * - release-9e4f697
+     - whole sign-off of variant isp_cac-spare with ``--release`` on the signoff-d3f998f build, from its clone at commit 9e4f697, lock and record compared
+     - +52.7
+     - 0
+     - +8.6 (FF)
+     - as signoff-d3f998f
+     - 0 (router), 0 beyond stock
+     - 9,041 (cell area)
+     - spare.rst

@@ -132,11 +132,59 @@ its 340 buffers, since it must rebuild as it was. The hold repair of the tree st
 which adds most hold buffers in every release, is left as it was: its 5 ps margin is
 the estimate's error and the padding near it covers extraction.
 
+Run signoff-d3f998f
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit d3f998f beside
+the locked files, in 147 minutes, while CI ran on another clone for 17 of them.
+Releases 1.0 to 1.3 were rebuilt byte for byte against the builds of runs
+signoff-3864186 and spare-a: the synthesized netlists, routed netlists and routed DEFs
+of all four, and the ECO's logic netlist, patched-RTL netlist and SPEF. The ECO's cell
+list (``eco_cells.tcl``) differs only in the build path in its header. Release 1.4's
+routed netlist and DEF equal spare-a's. All five layouts gave SIGNOFF PASS::
+
+    SIGNOFF PASS isp_cac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.4's report, in part::
+
+    slack setup/func/SS 0.052669 ns (at least 0), u_gather.out_neighborhood[162]$_DFF_P_/QN to u_interp.far_horizontal_1[15]$_DFF_P_/D
+    slack hold/func/FF 0.008585 ns (at least 0), u_disp.u[4][3]$_DFF_P_/QN to u_disp.u[6][1]$_DFF_P_/SI
+    ir drop/VDD 1.3143 % (at most 2), 9.2 mV at hold16420 (34.425, 144.99)
+    frozen ports 0 changes
+    frozen pins 0 changes
+    frozen pin_order 0 changes
+    frozen outline 0 changes
+    drc note: the deck ran on 92 of the die's 456 windows; --seed draws others
+    rtl registers 8611 of 9287 registers' next states proved equal to the RTL
+    rtl random 0 differences from the RTL in 64 random runs of 20000 cycles
+
+Every own check passed on every layout. On release 1.4 the floorplan check passed with
+all its spare items (52 groups, 1,716 inputs on their ties, 780 outputs open, 104
+flops on their region's ungated clock and on no chain, worst reach 28.59 µm), the
+scan flush compared 64 bits in each chain with no mismatch, the LEF equals release
+1.3's, and the timing models agree with the routed netlist within 1.52 ps.
+
+Run release-9e4f697
+-------------------
+
+The commit that records run signoff-d3f998f's figures (9e4f697) was checked out in the
+same clone, and ``signoff run signoff/isp_cac_spare.toml --release`` ran on that build
+with the lock present (24 minutes): the lock, the testbench and the recorded figures
+were compared as well, and nothing was open::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS isp_cac-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Results
 -------
 
-Against release 1.3 (run signoff-3864186); release 1.4's sign-off figures are those of
-run spare-a-signoff, and the clock tree figures those of the clock tree script:
+Against release 1.3 (run signoff-3864186); release 1.4's figures are those of run
+signoff-d3f998f (sign-off and the clock tree script):
 
 .. list-table::
    :header-rows: 1
