@@ -7,8 +7,9 @@ pixel arithmetic is given in *isp_cac specification*, section
 "Displacement" and the sections after it, and the reference model computes it
 bit for bit.
 
-The document describes release 1.1. Where release 1.0 differs, the difference
-is stated in place and listed in section "Release 1.1".
+The document describes release 1.5. Where an earlier release differs, the
+difference is stated in place and listed in section "Release 1.1" or
+"Release 1.5".
 
 Ports
 -----
@@ -380,7 +381,8 @@ them are ignored, except in the range checks of ``WIDTH`` and ``HEIGHT``.
      - 31:0
      - ID
      - RO
-     - constant 0x43414302 (0x43414301 in release 1.0)
+     - constant 0x43414303 (0x43414302 in releases 1.1 to 1.4, 0x43414301
+       in release 1.0)
    * - 0x04
      - ``CTRL``
      - 0
@@ -444,6 +446,14 @@ them are ignored, except in the range checks of ``WIDTH`` and ``HEIGHT``.
      - ERR_NO_SOF
      - W1C
      - 0
+   * - 0x08
+     - ``STATUS``
+     - 13
+     - LOCK_LOST
+     - W1C
+     - 0 after an AXI reset, kept through a core reset. Set when the
+       synchronized PLL lock falls (section "Lock loss"). Reads 0 before
+       release 1.5.
    * - 0x0C
      - ``WIDTH``
      - 11:0
@@ -531,6 +541,8 @@ Register access
   ``clk_core`` and are read as levels. A write reaches them as a strobe of one
   core cycle, the cycle after the ``clk_axil`` edge on which the write is
   performed.
+* ``LOCK_LOST`` lives on ``clk_axil``. A write of 1 to bit 13 with byte strobe
+  1 set clears it on the ``clk_axil`` edge on which the write is performed.
 * ``FRAME_COUNT`` lives on ``clk_core`` as well. ``s_axil_rdata`` loads on a
   ``clk_axil`` edge, which is also a core edge, with the values that both
   counts held before that edge, so the two halves of a read always come from
@@ -589,6 +601,26 @@ counter off the input path of ``m_axis_tready``, which in release 1.1 reaches
 one flop more than in release 1.0. While ``m_axis_tready`` is held low
 across the end of one frame and the start of the next, ``OUT_FRAMES`` moves
 only once the first beat of the next frame is taken.
+
+Lock loss
+---------
+
+``STATUS.LOCK_LOST`` tells software that the PLL lost lock since the bit was
+last cleared. A loss of lock resets the core (section "Resets"), which clears
+``CTRL.ENABLE``, the error bits and ``FRAME_COUNT``, and ``LOCK_LOST`` is the
+one bit that records why. It lives on ``clk_axil`` because the core reset that
+the loss causes must not clear it.
+
+``LOCK_LOST`` is set on a ``clk_axil`` edge at which the synchronized lock is
+low and was high at the ``clk_axil`` edge before, with the AXI domain out of
+reset at both edges. It stays set after the lock returns, until software
+clears it or an AXI reset clears it. ``STATUS.PLL_LOCK`` shows the
+synchronized lock itself. The PLL changes ``LOCK`` only on ``pll_ref_clk``
+edges, so every loss lasts at least five ``axil_aclk`` periods and is seen.
+
+A loss that begins while the AXI domain is in reset is not recorded, and
+neither is a lock that is still low at the first ``clk_axil`` edge after the
+AXI reset releases, as at power-up.
 
 Concurrent requests
 -------------------
@@ -690,6 +722,52 @@ bench run that checks each outcome.
      - The count wraps to 0, and the other half of the register is unchanged.
      - unit bench ``frames``
 
+The requests that meet at ``STATUS.LOCK_LOST`` (release 1.5) are listed below
+with the bench run that checks each outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - requests that meet
+     - outcome
+     - bench run
+   * - a loss of lock while frames pass
+     - The core resets as for ``core_rst_n`` low, and ``LOCK_LOST`` is set.
+       ``PLL_LOCK`` reads 0 while the lock is low and 1 after it returns,
+       and ``LOCK_LOST`` reads 1 in both.
+     - lock_lost
+   * - a W1C write to ``LOCK_LOST`` performed on the ``clk_axil`` edge that
+       sets it
+     - The set wins, and the bit stays 1.
+     - lock_lost. The meeting probe, run on this test, checks that the clear
+       met the set on the aimed edge.
+   * - a read of ``STATUS`` on the ``clk_axil`` edge on which ``LOCK_LOST``
+       is set
+     - The read returns the value from before that edge. The next read
+       returns 1.
+     - lock_lost, with the aim checked by the meeting probe as above
+   * - a write of 0 to bit 13, a write of 1 to it with byte strobe 1 clear,
+       or a write with bit 13 set to another address
+     - No effect on ``LOCK_LOST``.
+     - lock_lost
+   * - a W1C write of ``LOCK_LOST`` together with error bits
+     - All the bits written with 1 are cleared.
+     - lock_lost
+   * - an AXI reset alone
+     - ``LOCK_LOST`` is 0 after it.
+     - lock_lost
+   * - a core reset alone
+     - ``LOCK_LOST`` is kept.
+     - lock_lost
+   * - a loss of lock that begins during an AXI reset
+     - Not recorded. ``LOCK_LOST`` is 0 after the reset.
+     - lock_lost
+   * - a read of ``STATUS`` offered in the first ``axil_aclk`` cycle after an
+       AXI reset, a core reset or a loss of lock ends
+     - Answered normally, with ``LOCK_LOST`` as above.
+     - lock_lost
+
 Frame rules
 -----------
 
@@ -777,15 +855,16 @@ below) covers them.
        before software sets it, and ``CTRL`` reads 0x4 (with ``BYPASS``
        clear) until then. The error bits and both counts of
        ``FRAME_COUNT`` are cleared. The AXI4-Lite port keeps working, because
-       ``axil_aclk`` keeps running, and the staged registers keep their
-       values.
+       ``axil_aclk`` keeps running, and the staged registers and
+       ``STATUS.LOCK_LOST`` keep their values. A loss of lock also sets
+       ``LOCK_LOST``.
    * - AXI reset alone (``axil_aresetn`` low)
      - The AXI ready and valid outputs go low, and a transaction in progress
        gets no response. The staged registers, ``CTRL.BYPASS`` included,
        return to their reset values, a commit requested through ``CTRL`` is
-       cleared, and the error bits are cleared. ``CTRL.ENABLE``, the active
-       settings and ``FRAME_COUNT`` are kept, so video keeps running and the
-       counts go on.
+       cleared, and the error bits and ``STATUS.LOCK_LOST`` are cleared.
+       ``CTRL.ENABLE``, the active settings and ``FRAME_COUNT`` are kept, so
+       video keeps running and the counts go on.
    * - joint reset (both low)
      - Both of the above. In addition the divider is reset and
        ``axil_aclk`` stops low. When it restarts, the AXI domain stays in
@@ -917,3 +996,27 @@ register holds the straps or the clock rate. The SoC knows which grade it
 instantiates and the straps it ties, and software that needs the grade takes it
 from the SoC's own description.
 
+Release 1.5
+-----------
+
+Release 1.5 adds ``STATUS.LOCK_LOST`` and a new ``ID`` value, as a change in
+metal on the routed database of release 1.4. Releases 1.3 and 1.4 have the
+function, registers and ``ID`` value of release 1.1, and the ports, the pixel
+streams and every other register are the same in all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.5
+     - releases 1.1 to 1.4
+   * - ``ID``
+     - 0x43414303
+     - 0x43414302
+   * - ``STATUS`` bit 13
+     - ``LOCK_LOST``, W1C (section "Lock loss")
+     - reads 0, writes ignored
+
+Software written for the earlier releases that clears the error bits by
+writing 1 to every bit of ``STATUS`` also clears ``LOCK_LOST``.
