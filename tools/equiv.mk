@@ -14,11 +14,13 @@ FLOW_WORK ?= $(PROJECT_DIR)/build/flow
 PLACED_DB ?= $(FLOW_WORK)/results/asap7/isp_cac/base/3_3_place_gp.odb
 SYNTH_STAGES ?= $(FLOW_WORK)/synth/stages
 EQUIV_SYNTH_NETLIST ?= $(FLOW_WORK)/synth/isp_cac.v
-EQUIV_RTL = $(shell cd $(PROJECT_DIR) && $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+EQUIV_DESIGN ?= design.json
+EQUIV_RENAME ?=
+EQUIV_RTL = $(shell cd $(PROJECT_DIR) && $(PYTHON) -c "import json; print(' '.join(json.load(open('$(EQUIV_DESIGN)'))['files']))")
 
 # The checker refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the resolved build folder with its inputs one level down.
-EQUIV_DIR = $(realpath $(PROJECT_DIR)/build)/equiv
+EQUIV_DIR ?= $(realpath $(PROJECT_DIR)/build)/equiv
 EQUIV_INPUTS = $(EQUIV_DIR)/in
 
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -86,7 +88,7 @@ equiv-inputs:
 	cd $(PROJECT_DIR) && $(EQUIV_SYNTH) ref --top isp_cac --threads $(EQUIV_THREADS) \
 	    $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox isp_pll -o $(EQUIV_INPUTS)/ref_full.v $(EQUIV_RTL) \
 	    > $(EQUIV_DIR)/ref_full.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref_full.log; exit 1)
-	PLACED_DB=$(PLACED_DB) EQUIV_INPUTS=$(EQUIV_INPUTS) $(EQUIV_LAYOUT) -exit -no_splash -threads $(EQUIV_THREADS) \
+	PLACED_DB=$(PLACED_DB) EQUIV_INPUTS=$(EQUIV_INPUTS) EQUIV_RENAME=$(EQUIV_RENAME) $(EQUIV_LAYOUT) -exit -no_splash -threads $(EQUIV_THREADS) \
 	    $(EQUIV_TOOLS_DIR)/eqcheck/write_placed.tcl > $(EQUIV_DIR)/write_placed.log 2>&1 \
 	    || (tail -20 $(EQUIV_DIR)/write_placed.log; exit 1)
 	cp -rL $(SYNTH_STAGES) $(EQUIV_INPUTS)/stages

@@ -95,11 +95,17 @@ scan-flush: equiv-inputs
 	$(MAKE) --no-print-directory scan-flush-netlist
 
 # The same on the netlist that SCAN_NETLIST names, with no step before it, so that the
-# checks of one layout never rebuild another's.
+# checks of one layout never rebuild another's. SCAN_SPARES_USED names the list of spare
+# cells that a metal-only change uses, whose flops then count as scan flops. It is a
+# variable of its own, and never taken from SPARE_USED, because a list given to one
+# release must not reach the scan flush of the releases before it.
+SCAN_SPARES_USED ?=
 scan-flush-netlist:
 	test -s $(SCAN_NETLIST)
+	$(if $(SCAN_SPARES_USED),test -s $(SCAN_SPARES_USED))
 	mkdir -p $(SCAN_DIR)
 	cd $(PROJECT_DIR) && $(PYTHON) tests/scan/make_scan_bench.py $(SCAN_NETLIST) \
+	    $(if $(SCAN_SPARES_USED),--spares-used $(abspath $(SCAN_SPARES_USED))) \
 	    --out-netlist $(SCAN_DIR)/placed_sim.v --out-package $(SCAN_DIR)/scan_chains_pkg.sv
 	printf '%s\n' $(SCAN_CELL_MODELS) $(SCAN_MODELS) $(SCAN_DIR)/scan_chains_pkg.sv $(SCAN_DIR)/placed_sim.v $(SCAN_BENCH) \
 	    > $(SCAN_DIR)/files.f

@@ -362,3 +362,75 @@ $(ECO_FINAL_DEF): $(ECO_CLOSE_STAMP)
 	$(ECO_ORFS) 6_final.odb.def
 
 eco-layout: $(ECO_FINAL_DEF)
+
+# metal-only change of release 1.5 on the routed database of release 1.4
+# The edit (eco/metal1/edit.tcl) reconnects spare cells on a copy of release 1.4's
+# routed database and takes the wires off the nets it changes. A session of its own from
+# the edited DEF routes those nets alone, with every other net held as special wiring
+# (eco/metal1/route.tcl), and their wiring is spliced into the edited DEF
+# (eco/metal1/splice.py). The spliced DEF becomes the filled database that the flow's
+# final stages take. Each stage waits on a stamp of its inputs' content.
+METAL1_WORK = $(PROJECT_DIR)/build/metal1/flow
+METAL1_VARIANT = metal1
+METAL1_RESULTS = $(METAL1_WORK)/results/asap7/isp_cac/$(METAL1_VARIANT)
+METAL1_LOGS = $(METAL1_WORK)/logs/asap7/isp_cac/$(METAL1_VARIANT)
+METAL1_SYNTH_NETLIST = $(METAL1_WORK)/synth/isp_cac.v
+METAL1_FINAL_DEF = $(METAL1_RESULTS)/6_final.odb.def
+METAL1_BASE_RESULTS ?= $(PROJECT_DIR)/build/spare/flow/results/asap7/isp_cac/base
+METAL1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(METAL1_WORK) FLOW_VARIANT=$(METAL1_VARIANT) \
+    OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(METAL1_SYNTH_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
+    -o $(METAL1_RESULTS)/1_2_yosys.v -o $(METAL1_RESULTS)/1_2_yosys.sdc
+
+METAL1_EDIT_STAMP = $(METAL1_WORK)/edit.stamp
+METAL1_EDIT_DEF = $(METAL1_RESULTS)/6_metal1_1_edit.def
+METAL1_EDIT_INPUTS = $(METAL1_BASE_RESULTS)/6_final.odb $(METAL1_BASE_RESULTS)/6_final.sdc \
+    $(METAL1_BASE_RESULTS)/5_route.sdc $(PROJECT_DIR)/eco/metal1/edit.tcl $(PROJECT_DIR)/flow/config.mk
+
+.PHONY: metal1-edit metal1-layout
+$(METAL1_EDIT_STAMP): content-check
+	@mkdir -p $(METAL1_WORK)
+	@$(CONTENT_STAMP) $@ $(METAL1_EDIT_INPUTS)
+
+$(METAL1_EDIT_DEF): $(METAL1_EDIT_STAMP)
+	rm -rf $(METAL1_RESULTS) $(METAL1_LOGS) $(METAL1_WORK)/reports/asap7/isp_cac/$(METAL1_VARIANT) \
+	    $(METAL1_WORK)/objects/asap7/isp_cac/$(METAL1_VARIANT)
+	mkdir -p $(METAL1_RESULTS)
+	cp $(METAL1_BASE_RESULTS)/6_final.odb $(METAL1_RESULTS)/6_0_start.odb
+	cp $(METAL1_BASE_RESULTS)/6_final.sdc $(METAL1_RESULTS)/6_0_start.sdc
+	cp $(METAL1_BASE_RESULTS)/5_route.sdc $(METAL1_RESULTS)/5_route.sdc
+	$(METAL1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/metal1/edit.tcl RUN_LOG_NAME_STEM=6_metal1_1_edit > /dev/null
+	grep "^eco:" $(METAL1_LOGS)/6_metal1_1_edit.log
+	grep -q "^eco: edit done" $(METAL1_LOGS)/6_metal1_1_edit.log
+
+metal1-edit: $(METAL1_EDIT_DEF)
+
+# routing of the changed nets, the splice and the final stages
+METAL1_ROUTE_STAMP = $(METAL1_WORK)/route.stamp
+METAL1_ROUTE_INPUTS = $(METAL1_EDIT_DEF) $(METAL1_RESULTS)/metal1_nets.txt $(PROJECT_DIR)/eco/metal1/route.tcl \
+    $(PROJECT_DIR)/eco/metal1/splice.py $(PROJECT_DIR)/eco/metal1/load.tcl $(PROJECT_DIR)/flow/final_report.tcl
+
+$(METAL1_ROUTE_STAMP): $(METAL1_EDIT_DEF) content-check
+	@$(CONTENT_STAMP) $@ $(METAL1_ROUTE_INPUTS)
+
+$(METAL1_FINAL_DEF): $(METAL1_ROUTE_STAMP)
+	rm -f $(METAL1_RESULTS)/6_metal1_2_* $(METAL1_RESULTS)/6_1_* $(METAL1_RESULTS)/6_final.*
+	ROUTE_DEF_IN=$(METAL1_EDIT_DEF) ROUTE_NETS=$(METAL1_RESULTS)/metal1_nets.txt \
+	    ROUTE_DEF_OUT=$(METAL1_RESULTS)/6_metal1_2_route_nets.def \
+	    $(METAL1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/metal1/route.tcl RUN_LOG_NAME_STEM=6_metal1_2_route > /dev/null \
+	    || { tail -30 $(METAL1_LOGS)/6_metal1_2_route.log; exit 1; }
+	grep "^route:" $(METAL1_LOGS)/6_metal1_2_route.log
+	grep -q "^route: wrote" $(METAL1_LOGS)/6_metal1_2_route.log
+	$(PYTHON) $(PROJECT_DIR)/eco/metal1/splice.py $(METAL1_EDIT_DEF) $(METAL1_RESULTS)/6_metal1_2_route_nets.def \
+	    $(METAL1_RESULTS)/metal1_nets.txt $(METAL1_RESULTS)/6_metal1_2_route.def
+	$(METAL1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/metal1/load.tcl RUN_LOG_NAME_STEM=6_metal1_3_load > /dev/null
+	grep -q "^eco: load done" $(METAL1_LOGS)/6_metal1_3_load.log
+	cp $(METAL1_RESULTS)/6_0_start.sdc $(METAL1_RESULTS)/6_1_fill.sdc
+	$(METAL1_ORFS) do-6_final.sdc do-6_report
+	$(METAL1_ORFS) do-gds
+	$(METAL1_ORFS) 6_final.odb.def
+
+metal1-layout: $(METAL1_FINAL_DEF)
+
+# the edit on a placed copy with spare cells, as CI runs it (METAL1_DB in, METAL1_OUT out)
+METAL1_COPY_EDIT = $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/eco/metal1/edit.tcl
