@@ -5,3 +5,4 @@ source [file join [file dirname [info script]] .. flow spares.tcl]
 detailed_placement
 check_placement
 write_def $::env(SPARE_COPY_DEF)
+write_db [file rootname $::env(SPARE_COPY_DEF)].odb
