@@ -5,6 +5,8 @@
 # PIN_ORDER_DEF a DEF whose order of pins along each edge the placed design must keep
 # (release 1.0's floorplan); without it the check misses. SPARE_GROUPS is the number of
 # spare groups the placed design must hold; without it no spare cell may be present.
+# SPARE_USED is the list of spare cells that a metal-only change has put to use; without
+# it, or when empty, every spare cell must be unused.
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/views"}]
@@ -495,12 +497,53 @@ set off_chain 0
 set free_enable 0
 set spare_flops 0
 set expected_groups [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}]
+
+# used spare cells
+# The list has comment lines and one line per cell, its instance name and then its
+# role. A cell on it counts as logic: its flops as scan flops, and it is left out of
+# the items of unused spares.
+set spares_used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used_file $::env(SPARE_USED)
+    if {![file readable $used_file]} {
+        puts "MISS  list of used spares $used_file does not exist"
+        exit 1
+    }
+    set faults {}
+    set number 0
+    set file [open $used_file]
+    foreach line [split [read $file] \n] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {![regexp {^(spare_g[0-9]{2}_\w+)\s+\S} $line -> name]} {
+            lappend faults "line $number unparsed"
+        } elseif {[dict exists $spares_used $name]} {
+            lappend faults "$name listed twice"
+        } elseif {[$block findInst $name] eq "NULL"} {
+            lappend faults "$name not in the layout"
+        } else {
+            dict set spares_used $name 1
+        }
+    }
+    close $file
+    puts "read  $used_file: [dict size $spares_used] used spare cells"
+    check [expr {[dict size $spares_used] > 0 && [llength $faults] == 0}] \
+        "list of used spares names spare cells of the layout ([dict size $spares_used] cells, [llength $faults] faults[expr {[llength $faults] ? ", such as [lindex $faults 0]" : ""}])"
+    check [expr {$expected_groups ne ""}] "spare groups given with the list of used spares (SPARE_GROUPS '$expected_groups')"
+}
+set used_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
         incr plain
     }
-    if {[string match SDFH* $master] && [string match spare_g* [$inst getName]]} {
+    if {[string match SDFH* $master] && [dict exists $spares_used [$inst getName]]} {
+        lappend used_flops $inst
+    }
+    if {[string match SDFH* $master] && [string match spare_g* [$inst getName]] &&
+            ![dict exists $spares_used [$inst getName]]} {
         incr spare_flops
     } elseif {[string match SDFH* $master]} {
         if {![dict exists $on_chain [$inst getName]]} {
@@ -514,6 +557,9 @@ foreach inst [$block getInsts] {
 puts "read  [dict size $on_chain] flops on chains"
 if {$spare_flops || $expected_groups ne ""} {
     puts "read  $spare_flops spare flops left out of the scan flop and scan enable items"
+}
+if {[llength $used_flops]} {
+    puts "read  [llength $used_flops] used spare flops counted as scan flops"
 }
 check [expr {$plain == 0}] "no flop or latch without scan ($plain found)"
 check [expr {$off_chain == 0}] "every scan flop on a chain ($off_chain not)"
@@ -631,15 +677,26 @@ if {$expected_groups eq ""} {
         "spare group count ($group_count found, $expected_groups expected)"
     check [expr {[llength $wrong_mix] == 0}] "each spare group holds the 17-cell mix ([llength $wrong_mix] not[expr {[llength $wrong_mix] ? ", such as [lindex $wrong_mix 0]" : ""}])"
 
+    # unused cells
+    set unused_spares {}
+    foreach inst $spares {
+        if {![dict exists $spares_used [$inst getName]]} {
+            lappend unused_spares $inst
+        }
+    }
+    if {[dict size $spares_used]} {
+        puts "read  [dict size $spares_used] used spare cells left out of the spare input, tie, output, clock and chain items"
+    }
+
     # ties
     # A tie net counts for its group only when the group's own TIELO (L) or TIEHI (H)
-    # is its one driver.
+    # is its one driver. A used tie cell drives logic, so its net is no spare tie.
     set tie_nets {}
     set outside {}
     dict for {prefix cells} $group_cells {
         foreach {kind pin} {tielo L tiehi H} {
             set net [$block findNet ${prefix}_$kind]
-            if {$net eq "NULL"} {
+            if {$net eq "NULL" || [dict exists $spares_used ${prefix}_${kind}_0]} {
                 continue
             }
             set drivers {}
@@ -661,7 +718,7 @@ if {$expected_groups eq ""} {
     }
     set inputs 0
     set untied {}
-    foreach inst $spares {
+    foreach inst $unused_spares {
         set prefix ""
         regexp {^(spare_g[0-9]{2})_} [$inst getName] -> prefix
         set flop [string match SDFH* [[$inst getMaster] getName]]
@@ -682,7 +739,7 @@ if {$expected_groups eq ""} {
     # outputs
     set outputs 0
     set used_outputs {}
-    foreach inst $spares {
+    foreach inst $unused_spares {
         if {[string match TIE* [[$inst getMaster] getName]]} {
             continue
         }
@@ -710,7 +767,7 @@ if {$expected_groups eq ""} {
     }
     set group_root {}
     set spare_flop_list {}
-    foreach inst $spares {
+    foreach inst $unused_spares {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             lappend spare_flop_list $inst
         }
@@ -757,6 +814,50 @@ if {$expected_groups eq ""} {
         }
     }
     check [expr {[llength $chained] == 0}] "spare flops on no chain ([llength $spare_flop_list] flops, [llength $chained] on a chain[expr {[llength $chained] ? ", such as [lindex $chained 0]" : ""}])"
+
+    # used cells
+    # Every used cell must drive a load, or the list and the layout disagree.
+    # The used flops hold AXI4-Lite registers, so each hangs on a clock net that traces
+    # back to the AXI clock gate and sits in the chain of that clock.
+    if {[dict size $spares_used]} {
+        set idle {}
+        dict for {name -} $spares_used {
+            set inst [$block findInst $name]
+            set loaded 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" &&
+                        ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                    set loaded 1
+                }
+            }
+            if {!$loaded} {
+                lappend idle $name
+            }
+        }
+        check [expr {[llength $idle] == 0}] "used spare cells drive a load ([dict size $spares_used] cells, [llength $idle] not[expr {[llength $idle] ? ", such as [lindex $idle 0]" : ""}])"
+
+        set used_domain clk_axil
+        set used_chain [lindex [dict keys [dict filter $domains value $used_domain]] 0]
+        set off_tree {}
+        set off_chain_used {}
+        foreach inst $used_flops {
+            set name [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            set domain [clock_domain $inst]
+            set chain [expr {[dict exists $on_chain $name] ? [dict get $on_chain $name] : "none"}]
+            puts "read  used flop $name on $net_name ([expr {$domain eq "" ? "no clock" : $domain}]), chain $chain"
+            if {$domain ne $used_domain} {
+                lappend off_tree "$name on $net_name of '$domain'"
+            }
+            if {$chain ne $used_chain} {
+                lappend off_chain_used "$name in chain $chain"
+            }
+        }
+        check [expr {[llength $off_tree] == 0}] "used spare flops on the $used_domain tree ([llength $used_flops] flops, [llength $off_tree] not[expr {[llength $off_tree] ? ": [join $off_tree {, }]" : ""}])"
+        check [expr {[llength $off_chain_used] == 0}] "used spare flops in chain $used_chain ([llength $used_flops] flops, [llength $off_chain_used] not[expr {[llength $off_chain_used] ? ": [join $off_chain_used {, }]" : ""}])"
+    }
 
     # reach
     set centers {}

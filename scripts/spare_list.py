@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""List the spare cells of a DEF by group, with their masters and places."""
+"""List the spare cells of a DEF by group, with their masters and places, and the use
+that a metal-only change made of each."""
 import csv
 import re
 import sys
@@ -8,8 +9,18 @@ COMPONENT = re.compile(r"^\s*-\s+(spare_g(\d+)_\S+)\s+(\S+)\s+.*?\+\s+(PLACED|FI
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: spare_list.py DEF OUT.csv")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: spare_list.py DEF OUT.csv [USED.txt]")
+    used = {}
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as used_file:
+            for line in used_file:
+                if line.startswith("#") or not line.strip():
+                    continue
+                name, _, role = line.strip().partition(" ")
+                if not role:
+                    sys.exit(f"spare_list: no role for {name} in {sys.argv[3]}")
+                used[name] = role
     units = None
     rows = []
     in_components = False
@@ -35,9 +46,15 @@ def main():
     with open(sys.argv[2], "w", newline="") as out:
         out.write(f"# spare cells of {sys.argv[1]}, written by scripts/spare_list.py\n")
         writer = csv.writer(out)
-        writer.writerow(["group", "instance", "master", "status", "x_um", "y_um", "orientation"])
+        header = ["group", "instance", "master", "status", "x_um", "y_um", "orientation"]
+        writer.writerow(header + (["use"] if len(sys.argv) == 4 else []))
         for group, name, master, status, x, y, orient in rows:
-            writer.writerow([group, name, master, status, f"{x / units:.3f}", f"{y / units:.3f}", orient])
+            row = [group, name, master, status, f"{x / units:.3f}", f"{y / units:.3f}", orient]
+            if len(sys.argv) == 4:
+                row.append(used.pop(name, "unused"))
+            writer.writerow(row)
+    if used:
+        sys.exit(f"spare_list: used cells not in the DEF: {' '.join(sorted(used))}")
     groups = len({row[0] for row in rows})
     print(f"spare_list: {len(rows)} cells in {groups} groups written to {sys.argv[2]}")
 

@@ -13,6 +13,7 @@ from collections import defaultdict
 CHAINS = 3
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
+PHYSICAL = re.compile(r"^[ \t]*(?:TAPCELL|FILLER|DECAP)\w*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\);[ \t]*\n", re.M)
 
 
 def read_netlist(text):
@@ -75,18 +76,40 @@ def trace(chain, cells, sinks):
             sys.exit(f"chain {chain} loops")
 
 
+def read_spares_used(path, cells):
+    # one cell a line, its instance name and then its role, with comment lines
+    used = set()
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        words = line.split()
+        if len(words) < 2 or not re.fullmatch(r"spare_g\d\d_\w+", words[0]):
+            sys.exit(f"{path}: line {number} unparsed: {line.strip()}")
+        if words[0] in used:
+            sys.exit(f"{path}: {words[0]} listed twice")
+        if words[0] not in cells and "\\" + words[0] not in cells:
+            sys.exit(f"{path}: {words[0]} is not in the netlist")
+        used.add(words[0])
+    if not used:
+        sys.exit(f"{path}: no spare cell listed")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--out-netlist", required=True, help="netlist copy for the simulation cell models")
     parser.add_argument("--out-package", required=True, help="chain lengths and inversions")
     parser.add_argument("--cell-suffix", default="_R", help="threshold suffix of the cell models")
+    parser.add_argument("--spares-used", metavar="FILE",
+                        help="list of spare cells that a metal-only change uses; their flops count as scan flops")
     parser.add_argument("--cut", metavar="CHAIN:INDEX",
                         help="leave the scan input of one flop open in the netlist copy, for a run that must fail")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
     cells, sinks = read_netlist(text)
+    used = read_spares_used(arguments.spares_used, cells) if arguments.spares_used else set()
     lengths = []
     inverts = []
     orders = []
@@ -98,11 +121,23 @@ def main():
         print(f"chain {chain}: {len(order)} flops, {inversions} inversions")
 
     # every scan flop sits on exactly one chain
-    # Spare flops (spare_g*) stay off the chains, with their scan inputs tied.
-    scan_flops = sum(1 for name, (cell, _) in cells.items()
-                     if cell.startswith("SDFH") and not name.lstrip("\\").startswith("spare_g"))
-    if sum(lengths) != scan_flops:
-        sys.exit(f"the chains hold {sum(lengths)} of {scan_flops} scan flops")
+    # Unused spare flops (spare_g*) stay off the chains, with their scan inputs tied.
+    scan_flops = {name for name, (cell, _) in cells.items()
+                  if cell.startswith("SDFH") and (not name.lstrip("\\").startswith("spare_g")
+                                                  or name.lstrip("\\") in used)}
+    if used:
+        used_flops = [name for name in scan_flops if name.lstrip("\\") in used]
+        print(f"spares used: {len(used)} cells, {len(used_flops)} of them scan flops")
+    chained = {name for order in orders for name in order}
+    if chained != scan_flops:
+        off = scan_flops - chained
+        extra = chained - scan_flops
+        detail = ""
+        if off:
+            detail += f", {len(off)} off the chains (such as {min(off)})"
+        if extra:
+            detail += f", {len(extra)} on a chain but no scan flop (such as {min(extra)})"
+        sys.exit(f"the chains hold {sum(lengths)} of {len(scan_flops)} scan flops{detail}")
 
     if arguments.cut:
         chain, index = map(int, arguments.cut.split(":"))
@@ -115,6 +150,11 @@ def main():
         text = text[:pin + 4] + text[close:]
         print(f"chain {chain}: scan input of flop {index} ({victim}) left open")
 
+    # Taps, fill and decaps have no simulation model. A netlist written straight from a
+    # layout still holds them, so they are left out of the copy.
+    text, physical = PHYSICAL.subn("", text)
+    if physical:
+        print(f"{physical} tap, fill and decap cells left out of the netlist copy")
     with open(arguments.out_netlist, "w") as out:
         out.write(re.sub(r"(_ASAP7_75t)_(L|SL)\b", r"\1" + arguments.cell_suffix, text))
     with open(arguments.out_package, "w") as out:
