@@ -19,22 +19,28 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 .PHONY: ci check-model check-docs function early check-floorplan check-slvt signoff clean help
 
 help:
-	@echo "make ci          the checks that run on every landing, release 1.1's and 1.2's function checks included"
+	@echo "make ci          the checks that run on every landing, the function checks of releases 1.1, 1.2 and 1.5"
+	@echo "                 and the edit of release 1.5 on a placed copy, proved equal to its RTL, included"
 	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1, the 1.1 GHz grade of release 1.2, the"
-	@echo "                 compact derivative of release 1.3 and its spare cell layout of release 1.4, the"
-	@echo "                 sign-off command on all five, the project's own checks and the views of each"
+	@echo "                 compact derivative of release 1.3, its spare cell layout of release 1.4 and the"
+	@echo "                 metal-only change of release 1.5, the sign-off command on all six, the project's"
+	@echo "                 own checks and the views of each"
 	@echo "make eco         the patched copies, their synthesis and the ECO on release 1.0's routed database"
 	@echo "make grade       the 1.1 GHz grade's copy of the sources, laid out from synthesis to GDS"
 	@echo "make compact     the compact derivative's copy of the sources, laid out from synthesis to GDS"
 	@echo "make spare       release 1.4's copy of the sources, laid out with spare cells from synthesis to GDS"
+	@echo "make metal1      release 1.5's copy of the sources, its synthesis and the metal-only change on"
+	@echo "                 release 1.4's routed database"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
 ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
     eco-function eco-four-state eco-meeting-probe eco-frames grade-function grade-periods \
-    compact-early compact-check-floorplan compact-check-floorplan-bad spare-check-floorplan spare-check-floorplan-bad
-	@echo "ci: 21 passed, 0 failed"
+    compact-early compact-check-floorplan compact-check-floorplan-bad spare-check-floorplan spare-check-floorplan-bad \
+    metal1-function metal1-four-state metal1-meeting-probe metal1-equiv metal1-equiv-bad metal1-check-floorplan \
+    metal1-check-floorplan-bad
+	@echo "ci: 28 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -57,10 +63,11 @@ check-docs:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
 
-# the same on the patched copies of release 1.1
+# the bench on the patched copies of release 1.1, whose RTL patch is released; its
+# coverage and mutants run in make signoff
 .PHONY: eco-function
 eco-function: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/eco_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out $(CI_OUT)/eco_function
 
 eco-four-state eco-meeting-probe: eco-source
 
@@ -105,7 +112,8 @@ check-slvt: place
 # whole sign-off from the committed files: release 1.0 to GDS and its sign-off, then
 # release 1.1 as an ECO on that database and its sign-off, then the 1.1 GHz grade of
 # release 1.2, the compact derivative of release 1.3 and release 1.4 with spare cells,
-# each laid out anew, and their sign-off, and on each layout the project's own checks
+# each laid out anew, and their sign-off, then release 1.5 as a metal-only change on
+# release 1.4's database and its sign-off, and on each layout the project's own checks
 # that the command does not make, the hand-off views and the check of their timing models.
 # The checks of each release run beside the layout and sign-off of the next.
 # Every step runs even when one before it fails, and the target fails if any failed.
@@ -121,7 +129,8 @@ signoff: finish four-state check-floorplan check-slvt
 	$(MAKE) --no-print-directory -j 2 eco-checks grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 grade-checks compact-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 compact-checks spare-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 spare-checks metal1-signoff || status=1; \
+	$(MAKE) --no-print-directory metal1-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -175,7 +184,7 @@ doc/layout.png: $(ECO_FINAL_DEF)
 	convert $(ECO_DIR)/layout_full.png -resize 560x -colors 64 $@
 
 clean:
-	rm -rf build/flow build/ci build/eco build/g1100 build/compact build/spare
+	rm -rf build/flow build/ci build/eco build/g1100 build/compact build/spare build/metal1
 
 # release 1.1 as an ECO on the routed database of release 1.0
 # The patched copies of the sources stand under build/eco/src, the patched RTL is
@@ -572,3 +581,200 @@ doc/spares_spare.png: $(SPARE_FINAL_DEF)
 	  IMAGE_RESOLUTION=0.25 openroad -exit -no_splash scripts/layout_image.tcl > $(SPARE_DIR)/spares_image.log 2>&1
 	grep "^image: [0-9]* spare groups marked" $(SPARE_DIR)/spares_image.log
 	convert $(SPARE_DIR)/spares_full.png -resize 560x -colors 64 $@
+
+# release 1.5: a metal-only change on release 1.4's routed database
+# Its copy of the sources stands under build/metal1/src: release 1.4's sources with the
+# patches of eco/metal1 on top. The patched RTL is synthesized for the equivalence check,
+# and the edit works on a copy of release 1.4's routed database in build/metal1/flow.
+METAL1_DIR := build/metal1
+METAL1_SOURCE := $(METAL1_DIR)/src
+METAL1_PATCHES := $(sort $(wildcard eco/metal1/*.patch))
+METAL1_CONFIG := signoff/isp_cac_metal1.toml
+METAL1_MAKE = $(MAKE) --no-print-directory -j1 SOURCE_DIR=$(abspath $(METAL1_SOURCE)) VIEWS_DIR=$(abspath views) \
+    FLOW_WORK=$(abspath $(METAL1_DIR))/flow CONSTRAINTS_DIR=$(abspath $(METAL1_SOURCE))/constraints \
+    SYNTH_LOGIC_VT='$(SPARE_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(SPARE_LAYOUT_SETTINGS)'
+
+.PHONY: metal1-source metal1-synth metal1-function
+metal1-source:
+	rm -rf $(METAL1_SOURCE).new
+	mkdir -p $(METAL1_SOURCE).new
+	cp -r rtl tb tests model constraints $(METAL1_SOURCE).new/
+	for patch in $(ECO_PATCHES) $(COMPACT_PATCHES) $(SPARE_PATCHES) $(METAL1_PATCHES); do \
+	    patch -s -p1 -d $(METAL1_SOURCE).new < $$patch || exit 1; \
+	done
+	rm -rf $(METAL1_SOURCE)
+	mv $(METAL1_SOURCE).new $(METAL1_SOURCE)
+
+metal1-synth: metal1-source
+	$(METAL1_MAKE) synth
+
+# the patched copy's bench, coverage and mutants
+metal1-function: metal1-source
+	signoff run $(METAL1_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/metal1_function
+
+metal1: metal1-synth
+	$(MAKE) --no-print-directory metal1-layout
+
+METAL1_RESULTS := $(METAL1_DIR)/flow/results/asap7/isp_cac/metal1
+METAL1_CHECKS_DIR := $(METAL1_DIR)/checks
+METAL1_VIEWS := $(METAL1_DIR)/views
+METAL1_HANDOFF := $(METAL1_DIR)/handoff
+METAL1_USED := $(METAL1_RESULTS)/metal1_spares_used.txt
+.PHONY: metal1 metal1-signoff metal1-checks metal1-four-state metal1-handoff metal1-copy metal1-equiv metal1-equiv-bad
+
+metal1-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory metal1 || status=1; \
+	signoff run $(METAL1_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# the meeting probe with the lock_lost run, whose W1C trials are aimed at the edge of a set
+.PHONY: metal1-meeting-probe
+metal1-meeting-probe: metal1-source
+	$(MAKE) --no-print-directory eco-meeting-probe ECO_SIM_SOURCE=$(METAL1_SOURCE) ECO_DESIGN_JSON=eco/metal1/design.json \
+	    ECO_PROBE_DIR=$(abspath $(METAL1_DIR))/probe PROBE_TESTS="axil meetings lock_lost"
+
+metal1-four-state: metal1-source
+	$(MAKE) --no-print-directory eco-four-state ECO_SIM_SOURCE=$(METAL1_SOURCE) ECO_DESIGN_JSON=eco/metal1/design.json \
+	    ECO_FOURSTATE_DIR=$(abspath $(METAL1_DIR))/fourstate
+
+# In CI the edit runs on the placed copy with spare cells that the floorplan check of
+# release 1.4 builds, and the edited netlist is proved equal to the patched RTL.
+METAL1_CI_DIR := $(CI_OUT)/metal1
+metal1-copy: spare-check-floorplan metal1-source
+	@mkdir -p $(METAL1_CI_DIR)
+	METAL1_DB=$(abspath $(SPARE_CI_DIR))/3_spares.odb METAL1_OUT=$(abspath $(METAL1_CI_DIR)) \
+	    $(METAL1_COPY_EDIT) eco/metal1/edit.tcl > $(METAL1_CI_DIR)/edit.log 2>&1 || { tail -20 $(METAL1_CI_DIR)/edit.log; exit 1; }
+	grep "^eco:" $(METAL1_CI_DIR)/edit.log
+	grep -q "^eco: edit done" $(METAL1_CI_DIR)/edit.log
+
+metal1-equiv: metal1-copy metal1-synth
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(realpath build)/ci/metal1/equiv EQUIV_DESIGN=eco/metal1/design.json \
+	    PLACED_DB=$(abspath $(METAL1_CI_DIR))/6_metal1_1_edit.odb EQUIV_RENAME=$(abspath $(METAL1_CI_DIR))/metal1_registers.txt \
+	    SYNTH_STAGES=$(abspath $(METAL1_DIR))/flow/synth/stages EQUIV_SYNTH_NETLIST=$(abspath $(METAL1_SYNTH_NETLIST))
+
+# The same proof must fail on an edit that feeds bit 13 of the read data with the ID term.
+METAL1_BAD_DIR := $(METAL1_CI_DIR)/bad_edit
+metal1-equiv-bad: metal1-copy metal1-synth
+	@mkdir -p $(METAL1_BAD_DIR)
+	sed 's/{39 nand2 1 D13 {A nold13 B nterm13}}/{39 nand2 1 D13 {A nold13 B nterm0}}/' eco/metal1/edit.tcl \
+	    > $(METAL1_BAD_DIR)/edit.tcl
+	! cmp -s eco/metal1/edit.tcl $(METAL1_BAD_DIR)/edit.tcl
+	METAL1_DB=$(abspath $(SPARE_CI_DIR))/3_spares.odb METAL1_OUT=$(abspath $(METAL1_BAD_DIR)) \
+	    $(METAL1_COPY_EDIT) $(METAL1_BAD_DIR)/edit.tcl > $(METAL1_BAD_DIR)/edit.log 2>&1 || { tail -20 $(METAL1_BAD_DIR)/edit.log; exit 1; }
+	! $(MAKE) --no-print-directory equiv EQUIV_DIR=$(realpath build)/ci/metal1/equiv_bad EQUIV_DESIGN=eco/metal1/design.json \
+	    PLACED_DB=$(abspath $(METAL1_BAD_DIR))/6_metal1_1_edit.odb EQUIV_RENAME=$(abspath $(METAL1_BAD_DIR))/metal1_registers.txt \
+	    SYNTH_STAGES=$(abspath $(METAL1_DIR))/flow/synth/stages EQUIV_SYNTH_NETLIST=$(abspath $(METAL1_SYNTH_NETLIST)) \
+	    > $(METAL1_BAD_DIR)/equiv.log 2>&1
+	grep "^equiv: placed netlist against RTL, exit 1" $(METAL1_BAD_DIR)/equiv.log
+	grep -F "Found difference for PO: s_axil_rdata[13]" $(realpath build)/ci/metal1/equiv_bad/placed.out
+
+# The project's own checks on release 1.5's layout, as on the others. The clock latencies
+# that the SoC was balanced to are held within 2 ps of release 1.4's latency files, and
+# the LEF abstract is compared with release 1.4's beyond its obstructions.
+METAL1_LATENCY_PS := 2.0
+metal1-checks:
+	@mkdir -p $(METAL1_CHECKS_DIR)
+	@status=0; \
+	DEF=$(METAL1_FINAL_DEF) SDC=$(abspath $(METAL1_SOURCE))/constraints/isp_cac_func.sdc \
+	    openroad -exit -no_splash scripts/check_clock_tree.tcl > $(METAL1_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " $(METAL1_CHECKS_DIR)/check_clock_tree.log || status=1; \
+	for figure in "isp_clk latency" "clk_core insertion, mean"; do \
+	    grep -h "$$figure" $(SPARE_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.4  /" || status=1; \
+	    grep -h "$$figure" $(METAL1_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.5  /" || status=1; \
+	done; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(METAL1_RESULTS)/6_final.v SCAN_DIR=$(abspath $(METAL1_DIR)/scan) \
+	    SCAN_SPARES_USED=$(abspath $(METAL1_USED)) || status=1; \
+	$(MAKE) metal1-four-state || status=1; \
+	PLACED_DEF=$(METAL1_FINAL_DEF) $(METAL1_CHECK_FLOORPLAN) > $(METAL1_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep -v "^\[INFO" $(METAL1_CHECKS_DIR)/check_floorplan.log; \
+	$(PYTHON) scripts/check_slvt.py $(METAL1_FINAL_DEF) || status=1; \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(METAL1_RESULTS)) HANDOFF_DIR=$(abspath $(METAL1_VIEWS)) \
+	    CONSTRAINTS_DIR=$(abspath $(METAL1_SOURCE))/constraints || status=1; \
+	$(PYTHON) scripts/compare_latency.py $(SPARE_VIEWS) $(METAL1_VIEWS) $(METAL1_LATENCY_PS) || status=1; \
+	$(PYTHON) scripts/compare_lef.py $(SPARE_VIEWS)/isp_cac.lef $(METAL1_VIEWS)/isp_cac.lef || status=1; \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(METAL1_VIEWS)) ABSTRACT_DIR=$(abspath $(METAL1_DIR)/abstract) \
+	    || status=1; \
+	for corner in SS FF; do \
+	    for mode in func shift; do \
+	        DEF=$(METAL1_FINAL_DEF) SPEF=$(METAL1_RESULTS)/6_final.spef CORNER=$$corner USED=$(METAL1_USED) \
+	            SDC=$(METAL1_SOURCE)/constraints/isp_cac_$$mode.sdc openroad -exit -no_splash scripts/report_edit_paths.tcl \
+	            > $(METAL1_CHECKS_DIR)/paths_$${corner}_$$mode.log 2>&1 || status=1; \
+	        grep "^paths: [sh]" $(METAL1_CHECKS_DIR)/paths_$${corner}_$$mode.log | sed "s/^/$$corner $$mode /" || status=1; \
+	    done; \
+	done; \
+	$(MAKE) metal1-handoff || status=1; \
+	$(MAKE) metal1-checks-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "metal1-checks: a step failed, see above"; fi; \
+	exit $$status
+
+# Release 1.5's hand-off views under names of their own (isp_cac_metal1*), with the list
+# of spare cells and the use of each. The cell inside each is still isp_cac.
+metal1-handoff:
+	rm -rf $(METAL1_HANDOFF)
+	mkdir -p $(METAL1_HANDOFF)
+	for file in $(METAL1_VIEWS)/isp_cac.* $(METAL1_VIEWS)/isp_cac_*; do \
+	    name=$$(basename $$file); \
+	    cp $$file $(METAL1_HANDOFF)/isp_cac_metal1$${name#isp_cac} || exit 1; \
+	done
+	sed -i 's/isp_cac_\(SS\|TT\|FF\)\.lib/isp_cac_metal1_\1.lib/' $(METAL1_HANDOFF)/isp_cac_metal1_*.clocks
+	cp $(METAL1_VIEWS)/isp_pll* $(METAL1_HANDOFF)/
+	$(PYTHON) scripts/spare_list.py $(METAL1_FINAL_DEF) $(METAL1_HANDOFF)/isp_cac_metal1_spare_cells.csv $(METAL1_USED)
+	ls $(METAL1_HANDOFF)
+
+# The LEF and latency comparisons must fail where release 1.0's and release 1.3's views
+# stand in for release 1.5's, the floorplan check on a copy in which one used flop is back
+# on the core clock, and the scan flush without the list of used spares, or with it on
+# release 1.4's netlist.
+METAL1_BAD_FLOP := spare_g39_sdfh_1
+METAL1_CHECK_FLOORPLAN = FLOORPLAN_DEF=$(SPARE_FLOORPLAN_DEF) SPARE_USED=$(METAL1_USED) $(SPARE_CHECK_FLOORPLAN)
+metal1-checks-bad:
+	@mkdir -p $(METAL1_CHECKS_DIR)
+	! $(PYTHON) scripts/compare_lef.py $(SPARE_VIEWS)/isp_cac.lef build/handoff/isp_cac.lef
+	! $(PYTHON) scripts/compare_latency.py $(SPARE_VIEWS) $(COMPACT_VIEWS) $(METAL1_LATENCY_PS) \
+	    > $(METAL1_CHECKS_DIR)/latency_bad.log
+	grep "^FAIL" $(METAL1_CHECKS_DIR)/latency_bad.log
+	$(PYTHON) scripts/move_clock.py $(METAL1_FINAL_DEF) $(METAL1_BAD_FLOP) --reference $(SPARE_FINAL_DEF) \
+	    $(METAL1_CHECKS_DIR)/bad_clock.def
+	! PLACED_DEF=$(METAL1_CHECKS_DIR)/bad_clock.def $(METAL1_CHECK_FLOORPLAN) > $(METAL1_CHECKS_DIR)/check_floorplan_bad.log 2>&1
+	grep "^MISS" $(METAL1_CHECKS_DIR)/check_floorplan_bad.log
+	grep -q "^MISS  used spare flops on the clk_axil tree .*$(METAL1_BAD_FLOP) on .* of 'clk_core'" \
+	    $(METAL1_CHECKS_DIR)/check_floorplan_bad.log
+	test $$(grep -c "^MISS" $(METAL1_CHECKS_DIR)/check_floorplan_bad.log) -eq 2
+	! $(MAKE) --no-print-directory scan-flush-netlist SCAN_NETLIST=$(METAL1_RESULTS)/6_final.v \
+	    SCAN_DIR=$(abspath $(METAL1_DIR)/scan_bad) > $(METAL1_CHECKS_DIR)/scan_flush_bad.log 2>&1
+	grep "^the chains hold [0-9]* of [0-9]* scan flops, 2 on a chain but no scan flop" $(METAL1_CHECKS_DIR)/scan_flush_bad.log
+	! $(MAKE) --no-print-directory scan-flush-netlist SCAN_NETLIST=$(SPARE_RESULTS)/6_final.v \
+	    SCAN_SPARES_USED=$(abspath $(METAL1_USED)) SCAN_DIR=$(abspath $(METAL1_DIR)/scan_bad) \
+	    > $(METAL1_CHECKS_DIR)/scan_flush_bad_base.log 2>&1
+	grep "^the chains hold [0-9]* of [0-9]* scan flops, 2 off the chains" $(METAL1_CHECKS_DIR)/scan_flush_bad_base.log
+
+# In CI the floorplan check and the scan flush run on the edited placed copy, and the
+# floorplan check must fail on it with one used flop back on the core clock.
+METAL1_CI_USED = $(METAL1_CI_DIR)/metal1_spares_used.txt
+METAL1_CI_CHECK_FLOORPLAN = FLOORPLAN_DEF=$(COMPACT_FLOORPLAN_DEF) SPARE_USED=$(METAL1_CI_USED) $(SPARE_CHECK_FLOORPLAN)
+.PHONY: metal1-check-floorplan metal1-check-floorplan-bad metal1-checks-bad
+
+metal1-check-floorplan: metal1-copy
+	set -o pipefail; PLACED_DEF=$(METAL1_CI_DIR)/6_metal1_1_edit.def $(METAL1_CI_CHECK_FLOORPLAN) 2>&1 \
+	    | tee $(METAL1_CI_DIR)/check_floorplan.log | grep -v "^\[INFO"
+	$(MAKE) --no-print-directory scan-flush-netlist SCAN_NETLIST=$(METAL1_CI_DIR)/6_metal1_1_edit.v \
+	    SCAN_SPARES_USED=$(METAL1_CI_USED) SCAN_DIR=$(abspath $(METAL1_CI_DIR))/scan
+
+metal1-check-floorplan-bad: metal1-check-floorplan
+	$(PYTHON) scripts/move_clock.py $(METAL1_CI_DIR)/6_metal1_1_edit.def $(METAL1_BAD_FLOP) \
+	    --reference $(SPARE_CI_DEF) $(METAL1_CI_DIR)/bad_clock.def
+	! PLACED_DEF=$(METAL1_CI_DIR)/bad_clock.def $(METAL1_CI_CHECK_FLOORPLAN) > $(METAL1_CI_DIR)/check_floorplan_bad.log 2>&1
+	grep "^MISS" $(METAL1_CI_DIR)/check_floorplan_bad.log
+	grep -q "^MISS  used spare flops on the clk_axil tree .*$(METAL1_BAD_FLOP) on .* of 'clk_core'" \
+	    $(METAL1_CI_DIR)/check_floorplan_bad.log
+	test $$(grep -c "^MISS" $(METAL1_CI_DIR)/check_floorplan_bad.log) -eq 2
+	! $(MAKE) --no-print-directory scan-flush-netlist SCAN_NETLIST=$(METAL1_CI_DIR)/6_metal1_1_edit.v \
+	    SCAN_DIR=$(abspath $(METAL1_CI_DIR))/scan_bad > $(METAL1_CI_DIR)/scan_flush_bad.log 2>&1
+	grep "^the chains hold [0-9]* of [0-9]* scan flops, 2 on a chain but no scan flop" $(METAL1_CI_DIR)/scan_flush_bad.log
+
+# picture of release 1.5's routed design with the used spare groups marked
+doc/layout_metal1.png: $(METAL1_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen MARK_SPARES=1 DEF_FILE=$(METAL1_FINAL_DEF) IMAGE_FILE=$(METAL1_DIR)/layout_full.png \
+	  IMAGE_RESOLUTION=0.25 openroad -exit -no_splash scripts/layout_image.tcl > $(METAL1_DIR)/layout_image.log 2>&1
+	convert $(METAL1_DIR)/layout_full.png -resize 560x -colors 64 $@

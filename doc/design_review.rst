@@ -11,8 +11,9 @@ same way and gave cases 13 to 17, and the plan of release 1.2, the 1.1 GHz speed
 grade laid out anew in the same outline, gave cases 18 to 22, and the plan of
 release 1.3, the compact derivative in an outline of its own, gave cases 23 to
 26, and the plan of release 1.4, the derivative laid out again with spare cells,
-gave cases 27 to 31. *isp_cac specification* and *isp_cac interface* describe the design with
-every fix applied.
+gave cases 27 to 31, and the plan of release 1.5, a metal-only change on release
+1.4 with its spare cells, gave cases 32 to 35. *isp_cac specification* and *isp_cac
+interface* describe the design with every fix applied.
 
 The last column names the bench run, project script or flow stage that covers
 each case. The result of that run is recorded in the runs record and the
@@ -316,6 +317,41 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
      - medium
      - Two rows of about 4.1 µm per group, about 51 groups, 1.5% of the cells.
      - floorplan check's spare items; placement of the first attempt
+   * - 32
+     - The scan flush bench and the scan order step leave every ``spare_g*``
+       flop out of the flop count. After the metal-only change chain 1 traces
+       240 flops and the chains total 9,288 against a count of 9,286, so the
+       bench stops before any shift.
+     - medium
+     - The floorplan check, the scan order step and the flush bench read the
+       change's list of used spares.
+     - scan flush of release 1.5 in ``make signoff``
+   * - 33
+     - The edit reroutes two clock nets, and the router also moves neighbors
+       and clock trunks, so the port-register arrivals and the ``isp_clk``
+       latency can move while every absolute limit passes. The SoC keeps its
+       base layers and cannot rebalance its neighbors.
+     - medium
+     - Only the changed nets are routed, every other net is held as special
+       wiring and the result is spliced. A goal on the nets rerouted, and the
+       latencies held within 2 ps of release 1.4's latency files.
+     - clock tree and latency checks, frozen figures of release 1.5
+   * - 34
+     - The clear is a ten-literal AND, the read data needs the read-perform
+       term and the flops have only QN, so the change needs about 25 to 30
+       gates from three or more groups, not 12 to 20, with wires up to about
+       40 µm.
+     - low
+     - Count from the patched RTL's cone, name the groups, set the goal from a
+       trial.
+     - first trial; timing of the change's layout
+   * - 35
+     - The added CI steps did not fit in about 20 minutes, and the proof of
+       the edit was the likely step to be dropped.
+     - low
+     - The patched copy's mutants run in place of release 1.1's copy's, and
+       the edit and its proof stay in CI.
+     - CI time on a clean clone
    * - S1
      - The correction switched on and off in whole steps as the displacement
        crossed a pixel. On a black scene with one bright column, the output
