@@ -394,7 +394,7 @@ $(METAL1_EDIT_STAMP): content-check
 
 $(METAL1_EDIT_DEF): $(METAL1_EDIT_STAMP)
 	rm -rf $(METAL1_RESULTS) $(METAL1_LOGS) $(METAL1_WORK)/reports/asap7/isp_cac/$(METAL1_VARIANT) \
-	    $(METAL1_WORK)/objects/asap7/isp_cac/$(METAL1_VARIANT)
+	    $(METAL1_WORK)/objects/asap7/isp_cac/$(METAL1_VARIANT) $(METAL1_ROUTE_STAMP)
 	mkdir -p $(METAL1_RESULTS)
 	cp $(METAL1_BASE_RESULTS)/6_final.odb $(METAL1_RESULTS)/6_0_start.odb
 	cp $(METAL1_BASE_RESULTS)/6_final.sdc $(METAL1_RESULTS)/6_0_start.sdc
@@ -433,4 +433,4 @@ $(METAL1_FINAL_DEF): $(METAL1_ROUTE_STAMP)
 metal1-layout: $(METAL1_FINAL_DEF)
 
 # the edit on a placed copy with spare cells, as CI runs it (METAL1_DB in, METAL1_OUT out)
-METAL1_COPY_EDIT = $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/eco/metal1/edit.tcl
+METAL1_COPY_EDIT = $(LAYOUT_TOOL) -exit -no_init -threads 4
