@@ -306,6 +306,14 @@ puts $file "# spare flops and the registers they hold, written by eco/metal1/edi
 puts $file "spare_g39_sdfh_0 u_axil.lock_seen\$_DFF_P_"
 puts $file "spare_g39_sdfh_1 u_axil.lock_lost\$_DFFE_PP_"
 close $file
+# The database keeps its pins in the order that the LEF abstract follows, and a DEF
+# lists them by name, so the order goes with the edit to the final database.
+set file [open [file join $out_dir metal1_pins.txt] w]
+puts $file "# pins of the start database in its order, written by eco/metal1/edit.tcl"
+foreach bterm [$block getBTerms] {
+    puts $file [$bterm getName]
+}
+close $file
 set file [open [file join $out_dir metal1_nets.txt] w]
 foreach name [lsort [dict keys $changed]] {
     puts $file $name
