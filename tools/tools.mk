@@ -408,7 +408,8 @@ metal1-edit: $(METAL1_EDIT_DEF)
 # routing of the changed nets, the splice and the final stages
 METAL1_ROUTE_STAMP = $(METAL1_WORK)/route.stamp
 METAL1_ROUTE_INPUTS = $(METAL1_EDIT_DEF) $(METAL1_RESULTS)/metal1_nets.txt $(PROJECT_DIR)/eco/metal1/route.tcl \
-    $(PROJECT_DIR)/eco/metal1/splice.py $(PROJECT_DIR)/eco/metal1/load.tcl $(PROJECT_DIR)/flow/final_report.tcl
+    $(PROJECT_DIR)/eco/metal1/splice.py $(PROJECT_DIR)/eco/metal1/pin_order.py $(PROJECT_DIR)/eco/metal1/load.tcl \
+    $(PROJECT_DIR)/flow/final_report.tcl
 
 $(METAL1_ROUTE_STAMP): $(METAL1_EDIT_DEF) content-check
 	@$(CONTENT_STAMP) $@ $(METAL1_ROUTE_INPUTS)
@@ -423,6 +424,8 @@ $(METAL1_FINAL_DEF): $(METAL1_ROUTE_STAMP)
 	grep -q "^route: wrote" $(METAL1_LOGS)/6_metal1_2_route.log
 	$(PYTHON) $(PROJECT_DIR)/eco/metal1/splice.py $(METAL1_EDIT_DEF) $(METAL1_RESULTS)/6_metal1_2_route_nets.def \
 	    $(METAL1_RESULTS)/metal1_nets.txt $(METAL1_RESULTS)/6_metal1_2_route.def
+	$(PYTHON) $(PROJECT_DIR)/eco/metal1/pin_order.py $(METAL1_RESULTS)/6_metal1_2_route.def \
+	    $(METAL1_RESULTS)/metal1_pins.txt $(METAL1_RESULTS)/6_metal1_2_route_pins.def
 	$(METAL1_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/metal1/load.tcl RUN_LOG_NAME_STEM=6_metal1_3_load > /dev/null
 	grep -q "^eco: load done" $(METAL1_LOGS)/6_metal1_3_load.log
 	cp $(METAL1_RESULTS)/6_0_start.sdc $(METAL1_RESULTS)/6_1_fill.sdc
