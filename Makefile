@@ -666,7 +666,7 @@ metal1-equiv-bad: metal1-copy metal1-synth
 	    PLACED_DB=$(abspath $(METAL1_BAD_DIR))/6_metal1_1_edit.odb EQUIV_RENAME=$(abspath $(METAL1_BAD_DIR))/metal1_registers.txt \
 	    SYNTH_STAGES=$(abspath $(METAL1_DIR))/flow/synth/stages EQUIV_SYNTH_NETLIST=$(abspath $(METAL1_SYNTH_NETLIST)) \
 	    > $(METAL1_BAD_DIR)/equiv.log 2>&1
-	grep "^equiv: placed netlist against RTL, exit 1" $(METAL1_BAD_DIR)/equiv.log
+	grep -F "Verdict: NOT-EQUIVALENT (exit 1)" $(realpath build)/ci/metal1/equiv_bad/placed.out
 	grep -F "Found difference for PO: s_axil_rdata[13]" $(realpath build)/ci/metal1/equiv_bad/placed.out
 
 # The project's own checks on release 1.5's layout, as on the others. The clock latencies
