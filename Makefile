@@ -773,8 +773,10 @@ metal1-check-floorplan-bad: metal1-check-floorplan
 	    SCAN_DIR=$(abspath $(METAL1_CI_DIR))/scan_bad > $(METAL1_CI_DIR)/scan_flush_bad.log 2>&1
 	grep "^the chains hold [0-9]* of [0-9]* scan flops, 2 on a chain but no scan flop" $(METAL1_CI_DIR)/scan_flush_bad.log
 
-# picture of release 1.5's routed design with the used spare groups marked
+# picture of release 1.5's routed design with the groups of the used spares marked and
+# only the wires of the changed nets drawn
 doc/layout_metal1.png: $(METAL1_FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen MARK_SPARES=1 DEF_FILE=$(METAL1_FINAL_DEF) IMAGE_FILE=$(METAL1_DIR)/layout_full.png \
+	QT_QPA_PLATFORM=offscreen MARK_SPARES=1 MARK_USED=$(METAL1_USED) MARK_NETS=$(METAL1_RESULTS)/metal1_nets.txt \
+	  DEF_FILE=$(METAL1_FINAL_DEF) IMAGE_FILE=$(METAL1_DIR)/layout_full.png \
 	  IMAGE_RESOLUTION=0.25 openroad -exit -no_splash scripts/layout_image.tcl > $(METAL1_DIR)/layout_image.log 2>&1
 	convert $(METAL1_DIR)/layout_full.png -resize 560x -colors 64 $@

@@ -24,8 +24,16 @@ foreach net [[ord::get_db_block] getNets] {
 # marked by a placement blockage a few microns larger than the group.
 if {[info exists ::env(MARK_SPARES)] && $::env(MARK_SPARES)} {
     set block [ord::get_db_block]
+    set kept {}
+    if {[info exists ::env(MARK_NETS)] && $::env(MARK_NETS) ne ""} {
+        set file [open $::env(MARK_NETS)]
+        foreach name [split [read $file] \n] {
+            dict set kept $name 1
+        }
+        close $file
+    }
     foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
+        if {[$net getWire] ne "NULL" && ![dict exists $kept [$net getName]]} {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -41,6 +49,19 @@ if {[info exists ::env(MARK_SPARES)] && $::env(MARK_SPARES)} {
             dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
                 [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
         }
+    }
+    # MARK_USED names a list of used spares: only their groups are marked, and only the
+    # wires of the nets in MARK_NETS are drawn.
+    if {[info exists ::env(MARK_USED)] && $::env(MARK_USED) ne ""} {
+        set used_groups {}
+        set file [open $::env(MARK_USED)]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^(spare_g[0-9]+)_} $line -> group]} {
+                dict set used_groups $group 1
+            }
+        }
+        close $file
+        set groups [dict filter $groups script {group box} {dict exists $used_groups $group}]
     }
     dict for {group box} $groups {
         lassign $box x0 y0 x1 y1
