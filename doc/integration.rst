@@ -223,6 +223,60 @@ after ``u_pll/CLKOUT``:
      - 214.2
      - 160.6
 
+Release 1.5
+-----------
+
+Release 1.5 is a change in metal and vias alone on release 1.4 (*isp_cac
+specification*, section "Release 1.5"). It adds ``STATUS.LOCK_LOST`` and raises
+``ID`` to 0x43414303 (*isp_cac interface*, section "Lock loss"). Every cell of
+release 1.4 stands where it stood, fill included. The wiring of the 73 changed nets
+lies on M1 to M7 with the vias between them, so the masks of M1 to M7 and of V1 to
+V6 change, and the base layers, M8, M9 and their vias keep release 1.4's masks. The
+LEF abstract equals release 1.4's byte for byte. For the ISP top:
+
+* Software reads ``ID`` 0x43414303 and the new bit 13 of ``STATUS``. A W1C write of 1
+  to every bit of ``STATUS``, as software for releases 1.1 to 1.4 may write, also
+  clears ``LOCK_LOST``.
+* The views come from ``build/metal1/handoff``, named ``isp_cac_metal1`` in place of
+  ``isp_cac`` (``isp_cac_metal1.gds``, ``isp_cac_metal1_SS.lib`` and so on). The cell in
+  each is still ``isp_cac``.
+* Chain 1 holds 240 flops, the two flops of ``spare_g39`` after the 204th. Chains 0
+  and 2 keep 8,468 and 580 flops. The chains total 9,288 flops.
+* The clock tree is release 1.4's. The changed nets were routed alone and every other
+  net keeps release 1.4's wiring, so the latency files differ from release 1.4's by
+  0.6 ps at most (the mean over the AXI flops, which now counts the two spare flops),
+  and neighbors balanced to release 1.4 need no change.
+* ``isp_cac_metal1_spare_cells.csv`` lists every spare cell as release 1.4's list
+  does, with a last column that gives the function of each of the 39 cells that the
+  change uses, or ``unused``. The other 845 stay as release 1.4 left them for a later
+  change.
+
+The latency files of release 1.5 (run metal1-b), in ps after ``u_pll/CLKOUT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``isp_clk``, early / late
+     - ``axil_aclk``, early / late
+     - mean over the core flops
+     - mean over the AXI flops
+   * - SS
+     - 56.9 / 66.3
+     - 311.7 / 364.9
+     - 305.7
+     - 324.4
+   * - TT
+     - 42.5 / 49.3
+     - 241.4 / 280.9
+     - 237.1
+     - 252.8
+   * - FF
+     - 34.5 / 39.9
+     - 203.4 / 235.7
+     - 200.5
+     - 214.6
+
 Hand-off views
 --------------
 

@@ -1061,3 +1061,128 @@ global placement equal release 1.3's. The scan steps, the scan flush bench and t
 floorplan check leave ``spare_g*`` out of the chains, and the floorplan check holds
 the count and mix of the groups, their ties, outputs, clocks and chains, and the
 reach.
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``STATUS.LOCK_LOST`` and raises ``ID`` to 0x43414303 (*isp_cac
+interface*, sections "Register map" and "Lock loss") as a change in metal and vias
+alone on release 1.4's routed database. It uses only release 1.4's spare cells, so
+every cell stays the same cell in the same place, fill and ties included, and only
+the metal and via masks of the block change. Outline, pins, pin order and LEF
+abstract are release 1.4's, and every target of release 1.4 holds.
+
+Logic
+~~~~~
+
+The patched RTL adds two registers on ``clk_axil`` in ``u_axil``, ``lock_seen``
+(the synchronized lock at the last AXI edge) and ``lock_lost`` (the sticky bit), and
+two terms of the read data. Bit 0 of the read data gains the read of ``ID`` and bit
+13 the read of ``LOCK_LOST``, each ANDed with the read-perform term and the inverse
+of the early AXI reset, and ORed into the next state that the register already had.
+No other next state changes. The cone is built from the outputs of existing registers
+alone: ``u_resets.axil_rst``, ``u_resets.axil_rst_early``,
+``u_resets.u_lock_sync.data_out``, ``u_axil.read_address_full``,
+``u_axil.write_address_full``, ``u_axil.write_data_full``, ``u_axil.read_word``,
+``u_axil.write_word``, ``u_axil.write_strobe[1]`` and ``u_axil.write_data[13]``, and
+the next states of ``u_axil.s_axil_rdata[0]`` and ``[13]``. The registers give only
+QN, so the cone starts from the complements.
+
+It takes 37 gates and 2 flops from four groups beside the register block, which lies
+in the southwest corner of the core (x 2 to 43 µm, y 2 to 13 µm). The plan's estimate
+was 25 to 30 gates. The difference is the inverters for QN, the two OR terms of the
+read data, built as a NAND of inverted inputs because the group's one OR2 is taken,
+and the AOI22, OAI22, XOR2 and XNOR2 cells that stand in for a NAND2, NOR2 or
+inverter where a group has no more of those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place (µm)
+     - cells used
+     - function
+   * - ``spare_g39``
+     - 19.5, 11.3
+     - both flops and 12 gates
+     - ``lock_seen`` and ``lock_lost`` and their next states, the fall of the lock,
+       the read terms and the new next states of read data bits 0 and 13
+   * - ``spare_g09``
+     - 29.8, 37.0
+     - 11 gates
+     - read perform, the decode of read words 0 and 2, and ``lock_lost`` for the
+       read
+   * - ``spare_g40``
+     - 57.8, 11.3
+     - 9 gates
+     - write perform, byte 1 strobe with data bit 13, and the decode of write word 2
+   * - ``spare_g21``
+     - 3.8, 37.3
+     - 5 gates
+     - the clear of ``LOCK_LOST`` (a ten-literal AND), the kept value and the last
+       term of the ``LOCK_LOST`` read
+
+The flops ``spare_g39_sdfh_0`` and ``spare_g39_sdfh_1`` hold ``lock_seen`` and
+``lock_lost`` and keep their names. Their clock pins move from the core clock's root
+to the AXI clock leaf of the staged register that follows them on chain 1
+(``clknet_leaf_3_net414`` in release 1.4), their scan enables go on that register's
+scan enable net, and they are stitched into chain 1 where they stand, ahead of
+``u_axil.staged_coef_red[7]``. Chain 1 then holds 240 flops. The hand-off's spare
+list gives every cell that the change uses with its function, and the rest stay as
+release 1.4 left them.
+
+Edit and routing
+~~~~~~~~~~~~~~~~
+
+The edit is a script on a copy of release 1.4's routed database in
+``build/metal1/flow``, never on release 1.4's own results. It finds every object by
+query: the registers by their RTL names, the nets by the pins that drive or load
+them, the spares by group and kind, and the chain by tracing it from ``scan_in[1]``.
+The same script runs on the placed copy with spare cells that CI builds, where no
+clock tree exists yet. It changes 73 nets: 39 new nets for the gate outputs, 23
+register outputs and next states that gain loads, the eight tie nets of the four
+groups, the scan enable net, and the two clock leaves, one of which loses two flops
+and one of which gains them. Their wires are removed.
+
+The router, given the routed database, moves neighbors and clock trunks as well. So
+the changed nets are routed alone in a session of their own read from the edited
+DEF, in which every other net, clock and signal, stands as special wiring made of its
+own shapes, and their wiring is spliced into the edited DEF, whose every other line
+stays as it was. The spliced DEF becomes the filled database from which the flow
+extracts, reports and writes the GDS. No cell is added, so antennas could only be
+fixed by routing, and the technology LEF has no antenna rules. A timing or electrical
+miss would be fixed by routing or with further spares.
+
+Checks
+~~~~~~
+
+The variant ``isp_cac-metal1`` includes the derivative's limits unchanged. Its frozen
+table holds ``base_layers``, ports, pins, pin order and outline against release 1.4's
+routed DEF, and its goals hold cells added, removed, moved and resized at 0 and the
+rerouted nets at the edit's 73. Equivalence compares the routed netlist with the
+patched RTL as synthesized, and the RTL check compares it with the patched RTL. The
+project's own checks on release 1.5 are those of the other layouts, and in addition:
+
+* The ``isp_clk`` latency and the mean arrival at the core and AXI flops stay within
+  2 ps of release 1.4's latency files at SS, TT and FF, because the SoC keeps its base
+  layers and cannot rebalance its neighbors.
+* The LEF abstract equals release 1.4's beyond its obstructions.
+* The floorplan check and the scan flush read the list of used spares. Every unused
+  spare is held to release 1.4's spare items, and the two used flops to the
+  ``clk_axil`` tree and chain 1.
+* The worst setup and hold paths through the used spares are reported at SS and FF in
+  both modes.
+
+The bench of release 1.5 runs ``lock_lost`` in place of ``fade``, because the sign-off
+command takes at most twelve runs. ``lock_lost`` replays the ``fade`` and ``steering``
+cases first and then drives the bit through a lock loss in mid-traffic, reads while
+the lock is low and after it returns, clears by W1C, a write of 0, a clear together
+with the error bits, a set and a clear at the same edge, an AXI reset alone, a core
+reset alone, a loss during an AXI reset and an access in the first cycle after each
+reset. Its register model predicts bit 13 and ``PLL_LOCK`` on every read of
+``STATUS`` in every run.
+
+CI runs the edit on the placed spare copy and proves the edited netlist equal to the
+patched RTL. The proof's copy of that netlist names the two flops by the registers
+that they hold, because the equivalence tool pairs registers by name and, without
+that, found no partner for them within its budget.

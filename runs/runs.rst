@@ -466,3 +466,30 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,041 (cell area)
      - spare.rst
+   * - metal1-a
+     - release 1.5's first trial: the edit on a copy of release 1.4's routed database, the changed nets routed alone and spliced, final report and GDS; the sign-off command from the working copy without ``--record`` (every check passed but record), and the project's own checks (the LEF's pin order failed)
+     - +52.7
+     - 0
+     - +8.6 (FF)
+     - none (73 nets routed alone)
+     - 0 (router)
+     - 9,041 (cell area, unchanged)
+     - metal1.rst
+   * - metal1-equiv
+     - proofs of the edit on the placed spare copy against the patched RTL, under the unpatched and the patched synthesis stages, with and without the flops named after their registers, and on a bad edit
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
+     - metal1.rst
+   * - metal1-b
+     - metal1-a with the start database's pin order, and the project's own checks, all passed
+     - as metal1-a
+     - 0
+     - as metal1-a
+     - as metal1-a
+     - 0 (router)
+     - 9,041 (cell area)
+     - metal1.rst
