@@ -98,3 +98,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 73
+
+# The sign-off command's mutant draw puts no mutant in the LOCK_LOST logic, so the two
+# outcomes that a lock loss must have are planted as faults that the bench must catch.
+[[fault]]
+patch = "tests/faults/metal1_clear_beats_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/metal1_core_reset_clears.patch"
+fails = "bench"
