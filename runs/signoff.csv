@@ -69,6 +69,24 @@ isp_cac-eco1,setup_slack_ns,0.0453
 isp_cac-eco1,synth_cells,48578
 isp_cac-eco1,timed_endpoints,41522
 isp_cac-eco1,wire_length_um,827743
+isp_cac-metal1,bench_activity_end_ns,36272.5
+isp_cac-metal1,bench_activity_start_ns,418.5
+isp_cac-metal1,bench_latency_excess_cycles,15
+isp_cac-metal1,bench_throughput_gsps,2
+isp_cac-metal1,cell_area_um2,9041.28
+isp_cac-metal1,core_area_um2,41392.2
+isp_cac-metal1,die_area_um2,43184.5
+isp_cac-metal1,die_aspect,1.30015
+isp_cac-metal1,excepted_endpoints,16
+isp_cac-metal1,exceptions,12
+isp_cac-metal1,hold_slack_ns,0.008585
+isp_cac-metal1,max_delays_ns,1
+isp_cac-metal1,period_ns,10
+isp_cac-metal1,power_mw,128.947
+isp_cac-metal1,setup_slack_ns,0.052669
+isp_cac-metal1,synth_cells,47370
+isp_cac-metal1,timed_endpoints,41530
+isp_cac-metal1,wire_length_um,815083
 isp_cac-spare,bench_activity_end_ns,36272.5
 isp_cac-spare,bench_activity_start_ns,418.5
 isp_cac-spare,bench_latency_excess_cycles,15
