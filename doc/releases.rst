@@ -1,19 +1,60 @@
 isp_cac releases
 ================
 
-``isp_cac`` has five releases. Release 1.0 is the block at 1.0 GHz, two samples a
+``isp_cac`` has six releases. Release 1.0 is the block at 1.0 GHz, two samples a
 cycle. Release 1.1 adds a register of frame counts, made as an ECO on the routed
 database of release 1.0. Release 1.2 is a 1.1 GHz speed grade of release 1.1 (2.2
 Gsample/s), laid out anew from synthesis in the same outline, with the same pins and
 LEF abstract. Release 1.3 is a compact derivative of release 1.1, laid out anew from
 synthesis in 85% of the die area, with the same pins in the same order and an LEF
 abstract of its own. Release 1.4 is release 1.3 laid out again with 52 groups of spare
-cells for metal-only changes, with release 1.3's outline, pins and LEF abstract. The
-repository carries no tags, so each release is named here by its commit.
+cells for metal-only changes, with release 1.3's outline, pins and LEF abstract.
+Release 1.5 adds ``STATUS.LOCK_LOST`` and raises ``ID`` to 0x43414303 as a change in
+metal and vias alone on release 1.4, with its spare cells. The repository carries no
+tags, so each release is named here by its commit.
 
 Each figure in this document names the run that made it and the commit it ran on.
 The runs are recorded in ``runs/``, and ``runs/runs.rst`` lists every run that
 decided something.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 52d99e6, a change in metal and vias alone on a copy of release
+1.4's routed database (*isp_cac specification*, section "Release 1.5";
+``runs/metal1.rst``). It adds ``STATUS.LOCK_LOST``, a sticky record on ``clk_axil`` of a
+PLL lock loss that a core reset does not clear, and the ``ID`` value 0x43414303
+(*isp_cac interface*, section "Lock loss"). The change uses 39 of release 1.4's spare
+cells in the four groups beside the register block, two flops and 37 gates, and
+reroutes 73 nets. No cell is added, removed, moved or resized, fill included, every
+other net keeps release 1.4's wiring, and the LEF abstract equals release 1.4's byte
+for byte. Its sources are release 1.4's with the patches of ``eco/metal1``, copied to
+``build/metal1/src``, and its work folder is ``build/metal1/flow``.
+
+The first trial (run ``metal1-a``) met every target and every check of the sign-off
+command. The changed nets were routed alone, with every other net held as special
+wiring, and spliced into the edited DEF, so the clock latencies that the SoC balanced
+its neighbors to moved by 0.6 ps at most. Its LEF abstract listed the supply pins
+first, because the database was read back from the DEF; the second trial (run
+``metal1-b``) keeps the start database's pin order. CI's proof of the edit needed the
+two spare flops named after the registers that they hold in its copy of the netlist.
+
+``make signoff`` ran from a clean checkout of commit c00c159 beside the locked files
+(run ``signoff-c00c159``, 148 minutes). Releases 1.0 to 1.4 were rebuilt byte for
+byte, release 1.5 was built with the same routed netlist and DEF as run ``metal1-b``,
+and all six gave **SIGNOFF PASS** (28 checks for release 1.0, 29 for releases 1.1 to 1.4 and 30 for release 1.5), with every own check passing on each
+layout. The release run of release 1.5 (``signoff run signoff/isp_cac_metal1.toml
+--release`` on that build, run ``release-52d99e6``) compared the locked limits, the
+testbench and the recorded figures as well: **SIGNOFF PASS**, 31 checks passed, nothing open.
+
+.. image:: layout_metal1.png
+   :width: 440
+   :alt: routed release 1.5 of isp_cac, with the changed nets and the used spare groups
+
+The picture shows release 1.5 (run ``metal1-b``, rebuilt byte for byte in run
+``signoff-c00c159``) with only the wires of the 73 changed nets drawn and the four spare
+groups that the change uses marked, beside the register block in the southwest
+corner of the core.
 
 Release 1.4
 -----------
@@ -186,7 +227,10 @@ netlist. The locked limits hold the die area as a goal.
 Targets and results
 -------------------
 
-Release 1.4 was measured in run ``signoff-d3f998f`` (``make signoff`` from a clean
+Release 1.5 was measured in run ``signoff-c00c159`` (``make signoff`` from a clean
+checkout of commit c00c159) on its layout, with the clock tree, latency, scan, SLVT,
+floorplan, LEF and model figures from the same run's own checks, and that run rebuilt
+releases 1.0 to 1.4 byte for byte. Release 1.4 was measured in run ``signoff-d3f998f`` (``make signoff`` from a clean
 checkout of commit d3f998f) on its layout, with the clock tree, scan, SLVT, floorplan and
 model figures from the same run's own checks, and that run rebuilt releases 1.0 to 1.3
 byte for byte. Release 1.3 was measured in run ``signoff-3864186`` (``make signoff``
@@ -206,6 +250,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
 
    * - target
      - limit
+     - release 1.5 (metal only)
      - release 1.4 (spares)
      - release 1.3 (compact)
      - release 1.2 (1.1 GHz)
@@ -213,6 +258,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - release 1.0
    * - core clock
      - 1.000 ns at SS, 5% derates (release 1.2: 0.9091 ns)
+     - setup +52.7 ps at SS, +210.8 at TT, +253.8 at FF (func)
      - setup +52.7 ps at SS, +210.5 at TT, +253.9 at FF (func)
      - setup +37.7 ps at SS, +217.8 at TT, +248.8 at FF (func)
      - setup +64.3 ps at SS, +174.3 at TT, +231.6 at FF (func)
@@ -220,6 +266,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - +45.2, +167.8, +215.5 ps
    * - hold
      - 10 ps uncertainty, SS, TT and FF
+     - +8.6 ps at FF (func and shift), no buffer added; +17.0 ps at FF through the change
      - +8.6 ps at FF (func and shift), 1,973 hold buffers
      - +11.1 ps at FF (func and shift); 1,772 hold buffers
      - +7.0 ps at FF (func and shift); 1,587 hold buffers
@@ -229,11 +276,13 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 1.0 ns outside, 1.8182 ns period (release 1.2)
      - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 500 MHz
+     - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 550 MHz
      - met at 500 MHz
      - met at 500 MHz
    * - throughput
      - 2.0 Gsample/s; release 1.2: two samples a cycle
+     - 2.0 (bench ``workload``)
      - 2.0 (bench ``workload``)
      - 2.0 (bench ``workload``)
      - 2.1978 Gsample/s at the bench's 0.910 ns clock, two samples a cycle, so
@@ -245,10 +294,12 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - plus 15 cycles
      - plus 15 cycles
      - plus 15 cycles
+     - plus 15 cycles
      - plus 15 cycles (``FIGURE latency_excess_cycles``)
      - plus 15 cycles
    * - size
      - about 50,000 cells
+     - release 1.4's 60,345 placed cells; 47,370 at synthesis of the patched RTL
      - 48,578 at synthesis, 60,345 placed in the routed design (884 of them
        spares)
      - 48,578 at synthesis, 59,394 placed in the routed design
@@ -257,6 +308,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 48,457, 57,876
    * - ECO bounds
      - goals of variant isp_cac-eco1
+     - 0 cells added, removed, moved and resized; 73 nets rerouted (goals)
      - not applicable
      - not applicable
      - not applicable
@@ -267,6 +319,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 52% utilization, 1.3:1, die 50,924.0 to 50,924.5 um2; release 1.2: release
        1.0's outline, pins, pin order, SRAM and PLL places and LEF; release 1.3: die
        at most 43,285 um2 at 1.295 to 1.305:1, release 1.0's pin edges and order
+     - release 1.4's base layers, ports, pins, pin order and outline (frozen check), LEF byte for byte release 1.4's
      - 236.952 x 182.250 um (goals), ports, pins, pin order and outline of
        release 1.3 (frozen check), LEF byte for byte release 1.3's, 61.61% at
        the floorplan
@@ -280,12 +333,14 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
    * - core insertion delay
      - 350 ps
      - 342.3 ps at most, 309.3 ps mean
+     - 342.3 ps at most, 309.3 ps mean
      - 334.7 ps at most, 306.7 ps mean
      - 329.0 ps at most, 309.4 ps mean
      - 334.0 ps at most, 311.4 ps mean
      - 334.0 ps, 311.2 ps mean
    * - AXI clock insertion delay
      - 420 ps
+     - 332.9 ps
      - 330.1 ps
      - 323.0 ps
      - 313.6 ps
@@ -293,6 +348,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 312.8 ps
    * - skew over the flops of a tree
      - 80 ps
+     - core 52.0 ps, AXI 5.4 ps
      - core 52.0 ps, AXI 2.7 ps
      - core 46.8 ps, AXI 8.3 ps
      - core 31.6 ps, AXI 3.1 ps
@@ -300,6 +356,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 37.8 ps, 5.5 ps
    * - isp_clk latency at the pin
      - about 70 ps
+     - 67.2 ps, and the latency files within 0.6 ps of release 1.4's
      - 67.2 ps
      - 68.4 ps
      - 63.7 ps
@@ -308,6 +365,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
    * - SRAM clock lead on the flops
      - about 60 ps
      - 66.4 ps mean (44.9 to 87.2)
+     - 66.4 ps mean (44.9 to 87.2)
      - 59.3 ps mean (38.8 to 85.5)
      - 51.9 ps mean (35.1 to 75.6)
      - 60.2 ps mean (38.9 to 89.5)
@@ -315,12 +373,14 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
    * - SLVT share
      - at most 25% of cells
      - 0.77%
+     - 0.77%
      - 0.81%
      - 1.98%
      - 0.81%
      - 0.82%
    * - static IR drop
      - 2% per rail
+     - 1.31% (9.2 mV) at 128.9 mW
      - 1.31% (9.2 mV) at 128.9 mW
      - 1.45% (10.1 mV) at 128.9 mW
      - 1.25% (8.7 mV) at 137.7 mW
@@ -331,10 +391,12 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers, LVS passed
+     - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers (104 of 520 windows), LVS passed
      - the same
    * - mutants
      - 26 of 30 and 14 of 20
+     - 100% and 100% on release 1.5's copy; two planted faults caught
      - 100% and 100% on release 1.4's copy
      - 100% and 100% on the derivative's copy
      - 100% and 100% on the grade's copy
@@ -342,6 +404,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 100% and 100%
    * - coverage
      - 90% of lines and branches
+     - 100% and 99.7% on release 1.5's copy
      - 100% and 99.7% on release 1.4's copy
      - 100% and 99.7% on the derivative's copy
      - 100% and 99.7% on the grade's copy
@@ -349,6 +412,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 100% and 99.7%
    * - equivalence
      - final netlist equal to the RTL
+     - proved against the patched RTL's synthesis, RTL match passed
      - proved against the synthesized netlist, RTL match passed
      - proved against the derivative's synthesis; RTL match passed
      - proved against the grade's synthesis; RTL match passed
@@ -356,6 +420,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - proved
    * - scan chains
      - every chain flushed
+     - 8,468, 240 and 580 flops, 0 mismatches
      - 8,468, 238 and 580 flops, 0 mismatches
      - 8,468, 238 and 580 flops, 0 mismatches
      - 8,468, 238 and 580 flops, 0 mismatches
@@ -363,6 +428,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 8,435, 238 and 580 flops, 0 mismatches
    * - timing models
      - each port within 5 ps of the routed netlist, SS and FF
+     - within 1.51 ps
      - within 1.52 ps
      - within 1.54 ps
      - within 1.01 ps
@@ -418,6 +484,19 @@ The compact derivative of release 1.3 is variant ``isp_cac-compact``
 
 Its pin shapes, outline and placement are new by design.
 
+Release 1.5 is variant ``isp_cac-metal1`` (``signoff/isp_cac_metal1.toml``). It
+contains:
+
+- the derivative's locked limits, unchanged,
+- a design description (``eco/metal1/design.json``) that names the patched copy, whose
+  bench runs ``lock_lost`` in place of ``fade``,
+- a ``[frozen]`` table that holds release 1.4's base layers, ports, pins, pin order and
+  outline against release 1.4's routed DEF,
+- goals of 0 cells added, removed, moved and resized and at most 73 nets rerouted, the
+  edit's count from its trial,
+- two planted faults in the LOCK_LOST logic, a clear that beats a set at the same edge
+  and a core reset that clears the bit, which the bench must catch.
+
 Own checks
 ----------
 
@@ -442,6 +521,16 @@ For the derivative, the floorplan check takes its own utilization target (61.6%)
 its own floorplan and compares the pin order of each edge with release 1.0's
 floorplan. ``make compact-check-floorplan-bad`` moves one south pass-through pin by
 one track and must see it fail.
+
+For release 1.5, ``scripts/compare_latency.py`` holds the ``isp_clk`` latency and the
+core and AXI flop means of each corner's latency file within 2 ps of release 1.4's,
+``scripts/compare_lef.py`` compares the LEF abstract with release 1.4's beyond its
+obstructions, and ``scripts/report_edit_paths.tcl`` reports the worst setup and hold
+paths through the used spares at SS and FF in both modes. The floorplan check and the
+scan flush read the change's list of used spares. ``make metal1-checks-bad`` must see
+the LEF check fail on release 1.0's LEF, the latency check on release 1.3's files,
+the floorplan check on a copy with one used flop back on the core clock, and the scan
+flush without the list or with it on release 1.4's netlist.
 
 ``make hold-correlation`` compares the flow's wire estimates with extraction on the
 hold paths and counts the hold buffers by the endpoints they serve.
@@ -474,6 +563,11 @@ Every port that reaches a check has arcs against the clock pin its neighbor uses
 and the latency files give the forwarded pins' latency from the PLL, which the ISP
 top applies once (*isp_cac integration notes*, sections "Timing models" and "Clocks
 at the ISP top").
+
+Release 1.5's views are written the same way to ``build/metal1/views`` and handed off
+in ``build/metal1/handoff`` as ``isp_cac_metal1.gds``, ``isp_cac_metal1.lef`` and so
+on, with ``isp_cac_metal1_spare_cells.csv``, release 1.4's list with a last column that
+gives the use of each spare cell. The LEF equals release 1.4's byte for byte.
 
 The hand-off of release 1.1 is ``build/eco/handoff``, that of release 1.2 is
 ``build/g1100/handoff`` and that of release 1.3 is ``build/compact/handoff``.
@@ -548,6 +642,29 @@ Of release 1.4:
 - The tree stage's hold repair added 1,973 buffers, 541 more than release 1.3's, for
   the new tree. It pads ends near its margin, as release 1.3's second pass did, and
   was left so.
-- A metal-only change that uses the spares needs its own equivalence, timing and
-  sign-off. Nothing here checks the spare cells' own function, since none drives
+- Nothing checks the function of a spare cell that no change uses, since none drives
   anything.
+
+Of release 1.5:
+
+- The cone takes 37 gates and two flops, not the plan's 25 to 30 gates. The registers
+  give only QN, the OR terms of the read data take a NAND of inverted inputs, and
+  AOI22, OAI22, XOR2 and XNOR2 cells stand in where a group has no NAND2, NOR2 or
+  inverter left.
+- Its longest new wires run about 80 um between groups 40 and 21 (the clear's last two
+  gates found no NAND2 or NOR2 left in group 40), against about 40 um in the plan. The
+  paths through the change keep 597 ps of setup slack at SS.
+- CI's proof of the edit names the two spare flops after the registers that they hold
+  in the proof's copy of the netlist. Without that, and with the stages of the
+  unpatched synthesis as hints, the equivalence tool gave no answer in 600 s.
+- The sign-off command's mutant draw put no mutant in the LOCK_LOST logic. Two planted
+  faults and the bench's bad copies stand in.
+- The AXI leaf that took the two flops was routed again whole. Its latest sink is 2.8
+  ps later and the AXI skew is 5.4 ps, against 2.7 ps.
+- OpenROAD's own DRC check finds two corner-spacing markers on M4 between that leaf
+  and the scan enable net that the router did not report. The sign-off DRC deck passed
+  on 92 of the die's 456 windows, with nine more markers than release 1.4 in rules
+  that stock blocks break too.
+- The kit has no antenna rules, so no antenna check judged the new wiring.
+- The bench's ``fade`` run is replayed inside ``lock_lost``, because the sign-off
+  command takes at most twelve runs.

@@ -155,3 +155,33 @@ The spare cells' own function is tested only through the edit that uses them. Th
 mutants of the sign-off command's draw did not fall in the new logic, and the bench's
 bad copies (a clear that beats the set, a core reset that clears the bit, and six more
 run by hand) stand for that. The longest wires of the edit are twice the plan's.
+
+Sign-off
+--------
+
+``make signoff`` from a clean clone of commit c00c159 with ``--record`` (run
+signoff-c00c159, 148 minutes) rebuilt releases 1.0 to 1.4 byte for byte (the ECO's
+cell list differs only in the build path of its header) and built release 1.5 with the
+same routed DEF, netlist and SPEF as trial metal1-b. Its report lines::
+
+    SIGNOFF PASS isp_cac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS isp_cac-metal1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own check passed on each layout, release 1.5's among them::
+
+    latency check: passed, 12 figures within 2.0 ps
+    ok    LEF abstract equal beyond obstructions (6370 lines), obstructions identical
+    scan-flush: chain 1 compared 64 bits, 0 mismatches
+    floorplan check: passed
+    check-abstract: exit 0
+
+The release run on that build from commit 52d99e6, which adds the recorded figures
+(run release-52d99e6)::
+
+    PASS  faults       2 of 2 items passed, 91 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS isp_cac-metal1: 31 passed; not applicable: antenna, rebuilt, levels

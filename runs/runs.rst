@@ -493,3 +493,21 @@ Each run has a record beside this file.
      - 0 (router)
      - 9,041 (cell area)
      - metal1.rst
+   * - signoff-c00c159
+     - ``make signoff`` from a clean clone beside the locked files, with ``--record``: releases 1.0 to 1.4 rebuilt byte for byte and signed off, release 1.5 built as in metal1-b and signed off, own checks on all six
+     - +45.2 (1.0), +45.3 (1.1), +64.3 (1.2), +37.7 (1.3), +52.7 (1.4), +52.7 (1.5)
+     - 0
+     - +3.2 (1.0), +4.0 (1.1), +7.0 (1.2), +11.1 (1.3), +8.6 (1.4), +8.6 (1.5) (FF)
+     - as signoff-d3f998f; none for 1.5 (73 nets routed alone)
+     - 0 (router), 0 beyond stock
+     - 8,887 (1.0), 8,918 (1.1), 9,042 (1.2), 8,940 (1.3), 9,041 (1.4), 9,041 (1.5) (cell area)
+     - metal1.rst
+   * - release-52d99e6
+     - whole sign-off of variant isp_cac-metal1 with ``--release`` on the signoff-c00c159 build, from its clone at commit 52d99e6, lock, record and planted faults compared
+     - +52.7
+     - 0
+     - +8.6 (FF)
+     - as signoff-c00c159
+     - 0 (router), 0 beyond stock
+     - 9,041 (cell area)
+     - metal1.rst
