@@ -14,7 +14,7 @@ FOURSTATE_DIR = $(PROJECT_DIR)/build/fourstate
 FOURSTATE_BENCH = tests/fourstate/fourstate_tb.sv
 
 .PHONY: four-state four-state-bad meeting-probe meeting-probe-bad meetings-bad scan-flush scan-flush-netlist \
-    scan-flush-bad
+    scan-flush-bad scan-flush-netlist-bad
 
 # four-state reset run on the RTL
 four-state:
@@ -98,35 +98,46 @@ scan-flush: equiv-inputs
 # checks of one layout never rebuild another's. SCAN_SPARES_USED names the list of spare
 # cells that a metal-only change uses, whose flops then count as scan flops. It is a
 # variable of its own, and never taken from SPARE_USED, because a list given to one
-# release must not reach the scan flush of the releases before it.
+# release must not reach the scan flush of the releases before it. SCAN_CHAIN_TABLE
+# names the chain table of a build with more than the released three chains.
 SCAN_SPARES_USED ?=
+SCAN_CHAIN_TABLE ?=
+SCAN_TABLE_OPTION = $(if $(SCAN_CHAIN_TABLE),--chain-table $(abspath $(SCAN_CHAIN_TABLE)))
 scan-flush-netlist:
 	test -s $(SCAN_NETLIST)
 	$(if $(SCAN_SPARES_USED),test -s $(SCAN_SPARES_USED))
+	$(if $(SCAN_CHAIN_TABLE),test -s $(SCAN_CHAIN_TABLE))
 	mkdir -p $(SCAN_DIR)
 	cd $(PROJECT_DIR) && $(PYTHON) tests/scan/make_scan_bench.py $(SCAN_NETLIST) \
-	    $(if $(SCAN_SPARES_USED),--spares-used $(abspath $(SCAN_SPARES_USED))) \
+	    $(if $(SCAN_SPARES_USED),--spares-used $(abspath $(SCAN_SPARES_USED))) $(SCAN_TABLE_OPTION) \
 	    --out-netlist $(SCAN_DIR)/placed_sim.v --out-package $(SCAN_DIR)/scan_chains_pkg.sv
 	printf '%s\n' $(SCAN_CELL_MODELS) $(SCAN_MODELS) $(SCAN_DIR)/scan_chains_pkg.sv $(SCAN_DIR)/placed_sim.v $(SCAN_BENCH) \
 	    > $(SCAN_DIR)/files.f
 	cd $(PROJECT_DIR) && $(FOURSTATE_SIM) -nospecify -f $(SCAN_DIR)/files.f --top scan_flush_tb --seed $(SIM_SEED) \
 	    > $(SCAN_DIR)/scan-flush.log 2>&1 || (grep -v '^ *Time:' $(SCAN_DIR)/scan-flush.log | tail -20; exit 1)
-	grep -v '^ *Time:' $(SCAN_DIR)/scan-flush.log | tail -8
+	grep -v '^ *Time:' $(SCAN_DIR)/scan-flush.log | $(if $(SCAN_CHAIN_TABLE),grep '^scan-flush: ',tail -8)
 
-# The same shift with the scan input of one AXI chain flop left open, while the
-# expected lengths come from the intact netlist. It passes only when the bench fails.
+# The same shift with the scan input of one flop left open (by default on the AXI
+# chain), while the expected lengths come from the intact netlist. It passes only when
+# the bench fails on the chain that SCAN_CUT names.
 SCAN_BAD_DIR = $(SCAN_DIR)/bad
 SCAN_CUT ?= 1:100
+SCAN_CUT_CHAIN = $(firstword $(subst :, ,$(SCAN_CUT)))
 scan-flush-bad: equiv-inputs
+	$(MAKE) --no-print-directory scan-flush-netlist-bad
+
+# the same on the netlist that SCAN_NETLIST names, with no step before it
+scan-flush-netlist-bad:
+	$(if $(SCAN_CHAIN_TABLE),test -s $(SCAN_CHAIN_TABLE))
 	mkdir -p $(SCAN_BAD_DIR)
-	cd $(PROJECT_DIR) && $(PYTHON) tests/scan/make_scan_bench.py $(SCAN_NETLIST) --cut $(SCAN_CUT) \
+	cd $(PROJECT_DIR) && $(PYTHON) tests/scan/make_scan_bench.py $(SCAN_NETLIST) --cut $(SCAN_CUT) $(SCAN_TABLE_OPTION) \
 	    --out-netlist $(SCAN_BAD_DIR)/placed_sim.v --out-package $(SCAN_BAD_DIR)/scan_chains_pkg.sv
 	printf '%s\n' $(SCAN_CELL_MODELS) $(SCAN_MODELS) $(SCAN_BAD_DIR)/scan_chains_pkg.sv $(SCAN_BAD_DIR)/placed_sim.v $(SCAN_BENCH) \
 	    > $(SCAN_BAD_DIR)/files.f
 	cd $(PROJECT_DIR) && ! $(FOURSTATE_SIM) -nospecify -f $(SCAN_BAD_DIR)/files.f --top scan_flush_tb --seed $(SIM_SEED) \
 	    > $(SCAN_BAD_DIR)/scan-flush.log 2>&1
-	grep -v '^ *Time:' $(SCAN_BAD_DIR)/scan-flush.log | tail -8
-	grep -q 'scan-flush: chain 1 failed' $(SCAN_BAD_DIR)/scan-flush.log
+	grep -v '^ *Time:' $(SCAN_BAD_DIR)/scan-flush.log | $(if $(SCAN_CHAIN_TABLE),grep 'scan-flush: ',tail -8)
+	grep -q 'scan-flush: chain $(SCAN_CUT_CHAIN) failed' $(SCAN_BAD_DIR)/scan-flush.log
 
 # release 1.1
 # The four-state run and the meeting probe on the patched copies that make eco-source

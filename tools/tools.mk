@@ -36,6 +36,16 @@ HOLD_ECO_SHIFT_MARGIN ?=
 # iteration and went on to 340 (run spare-hold, 7 buffers with the option).
 HOLD_ECO_MISSED_ONLY ?=
 HOLD_ECO_REPAIR_ARGS = $(if $(filter 1,$(HOLD_ECO_MISSED_ONLY)),-hold_missed_only)
+# CTS_HOLD_MISSED_ONLY = 1 has the repair after the clock tree buffer only the ends that
+# miss the hold margin, as HOLD_ECO_MISSED_ONLY does for the hold stage. Empty by default.
+CTS_HOLD_MISSED_ONLY ?=
+CTS_REPAIR_ARGS = $(if $(filter 1,$(CTS_HOLD_MISSED_ONLY)),-hold_missed_only)
+# SCAN_CHAIN_TABLE names the chain table of a build whose core flops stand in chains of
+# regions of their own (flow/scan_boxes.tcl); the pin placement, the stitch and the order
+# step read it. Empty by default: chains 0, 1 and 2 hold the flops of one clock each.
+SCAN_CHAIN_TABLE ?=
+SCAN_CHAIN_FILES = $(if $(SCAN_CHAIN_TABLE),$(SCAN_CHAIN_TABLE) $(PROJECT_DIR)/flow/scan_boxes.tcl \
+    $(PROJECT_DIR)/flow/scan_chains.tcl)
 FLOW_SDC = $(CONSTRAINTS_DIR)/isp_cac_func.sdc
 FLOW_SETTINGS = $(FLOW_WORK)/settings.txt
 BACKEND_SETTINGS_FILE = $(FLOW_WORK)/backend_settings.txt
@@ -52,7 +62,7 @@ LAYOUT_STAMP = $(FLOW_WORK)/layout.stamp
 SYNTH_INPUTS = $(RTL_SOURCES) $(PLL_VIEWS) $(TOOLS_DIR)/synth.tcl $(FLOW_SDC) $(FLOW_SETTINGS)
 LAYOUT_HOOKS = rc floorplan pins scan_swap pll macros bands pdn pdn_keepout scan_stitch place_checks
 LAYOUT_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(PLL_VIEWS) $(PROJECT_DIR)/flow/config.mk \
-    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,$(LAYOUT_HOOKS))
+    $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,$(LAYOUT_HOOKS)) $(SCAN_CHAIN_FILES)
 
 # The settings are written on every call and stamped by content like the files.
 .PHONY: content-check
@@ -60,10 +70,11 @@ content-check:
 	@mkdir -p $(FLOW_WORK)
 	@printf '%s\n' 'CONSTRAINTS_DIR=$(CONSTRAINTS_DIR)' 'SYNTH_LOGIC_VT=$(SYNTH_LOGIC_VT)' \
 	    'LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)' $(if $(HOLD_ECO_SHIFT_MARGIN),'HOLD_ECO_SHIFT_MARGIN=$(HOLD_ECO_SHIFT_MARGIN)') \
-	    > $(FLOW_SETTINGS).new
+	    $(if $(SCAN_CHAIN_TABLE),'SCAN_CHAIN_TABLE=$(SCAN_CHAIN_TABLE)') > $(FLOW_SETTINGS).new
 	@cmp -s $(FLOW_SETTINGS).new $(FLOW_SETTINGS) && rm $(FLOW_SETTINGS).new || mv $(FLOW_SETTINGS).new $(FLOW_SETTINGS)
 	@printf '%s\n' 'BACKEND_SETTINGS=$(BACKEND_SETTINGS)' \
-	    $(if $(HOLD_ECO_MISSED_ONLY),'HOLD_ECO_MISSED_ONLY=$(HOLD_ECO_MISSED_ONLY)') > $(BACKEND_SETTINGS_FILE).new
+	    $(if $(HOLD_ECO_MISSED_ONLY),'HOLD_ECO_MISSED_ONLY=$(HOLD_ECO_MISSED_ONLY)') \
+	    $(if $(CTS_HOLD_MISSED_ONLY),'CTS_HOLD_MISSED_ONLY=$(CTS_HOLD_MISSED_ONLY)') > $(BACKEND_SETTINGS_FILE).new
 	@cmp -s $(BACKEND_SETTINGS_FILE).new $(BACKEND_SETTINGS_FILE) && rm $(BACKEND_SETTINGS_FILE).new \
 	    || mv $(BACKEND_SETTINGS_FILE).new $(BACKEND_SETTINGS_FILE)
 
@@ -92,7 +103,9 @@ synth: $(SYNTH_NETLIST)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
     OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) VIEWS_DIR=$(VIEWS_DIR) \
-    CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS) PRE_CTS_TCL=$(TOOLS_DIR)/pre_cts.tcl LAYOUT_CTS_ARGS="-max_skew 40 -no_inverters" \
+    CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) $(LAYOUT_SETTINGS) $(BACKEND_SETTINGS) \
+    $(if $(SCAN_CHAIN_TABLE),SCAN_CHAIN_TABLE=$(SCAN_CHAIN_TABLE)) $(if $(CTS_REPAIR_ARGS),CTS_REPAIR_ARGS=$(CTS_REPAIR_ARGS)) \
+    PRE_CTS_TCL=$(TOOLS_DIR)/pre_cts.tcl LAYOUT_CTS_ARGS="-max_skew 40 -no_inverters" \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 FLOW_FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.odb.def
 FLOW_PLACED_DEF = $(FLOW_RESULTS)/3_3_place_gp.odb.def
@@ -118,7 +131,8 @@ place: $(FLOW_PLACED_DEF)
 # A change of the placed design or of a back-end hook starts again from the clock tree.
 BACKEND_STAMP = $(FLOW_WORK)/backend.stamp
 BACKEND_INPUTS = $(FLOW_PLACED_DEF) $(FLOW_SETTINGS) $(BACKEND_SETTINGS_FILE) $(PROJECT_DIR)/flow/backend.mk \
-    $(TOOLS_DIR)/pre_cts.tcl $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,spares cts cts_finish scan_order hold_eco slew_swaps final_report)
+    $(TOOLS_DIR)/pre_cts.tcl $(patsubst %,$(PROJECT_DIR)/flow/%.tcl,spares cts cts_finish scan_order hold_eco slew_swaps final_report) \
+    $(SCAN_CHAIN_FILES)
 FLOW_FINAL_DEF = $(FLOW_RESULTS)/6_final.odb.def
 FLOW_FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
@@ -200,6 +214,13 @@ views-only:
 	cp $(VIEWS_DIR)/isp_pll.lef $(VIEWS_DIR)/isp_pll.v $(VIEWS_DIR)/isp_pll_SS.lib $(VIEWS_DIR)/isp_pll_TT.lib \
 	    $(VIEWS_DIR)/isp_pll_FF.lib $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# the scan order step on a copy of a placed database, with ideal clocks, in the flow's
+# environment (SCAN_ORDER_DB and SCAN_ORDER_SDC in; the caller gives WORK_HOME, the layout
+# settings and SCAN_CHAIN_TABLE)
+SCAN_ORDER_COPY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+    OPENROAD_EXE=$(LAYOUT_TOOL) VIEWS_DIR=$(VIEWS_DIR) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_order_copy.tcl \
+    RUN_LOG_NAME_STEM=3_order
 
 # spare groups laid on a copy of a placed database and legalized, for the floorplan
 # check in CI (SPARE_COPY_DB in, SPARE_COPY_DEF out)
