@@ -320,6 +320,12 @@ foreach end [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARG
     dict incr hold_kinds $kind
 }
 puts "hold: before repair, endpoints below $::env(HOLD_SLACK_MARGIN) ps by kind: [join [lmap {kind count} $hold_kinds {format {%s %d} $kind $count}] {, }]"
-repair_timing_helper
+# CTS_REPAIR_ARGS holds options of the repair that the make include gives, such as one
+# that leaves alone the hold ends that already meet the margin.
+if {[info exists ::env(CTS_REPAIR_ARGS)] && $::env(CTS_REPAIR_ARGS) ne ""} {
+    repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
+} else {
+    repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

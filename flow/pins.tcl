@@ -69,6 +69,22 @@ set pll_width [[[$block findInst u_pll] getMaster] getWidth]
 set pll_start [expr {([[$block getCoreArea] xMin] + $pll_width) * $to_um + 6.0 + 4.0}]
 place_row $pll_pins north $pll_start 0.5
 
+# scan chain table
+# SCAN_CHAIN_TABLE names the chain table of a build whose core chains stand in regions
+# of their own (flow/scan_boxes.tcl). Without it the block has chains 0, 1 and 2, whose
+# pins all stand on the south edge.
+global scan_chains
+set scan_chains {}
+if {[info exists ::env(SCAN_CHAIN_TABLE)] && $::env(SCAN_CHAIN_TABLE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] scan_boxes.tcl]
+    set scan_chains [::scan_table_read $::env(SCAN_CHAIN_TABLE)]
+    set south_chains [::scan_chain_indices $scan_chains south]
+} else {
+    set south_chains {0 1 2}
+}
+set south_scan_pins [concat [lmap chain $south_chains {format "scan_in\[%d\]" $chain}] \
+    [lmap chain $south_chains {format "scan_out\[%d\]" $chain}]]
+
 # axi4-lite and scan in the west part of the south edge
 set axil_pins [concat axil_aclk axil_aresetn \
     [bus s_axil_awaddr 8] s_axil_awvalid s_axil_awready \
@@ -76,7 +92,7 @@ set axil_pins [concat axil_aclk axil_aresetn \
     [bus s_axil_bresp 2] s_axil_bvalid s_axil_bready \
     [bus s_axil_araddr 8] s_axil_arvalid s_axil_arready \
     [bus s_axil_rdata 32] [bus s_axil_rresp 2] s_axil_rvalid s_axil_rready \
-    scan_en [bus scan_in 3] [bus scan_out 3]]
+    scan_en $south_scan_pins]
 set axil_start 6.0
 set axil_pitch 0.384
 place_row $axil_pins south $axil_start $axil_pitch
@@ -114,6 +130,80 @@ foreach north $north_pins south $south_pins {
         place_row [list $south] south $position $span_pitch
     }
     set position [expr {$position + $span_pitch}]
+}
+
+# scan pins beside the chain regions
+# Each chain of a region has its two pins on its edge, scan_in below scan_out, as a row
+# of its own centered on the box's middle where that is free, or else at the nearest
+# free place along the edge: 1 um clear of every pin placed before it, and on the west
+# edge below the PLL and its 6 um halo, which hold the top of that edge.
+proc scan_pin_spans {edge} {
+    global die_width
+    set block [ord::get_db_block]
+    set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+    set spans {}
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            if {[$pin getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            set box [$pin getBBox]
+            set x [expr {0.5 * ([$box xMin] + [$box xMax]) * $to_um}]
+            if {($edge eq "west" && $x < 1.0) || ($edge eq "east" && $x > $die_width - 1.0)} {
+                lappend spans [list [expr {[$box yMin] * $to_um}] [expr {[$box yMax] * $to_um}]]
+            }
+        }
+    }
+    return $spans
+}
+
+if {[llength $scan_chains] > 0} {
+    set scan_boxes [::scan_boxes $block $scan_chains $::env(MACRO_FIELD_TOP_ROOM)]
+    set core [$block getCoreArea]
+    set pll_height [expr {[[[$block findInst u_pll] getMaster] getHeight] * $to_um}]
+    set edge_low [expr {[$core yMin] * $to_um + 1.0}]
+    set edge_high(east) [expr {[$core yMax] * $to_um - 1.0}]
+    set edge_high(west) [expr {[$core yMax] * $to_um - $pll_height - 6.0 - 1.0}]
+    set clearance 1.0
+    set row_pitch 0.5
+    foreach chain $scan_chains {
+        set edge [dict get $chain pins]
+        set index [dict get $chain index]
+        if {$edge eq "south"} {
+            continue
+        }
+        lassign [dict get $scan_boxes $index] x0 y0 x1 y1
+        set middle [expr {0.5 * ($y0 + $y1) * $to_um}]
+        set spans [scan_pin_spans $edge]
+        set found ""
+        for {set step 0} {$step < 4000 && $found eq ""} {incr step} {
+            foreach sign {-1 1} {
+                set center [expr {$middle + $sign * $step * $track_pitch}]
+                set low [expr {$center - 0.5 * $row_pitch - $clearance}]
+                set high [expr {$center + 0.5 * $row_pitch + $clearance}]
+                if {$low < $edge_low || $high > $edge_high($edge)} {
+                    continue
+                }
+                set clear 1
+                foreach span $spans {
+                    if {[lindex $span 1] > $low && [lindex $span 0] < $high} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear} {
+                    set found $center
+                    break
+                }
+            }
+        }
+        if {$found eq ""} {
+            utl::error FLW 913 "no room on the $edge edge for the pins of chain $index"
+        }
+        place_row [list "scan_in\[$index\]" "scan_out\[$index\]"] $edge [expr {$found - 0.5 * $row_pitch}] $row_pitch
+        puts [format "pins: chain %d on the %s edge at %.3f um, box from %.3f to %.3f um" $index $edge $found \
+            [expr {$y0 * $to_um}] [expr {$y1 * $to_um}]]
+    }
 }
 
 # every port placed

@@ -1,3 +1,11 @@
+# scan chains of a chain table, stitched among the placed flops (flow/scan_chains.tcl)
+if {[info exists ::env(SCAN_CHAIN_TABLE)] && $::env(SCAN_CHAIN_TABLE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] scan_boxes.tcl]
+    source [file join [file dirname [file normalize [info script]]] scan_chains.tcl]
+    ::scan_stitch_table [ord::get_db_block]
+    estimate_parasitics -placement
+}
+
 # placed timing at the slow corner
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_3_setup_slow.rpt

@@ -75,14 +75,40 @@ proc ::present_order {chain members} {
     return $order
 }
 
-# leaf groups along the snake, each from its latest flop to its earliest
-proc ::clock_order {order} {
+# A chain of a chain table is traced from its scan_in alone: its members are the flops
+# that the trace reaches, never those of a clock, since several chains share the core
+# clock. The trace stops where a QN net reaches no further scan input.
+proc ::traced_order {chain} {
+    set block [ord::get_db_block]
+    set first [::scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet] 0]
+    set order {}
+    set seen [dict create]
+    while {[llength $first] == 1} {
+        set inst [lindex $first 0]
+        if {[dict exists $seen [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+            utl::error FLW 983 "chain $chain: the trace from scan_in reaches [$inst getName] twice or off a scan flop"
+        }
+        dict set seen [$inst getName] 1
+        lappend order $inst
+        set first [::scan_loads [[$inst findITerm QN] getNet] 0]
+    }
+    if {[llength $first] > 1 || [llength $order] == 0} {
+        utl::error FLW 980 "chain $chain: traced [llength $order] flops from scan_in, then [llength $first] scan inputs"
+    }
+    return $order
+}
+
+# leaf groups along the snake, each from its latest flop to its earliest; with a box,
+# along the snake of that box (flow/scan_chains.tcl)
+proc ::clock_order {order {box ""} {edge ""}} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set band [expr {10.0 * $units}]
     set groups [dict create]
     foreach inst $order {
-        set driver [::net_driver [[$inst findITerm CLK] getNet]]
-        dict lappend groups [[$driver getInst] getName] $inst
+        # before the tree a clock port may drive the flops alone
+        set clock_net [[$inst findITerm CLK] getNet]
+        set driver [::net_driver $clock_net]
+        dict lappend groups [expr {$driver eq "" ? [$clock_net getName] : [[$driver getInst] getName]}] $inst
     }
     set keyed {}
     dict for {driver flops} $groups {
@@ -93,9 +119,13 @@ proc ::clock_order {order} {
             set x [expr {$x + double($flop_x) / [llength $flops]}]
             set y [expr {$y + double($flop_y) / [llength $flops]}]
         }
-        set row [expr {int($y / $band)}]
-        if {$row % 2} {
-            set x [expr {-$x}]
+        if {$box ne ""} {
+            lassign [::scan_snake_key $x $y $box $edge] row x
+        } else {
+            set row [expr {int($y / $band)}]
+            if {$row % 2} {
+                set x [expr {-$x}]
+            }
         }
         set sorted [lmap entry [lsort -real -decreasing -index 0 \
             [lmap inst $flops {list [::early_arrival $inst] $inst}]] {lindex $entry 1}]
@@ -109,23 +139,53 @@ proc ::clock_order {order} {
 }
 
 estimate_parasitics -placement
-set members [dict create 0 {} 1 {} 2 {}]
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
-        continue
+# With SCAN_CHAIN_TABLE the chains are those of the table, each traced from its scan_in;
+# without it, chains 0, 1 and 2 hold the flops of clk_core, clk_axil and clk_fabric.
+set table_order [expr {[info exists ::env(SCAN_CHAIN_TABLE)] && $::env(SCAN_CHAIN_TABLE) ne ""}]
+if {$table_order} {
+    source [file join [file dirname [file normalize [info script]]] scan_boxes.tcl]
+    source [file join [file dirname [file normalize [info script]]] scan_chains.tcl]
+    lassign [::scan_table_setup $block] table_chains table_boxes
+    set chain_list [lmap entry $table_chains {dict get $entry index}]
+    set traced [dict create]
+} else {
+    set chain_list {0 1 2}
+    set members [dict create 0 {} 1 {} 2 {}]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_g* [$inst getName]]} {
+            continue
+        }
+        set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+        set chain [lsearch -exact $chain_clocks [lindex $clocks 0]]
+        if {[llength $clocks] != 1 || $chain < 0} {
+            utl::error FLW 981 "[$inst getName] is clocked by '$clocks'"
+        }
+        dict set members $chain [$inst getName] 1
     }
-    set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
-    set chain [lsearch -exact $chain_clocks [lindex $clocks 0]]
-    if {[llength $clocks] != 1 || $chain < 0} {
-        utl::error FLW 981 "[$inst getName] is clocked by '$clocks'"
-    }
-    dict set members $chain [$inst getName] 1
 }
 
-foreach chain {0 1 2} {
-    set order [::present_order $chain [dict get $members $chain]]
-    set before [::later_hops $order 15]
-    lassign [::clock_order $order] group_count new_order
+foreach chain $chain_list {
+    if {$table_order} {
+        set order [::traced_order $chain]
+        foreach inst $order {
+            if {[dict exists $traced [$inst getName]]} {
+                utl::error FLW 984 "[$inst getName] is on chains [dict get $traced [$inst getName]] and $chain"
+            }
+            dict set traced [$inst getName] $chain
+        }
+        set before [::later_hops $order 15]
+        if {[dict exists $table_boxes $chain]} {
+            set entry [lindex $table_chains $chain]
+            set extent [::scan_extent $order [dict get $table_boxes $chain]]
+            lassign [::clock_order $order $extent [dict get $entry pins]] group_count new_order
+        } else {
+            lassign [::clock_order $order] group_count new_order
+        }
+    } else {
+        set order [::present_order $chain [dict get $members $chain]]
+        set before [::later_hops $order 15]
+        lassign [::clock_order $order] group_count new_order
+    }
 
     # A chain must not end on the first stage of a synchronizer, whose output may be
     # metastable at the scan output.
@@ -222,4 +282,19 @@ foreach chain {0 1 2} {
     set after [::later_hops $new_order 15]
     puts [format "scan: chain %d, %d flops in %d leaf groups, hops clocked more than 15 ps later %d before, %d after, %d repeaters removed" \
         $chain [llength $new_order] $group_count $before $after $removed]
+}
+
+# every scan flop on one chain of the table
+if {$table_order} {
+    set off {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]
+                && ![dict exists $traced [$inst getName]]} {
+            lappend off [$inst getName]
+        }
+    }
+    if {[llength $off] > 0} {
+        utl::error FLW 985 "[llength $off] scan flops on no chain, such as [lindex $off 0]"
+    }
+    puts "scan: [dict size $traced] flops on [llength $chain_list] chains, every scan flop on one"
 }

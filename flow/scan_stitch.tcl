@@ -1,3 +1,14 @@
+# chains of a chain table
+# With SCAN_CHAIN_TABLE the core flops join chains by the region they stand in, so they
+# are stitched once global placement has placed them among the pins (flow/scan_chains.tcl,
+# from the placement checks). The quick placement below, without pins and timing, put
+# some flops up to 200 um from where the final placement puts them, so regions taken
+# from it held flops from all over the die.
+if {[info exists ::env(SCAN_CHAIN_TABLE)] && $::env(SCAN_CHAIN_TABLE) ne ""} {
+    puts "scan: chains of $::env(SCAN_CHAIN_TABLE) are stitched after global placement"
+    return
+}
+
 # first placement
 # The pins are placed by the floorplan, so the flow skips its own placement here. The
 # chains need places, so one quick placement without timing is made first.

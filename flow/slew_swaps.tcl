@@ -3,7 +3,7 @@
 # The layout tool's timer reads some long scan enable nets at half the slew that
 # OpenROAD and sign-off read on the same parasitics, so its repair leaves them over the
 # limit. This session extracts the routed DEF at SS as sign-off does, and for each net
-# with a pin over its slew limit steps its buffer driver up through the sizes of its
+# with a pin over its slew limit steps its buffer or inverter driver up through the sizes of its
 # flavor until every pin of the net is under it, and then one size more for margin. It
 # writes the instance and master of each swap, for the hold stage to apply.
 set project [file dirname [file dirname [file normalize [info script]]]]
@@ -89,20 +89,25 @@ foreach line [split $report "\n"] {
 puts "swaps: [sta::max_slew_violation_count] pins over their slew limit, [dict size $drivers] drivers"
 
 set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 set out [open $::env(SWAPS_OUT) w]
 set unfixed 0
 dict for {name net} $drivers {
     set inst [get_cells $name]
     set master [get_property $inst ref_name]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.*)$} $master -> size flavor]} {
-        puts "swaps: $name is a $master, not a buffer, and stays"
+    if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.*)$} $master -> size flavor]} {
+        set steps $sizes
+    } elseif {[regexp {^(INVx[0-9]+)_ASAP7_75t_(.*)$} $master -> size flavor]} {
+        set steps $inverter_sizes
+    } else {
+        puts "swaps: $name is a $master, neither a buffer nor an inverter, and stays"
         incr unfixed
         continue
     }
-    set start [lsearch -exact $sizes $size]
+    set start [lsearch -exact $steps $size]
     set chosen ""
     set cleared 0
-    foreach next [lrange $sizes [expr {$start + 1}] end] {
+    foreach next [lrange $steps [expr {$start + 1}] end] {
         set cell [get_lib_cells -quiet */${next}_ASAP7_75t_$flavor]
         if {$cell eq ""} {
             continue

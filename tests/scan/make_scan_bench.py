@@ -10,7 +10,10 @@ import re
 import sys
 from collections import defaultdict
 
-CHAINS = 3
+RELEASED_CHAINS = 3
+TABLE_LINES = ("core_bottom", "core_top", "field_bottom", "field_top", "row1_middle", "gap1_middle",
+               "gap2_middle", "top_third", "top_two_thirds")
+SHIFT_PERIOD_NS = 10
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
 PHYSICAL = re.compile(r"^[ \t]*(?:TAPCELL|FILLER|DECAP)\w*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\);[ \t]*\n", re.M)
@@ -42,7 +45,7 @@ def next_stop(net, cells, sinks, inversions=0, depth=0):
     # Follow buffers and inverters from a net to the one scan input or scan output
     # that it reaches. Other loads are functional logic.
     found = []
-    if re.fullmatch(r"scan_out\[\d\]", net):
+    if re.fullmatch(r"scan_out\[\d+\]", net):
         found.append(("port", net, inversions))
     for name, pin in sinks.get(net, []):
         cell, pins = cells[name]
@@ -76,6 +79,41 @@ def trace(chain, cells, sinks):
             sys.exit(f"chain {chain} loops")
 
 
+def read_chain_table(path):
+    # index clock half bottom top pins, one line a chain in index order
+    chains = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != 6 or not words[0].isdigit():
+            sys.exit(f"{path}: line {number} unparsed: {line}")
+        index, clock, half, bottom, top, pins = words
+        if int(index) != len(chains):
+            sys.exit(f"{path}: line {number}: chain {index} out of order, expected chain {len(chains)}")
+        if not re.fullmatch(r"clk_\w+", clock):
+            sys.exit(f"{path}: line {number}: clock {clock}")
+        if half not in ("west", "east", "-"):
+            sys.exit(f"{path}: line {number}: half {half}")
+        lines = TABLE_LINES if half != "-" else ("-",)
+        if bottom not in lines or top not in lines:
+            sys.exit(f"{path}: line {number}: region {bottom} to {top} in half {half}")
+        if pins not in ("south", "west", "east"):
+            sys.exit(f"{path}: line {number}: pin edge {pins}")
+        chains.append({"index": int(index), "clock": clock, "half": half, "pins": pins})
+    if not chains:
+        sys.exit(f"{path}: no chain")
+    return chains
+
+
+def port_width(text, port):
+    match = re.search(r"^\s*input\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*" + port + r"\s*;", text, re.M)
+    if not match:
+        sys.exit(f"no input bus {port} in the netlist")
+    return abs(int(match.group(1)) - int(match.group(2))) + 1
+
+
 def read_spares_used(path, cells):
     # one cell a line, its instance name and then its role, with comment lines
     used = set()
@@ -103,17 +141,32 @@ def main():
     parser.add_argument("--cell-suffix", default="_R", help="threshold suffix of the cell models")
     parser.add_argument("--spares-used", metavar="FILE",
                         help="list of spare cells that a metal-only change uses; their flops count as scan flops")
+    parser.add_argument("--chain-table", metavar="FILE",
+                        help="chain table of a build with more than the released three chains")
     parser.add_argument("--cut", metavar="CHAIN:INDEX",
                         help="leave the scan input of one flop open in the netlist copy, for a run that must fail")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
+    table = read_chain_table(arguments.chain_table) if arguments.chain_table else None
+    chains = len(table) if table else RELEASED_CHAINS
+    if table:
+        width = port_width(text, "scan_in")
+        if width != chains:
+            sys.exit(f"scan_in has {width} bits, the chain table {arguments.chain_table} {chains} chains")
+    cut = None
+    if arguments.cut:
+        match = re.fullmatch(r"(\d+):(\d+)", arguments.cut)
+        if not match or int(match.group(1)) >= chains:
+            sys.exit(f"--cut {arguments.cut}: expected CHAIN:INDEX with a chain below {chains}")
+        cut = tuple(map(int, match.groups()))
+
     cells, sinks = read_netlist(text)
     used = read_spares_used(arguments.spares_used, cells) if arguments.spares_used else set()
     lengths = []
     inverts = []
     orders = []
-    for chain in range(CHAINS):
+    for chain in range(chains):
         order, inversions = trace(chain, cells, sinks)
         orders.append(order)
         lengths.append(len(order))
@@ -139,8 +192,19 @@ def main():
             detail += f", {len(extra)} on a chain but no scan flop (such as {min(extra)})"
         sys.exit(f"the chains hold {sum(lengths)} of {len(scan_flops)} scan flops{detail}")
 
-    if arguments.cut:
-        chain, index = map(int, arguments.cut.split(":"))
+    if table:
+        longest = max(lengths)
+        regional = [length for length, row in zip(lengths, table) if row["half"] != "-"]
+        print(f"chains: {chains}, longest {longest} flops (chain {lengths.index(longest)}), "
+              f"shift of one pattern {longest * SHIFT_PERIOD_NS / 1000:.2f} us at {SHIFT_PERIOD_NS} ns")
+        if regional:
+            print(f"core region chains: {len(regional)}, {min(regional)} to {max(regional)} flops, "
+                  f"spread {max(regional) - min(regional)}")
+
+    if cut:
+        chain, index = cut
+        if index >= lengths[chain]:
+            sys.exit(f"--cut {arguments.cut}: chain {chain} has {lengths[chain]} flops")
         victim = orders[chain][index]
         place = text.find(f" {victim} ")
         pin = text.find(".SI(", place)
@@ -160,8 +224,9 @@ def main():
     with open(arguments.out_package, "w") as out:
         out.write(f"// generated by tests/scan/make_scan_bench.py from {arguments.netlist}\n")
         out.write("package scan_chains_pkg;\n")
-        out.write("  localparam int CHAIN_LENGTH [3] = '{" + ", ".join(map(str, lengths)) + "};\n")
-        out.write("  localparam bit CHAIN_INVERTS [3] = '{" + ", ".join(map(str, inverts)) + "};\n")
+        out.write(f"  localparam int CHAINS = {chains};\n")
+        out.write("  localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
+        out.write("  localparam bit CHAIN_INVERTS [CHAINS] = '{" + ", ".join(map(str, inverts)) + "};\n")
         out.write("endpackage\n")
 
 

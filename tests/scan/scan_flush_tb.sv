@@ -7,14 +7,22 @@ module scan_flush_tb;
   localparam realtime SHIFT_HALF = 5.0;
   localparam realtime REFERENCE_HALF = 5.0;
   localparam int CHECKED_BITS = 64;
-  localparam int LONGEST = CHAIN_LENGTH[0] > CHAIN_LENGTH[1] ? (CHAIN_LENGTH[0] > CHAIN_LENGTH[2] ? CHAIN_LENGTH[0] : CHAIN_LENGTH[2])
-                                                               : (CHAIN_LENGTH[1] > CHAIN_LENGTH[2] ? CHAIN_LENGTH[1] : CHAIN_LENGTH[2]);
+
+  function automatic int longest_chain();
+    int longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (CHAIN_LENGTH[chain] > longest) longest = CHAIN_LENGTH[chain];
+    end
+    return longest;
+  endfunction
+
+  localparam int LONGEST = longest_chain();
   localparam int CYCLES = LONGEST + CHECKED_BITS;
 
   logic         pll_ref_clk = 1'b0;
   logic         scan_clk = 1'b0;
-  logic [2:0]   scan_in = '0;
-  wire  [2:0]   scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
 
   wire          s_axis_tready;
   wire  [31:0]  m_axis_tdata;
@@ -61,12 +69,12 @@ module scan_flush_tb;
   // pattern
   // Bit t enters at rising edge t and must leave the chain of length L before rising
   // edge t + L, inverted when the chain has an odd number of inversions.
-  bit pattern [3][CYCLES];
-  int mismatches [3] = '{0, 0, 0};
-  int compared [3] = '{0, 0, 0};
+  bit pattern [CHAINS][CYCLES];
+  int mismatches [CHAINS] = '{default: 0};
+  int compared [CHAINS] = '{default: 0};
 
   initial begin
-    for (int chain = 0; chain < 3; chain++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: %0d flops, inverts %0d", chain, CHAIN_LENGTH[chain], CHAIN_INVERTS[chain]);
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         pattern[chain][cycle] = $urandom_range(1, 0);
@@ -74,7 +82,7 @@ module scan_flush_tb;
     end
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      for (int chain = 0; chain < 3; chain++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= CHAIN_LENGTH[chain] && cycle < CHAIN_LENGTH[chain] + CHECKED_BITS) begin
           compared[chain]++;
           if (scan_out[chain] !== (pattern[chain][cycle - CHAIN_LENGTH[chain]] ^ CHAIN_INVERTS[chain])) begin
@@ -91,7 +99,7 @@ module scan_flush_tb;
       #(SHIFT_HALF) scan_clk = 1'b0;
     end
 
-    for (int chain = 0; chain < 3; chain++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan-flush: chain %0d compared %0d bits, %0d mismatches", chain, compared[chain], mismatches[chain]);
       if (compared[chain] != CHECKED_BITS || mismatches[chain] != 0) begin
         $error("scan-flush: chain %0d failed", chain);
