@@ -108,13 +108,15 @@ equiv-synth: equiv-inputs
 	    echo "equiv: synthesized netlist against RTL, exit $$status"; test $$status -eq 0
 
 # The output buffer of s_axil_bvalid turned into an inverter. This passes only when
-# the checker finds the difference (exit 1). A first AND2 turned into an OR2 ended
-# in exit 2 after the whole budget, which fails equiv as well but shows no trace.
+# the checker finds the difference (exit 1) at s_axil_bvalid. A first AND2 turned into
+# an OR2 ended in exit 2 after the whole budget, which fails equiv as well but shows no
+# trace. The checker's exit is caught, because the shell's -e would stop the recipe there.
 equiv-bad: equiv-inputs
 	perl -0pe 's/BUF\w+_ASAP7_75t_L(\s+\S+\s+\(\.A\([^)]*\),\s*\.Y\(s_axil_bvalid\)\))/INVx2_ASAP7_75t_L$$1/' \
 	    $(EQUIV_INPUTS)/placed_noscan.v > $(EQUIV_INPUTS)/placed_bad.v
 	! cmp -s $(EQUIV_INPUTS)/placed_noscan.v $(EQUIV_INPUTS)/placed_bad.v
 	printf '%s\n' "$$EQUIV_BAD_JOB" > $(EQUIV_DIR)/bad.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_CHECK) --config bad.yaml > bad.out 2>&1; status=$$?; \
+	cd $(EQUIV_DIR) && { $(EQUIV_CHECK) --config bad.yaml > bad.out 2>&1 && status=0 || status=$$?; }; \
 	    grep -v 'search is at work' bad.out | tail -8; \
-	    echo "equiv-bad: altered placed netlist against RTL, exit $$status"; test $$status -eq 1
+	    echo "equiv-bad: altered placed netlist against RTL, exit $$status"; test $$status -eq 1 \
+	    && grep -F "Verdict: NOT-EQUIVALENT (exit 1)" bad.out && grep -F "Found difference for PO: s_axil_bvalid" bad.out

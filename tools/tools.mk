@@ -182,7 +182,8 @@ VIEWS_RESULTS ?= $(FLOW_RESULTS)
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_RUN = VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_RESULTS)/6_final.spef VIEWS_OUT=$(HANDOFF_DIR) \
-    VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/flow/views.tcl
+    VIEWS_DIR=$(VIEWS_DIR) $(if $(SCAN_CHAIN_TABLE),SCAN_CHAIN_TABLE=$(SCAN_CHAIN_TABLE)) \
+    $(LAYOUT_TOOL) -exit -no_init -threads 4 $(PROJECT_DIR)/flow/views.tcl
 
 .PHONY: views views-only
 views: $(FLOW_FINAL_DEF)
@@ -265,7 +266,8 @@ hold-correlation:
 ABSTRACT_DIR ?= $(PROJECT_DIR)/build/abstract
 ABSTRACT_CORNERS = SS FF
 ABSTRACT_CORE_PERIOD ?= 1000
-ABSTRACT_RUN = ABSTRACT_HANDOFF=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) ABSTRACT_CORE_PERIOD=$(ABSTRACT_CORE_PERIOD) $(LAYOUT_TOOL) -exit -no_init -threads 4 \
+ABSTRACT_RUN = ABSTRACT_HANDOFF=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) ABSTRACT_CORE_PERIOD=$(ABSTRACT_CORE_PERIOD) \
+    $(if $(SCAN_CHAIN_TABLE),SCAN_CHAIN_TABLE=$(SCAN_CHAIN_TABLE)) $(LAYOUT_TOOL) -exit -no_init -threads 4 \
     $(PROJECT_DIR)/scripts/check_abstract.tcl
 ABSTRACT_LINES = "^(abstract: (SS|TT|FF)|group |pixel |axi |pass |scan |strap |not compared|FAIL |Error)"
 ABSTRACT_BAD_PIN = s_axis_tdata[3]
@@ -356,7 +358,7 @@ $(ECO_EDIT_STAMP): $(ECO_BASE) $(ECO_CELLS) content-check
 
 $(ECO_EDIT_DB): $(ECO_EDIT_STAMP)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/reports/asap7/isp_cac/$(ECO_VARIANT) \
-	    $(ECO_WORK)/objects/asap7/isp_cac/$(ECO_VARIANT)
+	    $(ECO_WORK)/objects/asap7/isp_cac/$(ECO_VARIANT) $(ECO_CLOSE_STAMP)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
