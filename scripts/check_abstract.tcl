@@ -89,10 +89,39 @@ if {[llength $ports] < 100} {
 
 # port groups and the clock of each group's register
 # Each scan chain's ports go with the tree that clocks the chain, and "-" gets no register.
-set port_groups {
+set scan_groups {
     {scan_in[0] scan_out[0]}                 scan    isp
     {scan_in[1] scan_out[1]}                 scan    axil
     {scan_in[2] scan_out[2]}                 scan    fabric
+}
+
+# chains of the chain table
+if {[info exists ::env(SCAN_CHAIN_TABLE)] && $::env(SCAN_CHAIN_TABLE) ne ""} {
+    source $project/flow/scan_boxes.tcl
+    if {[catch {::scan_table_read $::env(SCAN_CHAIN_TABLE)} chains]} {
+        puts "Error: $chains"
+        exit 1
+    }
+    set scan_trees {clk_core isp clk_axil axil clk_fabric fabric}
+    set scan_groups {}
+    foreach chain $chains {
+        set index [dict get $chain index]
+        set clock [dict get $chain clock]
+        if {![dict exists $scan_trees $clock]} {
+            puts "Error: $::env(SCAN_CHAIN_TABLE): chain $index has clock $clock, which clocks no tree of the top"
+            exit 1
+        }
+        foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+            if {[lsearch -exact -index 0 $ports $name] < 0} {
+                puts "Error: chain $index of $::env(SCAN_CHAIN_TABLE) has no port $name in $handoff/isp_cac.v"
+                exit 1
+            }
+        }
+        lappend scan_groups [list "scan_in\[$index\]" "scan_out\[$index\]"] scan [dict get $scan_trees $clock]
+    }
+}
+
+set port_groups [concat $scan_groups {
     {s_axis_* m_axis_*}                      pixel   isp
     {s_axil_*}                               axi     axil
     {ptn_* pts_*}                            pass    fabric
@@ -100,7 +129,7 @@ set port_groups {
     {core_rst_n axil_aresetn}                reset   -
     {test_mode scan_en}                      static  -
     {fabric_clk pll_ref_clk scan_clk isp_clk axil_aclk} clock -
-}
+}]
 # Ports that are timed in neither view, with the reason.
 set untimed_reasons {
     {pll_refdiv* pll_fbdiv* pll_postdiv*} "the straps reach only the PLL, whose view has no check on them"

@@ -7,6 +7,12 @@
 # spare groups the placed design must hold; without it no spare cell may be present.
 # SPARE_USED is the list of spare cells that a metal-only change has put to use; without
 # it, or when empty, every spare cell must be unused.
+# SCAN_CHAIN_TABLE names a chain table (flow/scan_boxes.tcl, which needs
+# MACRO_FIELD_TOP_ROOM), whose chains then replace chains 0, 1 and 2. With it,
+# PIN_REFERENCE_DEF is a DEF of an earlier release whose pins the placed design must keep
+# unchanged, but for the new pins of the chains on the west and east edges.
+# SCAN_LONGEST_MAX (600 flops) and SCAN_PIN_DISTANCE_MAX (30 um, from a pin to its
+# chain's box along the edge) are the limits of the table's chains.
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$project/views"}]
@@ -39,6 +45,24 @@ foreach name {FLOORPLAN_DEF PLACED_DEF} {
         puts "MISS  $name is not given or does not exist"
         exit 1
     }
+}
+
+# chain table
+set scan_table {}
+set new_scan_pins [dict create]
+if {[info exists ::env(SCAN_CHAIN_TABLE)] && $::env(SCAN_CHAIN_TABLE) ne ""} {
+    source [file join $project flow scan_boxes.tcl]
+    if {[catch {::scan_table_read $::env(SCAN_CHAIN_TABLE)} scan_table]} {
+        puts "MISS  chain table not read: $scan_table"
+        exit 1
+    }
+    foreach chain $scan_table {
+        if {[dict get $chain pins] ne "south"} {
+            dict set new_scan_pins "scan_in\[[dict get $chain index]\]" [dict get $chain index]
+            dict set new_scan_pins "scan_out\[[dict get $chain index]\]" [dict get $chain index]
+        }
+    }
+    puts "read  $::env(SCAN_CHAIN_TABLE): [llength $scan_table] chains, [dict size $new_scan_pins] pins on the west and east edges"
 }
 
 # pin order along each edge
@@ -74,6 +98,28 @@ if {[info exists ::env(PIN_ORDER_DEF)] && $::env(PIN_ORDER_DEF) ne ""} {
     read_def $::env(PIN_ORDER_DEF)
     puts "read  $::env(PIN_ORDER_DEF) for the pin order"
     set reference_order [edge_order [ord::get_db_block]]
+    odb::dbChip_destroy [[ord::get_db] getChip]
+}
+
+# reference pin shapes
+# Each pin is kept as its sorted list of layer and box, in database units.
+proc pin_shapes {bterm} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            lappend shapes [list [[$pin_box getTechLayer] getName] [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+set reference_pins ""
+if {[llength $scan_table] && [info exists ::env(PIN_REFERENCE_DEF)] && [file exists $::env(PIN_REFERENCE_DEF)]} {
+    read_def $::env(PIN_REFERENCE_DEF)
+    puts "read  $::env(PIN_REFERENCE_DEF) for the pin shapes"
+    set reference_pins [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        dict set reference_pins [$bterm getName] [pin_shapes $bterm]
+    }
     odb::dbChip_destroy [[ord::get_db] getChip]
 }
 
@@ -243,6 +289,7 @@ set expected {
     north {^(ptn_.*|fabric_clk|pll_ref_clk|pll_refdiv.*|pll_fbdiv.*|pll_postdiv.*|scan_clk|test_mode)$}
     south {^(pts_.*|s_axil_.*|axil_aclk|axil_aresetn|scan_en|scan_in.*|scan_out.*)$}
 }
+# The pins of the chains on the west and east edges go to the scan items.
 set wrong {}
 set ports 0
 foreach bterm [$block getBTerms] {
@@ -251,6 +298,9 @@ foreach bterm [$block getBTerms] {
         continue
     }
     incr ports
+    if {[dict exists $new_scan_pins $name]} {
+        continue
+    }
     set want ""
     dict for {edge pattern} $expected {
         if {[regexp $pattern $name]} {
@@ -262,7 +312,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "read  $ports signal ports"
-check [expr {[llength $wrong] == 0}] "every port on its edge ([llength $wrong] wrong[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}])"
+set table_note [expr {[dict size $new_scan_pins] ? ", [dict size $new_scan_pins] scan pins of the table left to the scan items" : ""}]
+check [expr {[llength $wrong] == 0}] "every port on its edge ([llength $wrong] wrong[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}]$table_note)"
 
 set first_pass [$die xMax]
 foreach bterm [$block getBTerms] {
@@ -273,11 +324,11 @@ foreach bterm [$block getBTerms] {
 set late {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^(pll_ref_clk|pll_refdiv.*|pll_fbdiv.*|pll_postdiv.*|scan_clk|test_mode|s_axil_.*|axil_a.*|scan_en|scan_in.*|scan_out.*)$} [$bterm getName]] &&
-            [[pin_x $bterm] xMax] >= $first_pass} {
+            [[pin_x $bterm] xMax] >= $first_pass && ![dict exists $new_scan_pins [$bterm getName]]} {
         lappend late [$bterm getName]
     }
 }
-check [expr {[llength $late] == 0}] "reference, straps, test, AXI4-Lite and scan pins west of the pass-through ([llength $late] not)"
+check [expr {[llength $late] == 0}] "reference, straps, test, AXI4-Lite and scan pins west of the pass-through ([llength $late] not$table_note)"
 set unaligned {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^ptn_(data|strb|valid)(.*)$} [$bterm getName] -> field bit]} {
@@ -306,7 +357,15 @@ check [expr {$disorder == 0}] "ptn_data in bit order from west to east"
 set placed_order [edge_order $block]
 if {$reference_order ne ""} {
     foreach edge {north south west east} {
-        set have [dict get $placed_order $edge]
+        set have {}
+        set left_out 0
+        foreach name [dict get $placed_order $edge] {
+            if {[dict exists $new_scan_pins $name]} {
+                incr left_out
+            } else {
+                lappend have $name
+            }
+        }
         set want [dict get $reference_order $edge]
         set first ""
         for {set index 0} {$index < max([llength $have], [llength $want])} {incr index} {
@@ -315,7 +374,8 @@ if {$reference_order ne ""} {
                 break
             }
         }
-        check [expr {$have eq $want}] "$edge pins in the reference order ([llength $have] pins$first)"
+        set note [expr {$left_out ? ", $left_out scan pins of the table left out" : ""}]
+        check [expr {$have eq $want}] "$edge pins in the reference order ([llength $have] pins$first$note)"
     }
 } else {
     puts "MISS  pin order not compared: PIN_ORDER_DEF is not given"
@@ -457,11 +517,22 @@ proc source_of_net_walk {net} {
     return ""
 }
 set domains {0 clk_core 1 clk_axil 2 fabric_clk}
+# The trace names the fabric clock by its port, so the table's clock names are mapped.
+if {[llength $scan_table]} {
+    set clock_ports {clk_core clk_core clk_axil clk_axil clk_fabric fabric_clk}
+    set domains {}
+    foreach chain $scan_table {
+        set clock [dict get $chain clock]
+        dict set domains [dict get $chain index] [expr {[dict exists $clock_ports $clock] ? [dict get $clock_ports $clock] : $clock}]
+    }
+}
 set scan_en [$block findBTerm scan_en]
 set on_chain {}
+set chain_flops {}
 set inst_count [llength [$block getInsts]]
-foreach chain {0 1 2} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+foreach chain [dict keys $domains] {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
     set foreign 0
     set last ""
@@ -481,6 +552,7 @@ foreach chain {0 1 2} {
         }
         incr length
         dict set on_chain [$next getName] $chain
+        dict lappend chain_flops $chain $next
         if {[clock_domain $next] ne [dict get $domains $chain]} {
             incr foreign
         }
@@ -491,6 +563,230 @@ foreach chain {0 1 2} {
     check [expr {$ended && $length > 0}] "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\]"
     check [expr {$foreign == 0}] "chain $chain holds only flops of [dict get $domains $chain] ($foreign others)"
     check [expr {$last ne "" && ![string match *first_stage* [$last getName]]}] "chain $chain does not end on a synchronizer's first stage"
+}
+
+# chains of the table
+if {[llength $scan_table]} {
+    if {[catch {::scan_boxes $block $scan_table $::env(MACRO_FIELD_TOP_ROOM)} scan_boxes]} {
+        puts "MISS  chain regions not drawn: $scan_boxes"
+        exit 1
+    }
+    set in_ports 0
+    set out_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^scan_in(\[[0-9]+\])?$} [$bterm getName]]} {
+            incr in_ports
+        }
+        if {[regexp {^scan_out(\[[0-9]+\])?$} [$bterm getName]]} {
+            incr out_ports
+        }
+    }
+    set chain_count [llength $scan_table]
+    check [expr {$in_ports == $chain_count && $out_ports == $chain_count}] \
+        "$chain_count chains in the table, as many as scan_in ($in_ports) and scan_out ($out_ports) ports"
+
+    # lengths and balance
+    set lengths {}
+    set region_lengths {}
+    foreach chain $scan_table {
+        set index [dict get $chain index]
+        set length [expr {[dict exists $chain_flops $index] ? [llength [dict get $chain_flops $index]] : 0}]
+        dict set lengths $index $length
+        if {[dict get $chain half] ne "-"} {
+            dict set region_lengths $index $length
+        }
+    }
+    puts "read  chain lengths [join [lmap {index length} $lengths {format %d:%d $index $length}] { }]"
+    set shortest ""
+    set longest ""
+    set region_total 0
+    dict for {index length} $region_lengths {
+        incr region_total $length
+        if {$shortest eq "" || $length < [dict get $region_lengths $shortest]} {
+            set shortest $index
+        }
+        if {$longest eq "" || $length > [dict get $region_lengths $longest]} {
+            set longest $index
+        }
+    }
+    if {$shortest eq ""} {
+        check 0 "region chains balanced within one flop (no region chain in the table)"
+    } else {
+        set low [dict get $region_lengths $shortest]
+        set high [dict get $region_lengths $longest]
+        check [expr {$high - $low <= 1}] "region chains balanced within one flop ([dict size $region_lengths] chains of $region_total flops, spread [expr {$high - $low}], shortest chain $shortest with $low, longest chain $longest with $high)"
+    }
+    set longest_max [expr {[info exists ::env(SCAN_LONGEST_MAX)] && $::env(SCAN_LONGEST_MAX) ne "" ? $::env(SCAN_LONGEST_MAX) : 600}]
+    set longest ""
+    dict for {index length} $lengths {
+        if {$longest eq "" || $length > [dict get $lengths $longest]} {
+            set longest $index
+        }
+    }
+    set high [dict get $lengths $longest]
+    check [expr {$high <= $longest_max}] "longest chain at most $longest_max flops (chain $longest with $high)"
+    # Shift runs at the 100 MHz scan clock, 10 ns a flop.
+    puts [format "read  pattern time %.2f us, %d shifts of 10 ns" [expr {$high * 0.01}] $high]
+
+    # pin edges
+    set off_edge {}
+    set scan_pin_count 0
+    foreach chain $scan_table {
+        foreach kind {scan_in scan_out} {
+            set name "$kind\[[dict get $chain index]\]"
+            set bterm [$block findBTerm $name]
+            incr scan_pin_count
+            if {$bterm eq "NULL"} {
+                lappend off_edge "$name missing"
+            } elseif {[side $bterm] ne [dict get $chain pins]} {
+                lappend off_edge "$name on '[side $bterm]', not '[dict get $chain pins]'"
+            }
+        }
+    }
+    check [expr {[llength $off_edge] == 0}] "scan pins on the edges of the table ($scan_pin_count pins, [llength $off_edge] not[expr {[llength $off_edge] ? ", such as [lindex $off_edge 0]" : ""}])"
+
+    # pins beside their boxes
+    # The distance runs along the edge, from the pin's middle to the box's y-range.
+    set distance_max [expr {[info exists ::env(SCAN_PIN_DISTANCE_MAX)] && $::env(SCAN_PIN_DISTANCE_MAX) ne "" ? $::env(SCAN_PIN_DISTANCE_MAX) : 30}]
+    set measured 0
+    set beyond 0
+    set worst 0
+    set worst_pin ""
+    foreach chain $scan_table {
+        set index [dict get $chain index]
+        if {[dict get $chain pins] eq "south"} {
+            continue
+        }
+        if {![dict exists $scan_boxes $index]} {
+            puts "read  chain $index has pins on the [dict get $chain pins] edge and no box"
+            incr beyond 2
+            continue
+        }
+        lassign [dict get $scan_boxes $index] x0 y0 x1 y1
+        set parts {}
+        foreach kind {scan_in scan_out} {
+            set name "$kind\[$index\]"
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+                lappend parts "$name missing"
+                incr beyond
+                continue
+            }
+            set y [[pin_x $bterm] yCenter]
+            set distance [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+            incr measured
+            if {$distance > round($distance_max * $units)} {
+                incr beyond
+            }
+            if {$worst_pin eq "" || $distance > $worst} {
+                set worst $distance
+                set worst_pin $name
+            }
+            lappend parts [format "%s at %.3f um, %.3f um off" $name [um $y] [um $distance]]
+        }
+        puts [format "read  chain %d pins on the %s edge beside its box from %.3f to %.3f um: %s" $index \
+            [dict get $chain pins] [um $y0] [um $y1] [join $parts {, }]]
+    }
+    check [expr {$measured == [dict size $new_scan_pins] && $beyond == 0}] [format \
+        "scan pins of the west and east chains within %s um of their boxes along the edge (%d pins, worst %.3f um at %s, %d beyond)" \
+        $distance_max $measured [um $worst] $worst_pin $beyond]
+
+    # pins of the reference
+    if {$reference_pins eq ""} {
+        puts "MISS  pins not compared: PIN_REFERENCE_DEF is not given or does not exist"
+        incr misses
+    } else {
+        set compared 0
+        set changed {}
+        set present {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[dict exists $new_scan_pins $name]} {
+                if {[dict exists $reference_pins $name]} {
+                    lappend present $name
+                }
+                continue
+            }
+            incr compared
+            if {![dict exists $reference_pins $name]} {
+                lappend changed "$name not in the reference"
+            } elseif {[pin_shapes $bterm] ne [dict get $reference_pins $name]} {
+                lappend changed "$name on [pin_shapes $bterm], not [dict get $reference_pins $name]"
+            }
+        }
+        dict for {name shapes} $reference_pins {
+            if {[$block findBTerm $name] eq "NULL"} {
+                lappend changed "$name missing"
+            }
+        }
+        check [expr {[llength $changed] == 0}] "pins at the place, layer and size of the reference, but for the [dict size $new_scan_pins] new scan pins ($compared pins, [llength $changed] not[expr {[llength $changed] ? ", such as [lindex $changed 0]" : ""}])"
+        check [expr {[llength $present] == 0}] "the [dict size $new_scan_pins] new scan pins absent from the reference ([llength $present] present[expr {[llength $present] ? ", such as [lindex $present 0]" : ""}])"
+    }
+
+    # legs and wire length
+    # A hop is measured between pin middles, from a port or a QN to the next SI or port.
+    proc repeaters_before {net} {
+        set count 0
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [list [$bterm getName] $count]
+                }
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+                return [list [expr {$driver eq "" ? "" : [$driver getName]}] $count]
+            }
+            incr count
+            set net NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        return [list "" $count]
+    }
+    proc repeater_count {count} {
+        expr {$count == 1 ? "1 repeater" : "$count repeaters"}
+    }
+    proc hop {from to} {
+        expr {abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])}
+    }
+    set wire_total 0
+    foreach chain $scan_table {
+        set index [dict get $chain index]
+        set flops [expr {[dict exists $chain_flops $index] ? [dict get $chain_flops $index] : {}}]
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        if {[llength $flops] == 0 || $scan_in eq "NULL" || $scan_out eq "NULL"} {
+            puts "read  chain $index legs not measured: no flop or no port"
+            continue
+        }
+        set first [lindex $flops 0]
+        set last [lindex $flops end]
+        set in_leg [hop [pin_x $scan_in] [[$first findITerm SI] getBBox]]
+        set out_leg [hop [[$last findITerm QN] getBBox] [pin_x $scan_out]]
+        lassign [repeaters_before [[$first findITerm SI] getNet]] in_source in_repeaters
+        lassign [repeaters_before [$scan_out getNet]] out_source out_repeaters
+        set in_note [expr {$in_source eq [$scan_in getName] ? "" : ", driven from '$in_source'"}]
+        set out_note [expr {$out_source eq [$last getName] ? "" : ", driven from '$out_source'"}]
+        set chain_wire [expr {$in_leg + $out_leg}]
+        set previous $first
+        foreach inst [lrange $flops 1 end] {
+            set chain_wire [expr {$chain_wire + [hop [[$previous findITerm QN] getBBox] [[$inst findITerm SI] getBBox]]}]
+            set previous $inst
+        }
+        set wire_total [expr {$wire_total + $chain_wire}]
+        puts [format "read  chain %d legs: scan_in to first flop %.3f um, %s%s; last flop to scan_out %.3f um, %s%s; %.1f um in all hops" \
+            $index [um $in_leg] [repeater_count $in_repeaters] $in_note [um $out_leg] [repeater_count $out_repeaters] $out_note [um $chain_wire]]
+    }
+    puts [format "read  scan wire length estimated at %.1f um, the Manhattan sum of every hop of the %d chains" [um $wire_total] $chain_count]
 }
 set plain 0
 set off_chain 0

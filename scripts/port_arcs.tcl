@@ -19,6 +19,44 @@ set arc_groups {
     {pts_data[*] pts_strb[*] pts_valid ptn_credit scan_out[2]}
 }
 
+# chains of the chain table
+# Each chain's ports move to the group of the pin that its clock leaves the block by.
+if {[info exists ::env(SCAN_CHAIN_TABLE)] && $::env(SCAN_CHAIN_TABLE) ne ""} {
+    source $project/flow/scan_boxes.tcl
+    if {[catch {::scan_table_read $::env(SCAN_CHAIN_TABLE)} chains]} {
+        puts "Error: $chains"
+        exit 1
+    }
+    set scan_pins {clk_core isp_clk clk_axil axil_aclk clk_fabric fabric_clk}
+    foreach pin [dict values $scan_pins] {
+        set scan_inputs($pin) {}
+        set scan_outputs($pin) {}
+    }
+    foreach chain $chains {
+        set index [dict get $chain index]
+        set clock [dict get $chain clock]
+        if {![dict exists $scan_pins $clock]} {
+            puts "Error: $::env(SCAN_CHAIN_TABLE): chain $index has clock $clock, which leaves the block by no pin"
+            exit 1
+        }
+        foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+            if {[llength [get_ports -quiet $name]] != 1} {
+                puts "Error: chain $index of $::env(SCAN_CHAIN_TABLE) has no port $name"
+                exit 1
+            }
+        }
+        lappend scan_inputs([dict get $scan_pins $clock]) "scan_in\[$index\]"
+        lappend scan_outputs([dict get $scan_pins $clock]) "scan_out\[$index\]"
+    }
+    set table_groups {}
+    foreach {pin clock inputs outputs} $arc_groups {
+        set inputs [concat [lsearch -all -inline -not -glob $inputs scan_in*] $scan_inputs($pin)]
+        set outputs [concat [lsearch -all -inline -not -glob $outputs scan_out*] $scan_outputs($pin)]
+        lappend table_groups $pin $clock $inputs $outputs
+    }
+    set arc_groups $table_groups
+}
+
 # The top brings its own uncertainty, so none is counted here.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
@@ -38,6 +76,12 @@ foreach {pin clock inputs outputs} $arc_groups {
     }
     lappend arc_inputs {*}[get_ports $inputs]
     lappend arc_outputs {*}[get_ports $outputs]
+}
+foreach port [get_ports -quiet {scan_in[*] scan_out[*]}] {
+    if {![info exists arc_pin([get_full_name $port])]} {
+        puts "Error: scan port [get_full_name $port] is in no arc group"
+        exit 1
+    }
 }
 
 # sweep of clock slew, input slew and output load
