@@ -19,28 +19,43 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 .PHONY: ci check-model check-docs function early check-floorplan check-slvt signoff clean help
 
 help:
-	@echo "make ci          the checks that run on every landing, the function checks of releases 1.1, 1.2 and 1.5"
-	@echo "                 and the edit of release 1.5 on a placed copy, proved equal to its RTL, included"
+	@echo "make ci          the checks that run on every landing: the function checks of releases 1.1, 1.2 and"
+	@echo "                 1.5, the edit of release 1.5 on a placed copy proved equal to its RTL, and release"
+	@echo "                 1.6 through global placement with its 18 chains, ordered and flushed"
 	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1, the 1.1 GHz grade of release 1.2, the"
-	@echo "                 compact derivative of release 1.3, its spare cell layout of release 1.4 and the"
-	@echo "                 metal-only change of release 1.5, the sign-off command on all six, the project's"
-	@echo "                 own checks and the views of each"
+	@echo "                 compact derivative of release 1.3, its spare cell layout of release 1.4, the"
+	@echo "                 metal-only change of release 1.5 and the balanced scan chains of release 1.6, the"
+	@echo "                 sign-off command on all seven, the project's own checks and the views of each"
 	@echo "make eco         the patched copies, their synthesis and the ECO on release 1.0's routed database"
 	@echo "make grade       the 1.1 GHz grade's copy of the sources, laid out from synthesis to GDS"
 	@echo "make compact     the compact derivative's copy of the sources, laid out from synthesis to GDS"
 	@echo "make spare       release 1.4's copy of the sources, laid out with spare cells from synthesis to GDS"
 	@echo "make metal1      release 1.5's copy of the sources, its synthesis and the metal-only change on"
 	@echo "                 release 1.4's routed database"
+	@echo "make scan        release 1.6's copy of the sources, laid out with 18 scan chains from synthesis to GDS"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
 
 # every landing
-ci: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
+# Release 1.6's layout steps share nothing with the rest and run beside them; its
+# floorplan and scan check reads release 1.0's and 1.3's placed designs and runs last.
+ci:
+	@mkdir -p $(CI_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory scan-ci-layout > $(CI_OUT)/scan_ci_layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory ci-steps || status=1; \
+	wait $$layout || { status=1; echo "ci: release 1.6's layout steps failed"; }; \
+	cat $(CI_OUT)/scan_ci_layout.log; \
+	$(MAKE) --no-print-directory scan-check-floorplan-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "ci: a step failed, see above"; exit 1; fi; \
+	echo "ci: 34 passed, 0 failed"
+
+.PHONY: ci-steps
+ci-steps: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
     eco-function eco-four-state eco-meeting-probe eco-frames grade-function grade-periods \
     compact-early compact-check-floorplan compact-check-floorplan-bad spare-check-floorplan spare-check-floorplan-bad \
     metal1-function metal1-four-state metal1-meeting-probe metal1-equiv metal1-equiv-bad metal1-check-floorplan \
     metal1-check-floorplan-bad
-	@echo "ci: 28 passed, 0 failed"
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -113,9 +128,11 @@ check-slvt: place
 # release 1.1 as an ECO on that database and its sign-off, then the 1.1 GHz grade of
 # release 1.2, the compact derivative of release 1.3 and release 1.4 with spare cells,
 # each laid out anew, and their sign-off, then release 1.5 as a metal-only change on
-# release 1.4's database and its sign-off, and on each layout the project's own checks
-# that the command does not make, the hand-off views and the check of their timing models.
-# The checks of each release run beside the layout and sign-off of the next.
+# release 1.4's database and its sign-off, then release 1.6 laid out anew with its 18
+# scan chains and its sign-off, and on each layout the project's own checks that the
+# command does not make, the hand-off views and the check of their timing models.
+# Release 1.6's layout runs beside release 1.0's sign-off, and the checks of each
+# release beside the sign-off of the next.
 # Every step runs even when one before it fails, and the target fails if any failed.
 # SIGNOFF_ARGS=--record writes the runs' main figures to runs/signoff.csv, after a
 # change of layout that moves them.
@@ -124,13 +141,17 @@ SIGNOFF_ARGS ?=
 .PHONY: base-checks eco eco-signoff eco-checks
 signoff: finish four-state check-floorplan check-slvt
 	@status=0; \
+	mkdir -p build; \
+	$(MAKE) --no-print-directory scan > build/scan_layout.log 2>&1 & layout=$$!; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	wait $$layout || { status=1; tail -20 build/scan_layout.log; echo "signoff: release 1.6's layout failed"; }; \
 	$(MAKE) --no-print-directory -j 2 base-checks eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 eco-checks grade-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 grade-checks compact-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 compact-checks spare-signoff || status=1; \
 	$(MAKE) --no-print-directory -j 2 spare-checks metal1-signoff || status=1; \
-	$(MAKE) --no-print-directory metal1-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 metal1-checks scan-signoff || status=1; \
+	$(MAKE) --no-print-directory scan-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -184,7 +205,7 @@ doc/layout.png: $(ECO_FINAL_DEF)
 	convert $(ECO_DIR)/layout_full.png -resize 560x -colors 64 $@
 
 clean:
-	rm -rf build/flow build/ci build/eco build/g1100 build/compact build/spare build/metal1
+	rm -rf build/flow build/ci build/eco build/g1100 build/compact build/spare build/metal1 build/scan
 
 # release 1.1 as an ECO on the routed database of release 1.0
 # The patched copies of the sources stand under build/eco/src, the patched RTL is
@@ -780,3 +801,180 @@ doc/layout_metal1.png: $(METAL1_FINAL_DEF)
 	  DEF_FILE=$(METAL1_FINAL_DEF) IMAGE_FILE=$(METAL1_DIR)/layout_full.png \
 	  IMAGE_RESOLUTION=0.25 openroad -exit -no_splash scripts/layout_image.tcl > $(METAL1_DIR)/layout_image.log 2>&1
 	convert $(METAL1_DIR)/layout_full.png -resize 560x -colors 64 $@
+
+# release 1.6: release 1.5's function laid out anew with balanced scan chains
+# Its copy of the sources stands under build/scan/src: release 1.5's sources (the
+# frozen sources with release 1.1's and release 1.5's patches) with the patches of scan/
+# on top. It is laid out anew from synthesis in build/scan/flow with release 1.4's
+# settings and spare groups, the chain table of scan/ and the settings of scan/flow.mk.
+SCANREV_DIR := build/scan
+SCANREV_SOURCE := $(SCANREV_DIR)/src
+SCANREV_PATCHES := $(sort $(wildcard scan/*.patch))
+SCANREV_CONFIG := signoff/isp_cac_scan.toml
+include scan/flow.mk
+SCANREV_MAKE = $(MAKE) --no-print-directory -j1 SOURCE_DIR=$(abspath $(SCANREV_SOURCE)) VIEWS_DIR=$(abspath views) \
+    FLOW_WORK=$(abspath $(SCANREV_DIR))/flow CONSTRAINTS_DIR=$(abspath $(SCANREV_SOURCE))/constraints \
+    SYNTH_LOGIC_VT='$(SCANREV_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(SCANREV_LAYOUT_SETTINGS)' \
+    BACKEND_SETTINGS='$(SCANREV_BACKEND_SETTINGS)' HOLD_ECO_SHIFT_MARGIN=$(SCANREV_HOLD_ECO_SHIFT_MARGIN) \
+    HOLD_ECO_MISSED_ONLY=$(SCANREV_HOLD_ECO_MISSED_ONLY) CTS_HOLD_MISSED_ONLY=$(SCANREV_CTS_HOLD_MISSED_ONLY) \
+    SCAN_CHAIN_TABLE=$(abspath $(SCANREV_CHAIN_TABLE))
+
+.PHONY: scan-source scan-synth scan-floorplan scan-place scan
+scan-source:
+	rm -rf $(SCANREV_SOURCE).new
+	mkdir -p $(SCANREV_SOURCE).new
+	cp -r rtl tb tests model constraints $(SCANREV_SOURCE).new/
+	for patch in $(ECO_PATCHES) $(COMPACT_PATCHES) $(SPARE_PATCHES) $(METAL1_PATCHES) $(SCANREV_PATCHES); do \
+	    patch -s -p1 -d $(SCANREV_SOURCE).new < $$patch || exit 1; \
+	done
+	rm -rf $(SCANREV_SOURCE)
+	mv $(SCANREV_SOURCE).new $(SCANREV_SOURCE)
+
+scan-synth: scan-source
+	$(SCANREV_MAKE) synth
+
+scan-floorplan: scan-source
+	$(SCANREV_MAKE) floorplan
+
+scan-place: scan-source
+	$(SCANREV_MAKE) place
+
+scan: scan-source
+	$(SCANREV_MAKE) finish
+
+SCANREV_RESULTS := $(SCANREV_DIR)/flow/results/asap7/isp_cac/base
+SCANREV_FLOORPLAN_DEF := $(SCANREV_RESULTS)/2_floorplan.odb.def
+SCANREV_PLACED_DEF := $(SCANREV_RESULTS)/3_3_place_gp.odb.def
+SCANREV_FINAL_DEF := $(SCANREV_RESULTS)/6_final.odb.def
+SCANREV_CHECKS_DIR := $(SCANREV_DIR)/checks
+SCANREV_VIEWS := $(SCANREV_DIR)/views
+SCANREV_HANDOFF := $(SCANREV_DIR)/handoff
+SCANREV_CHAIN_FILE := $(abspath $(SCANREV_CHAIN_TABLE))
+SCANREV_PORTS := scan_(in|out)\[([3-9]|1[0-7])\]
+.PHONY: scan-early scan-order-copy scan-flush-placed scan-flush-placed-bad scan-check-floorplan \
+    scan-check-floorplan-bad scan-ci-layout scan-signoff scan-checks scan-four-state scan-handoff
+
+# constraints and taps on release 1.6's placed design
+scan-early: scan-place
+	signoff run $(SCANREV_CONFIG) --early $(SCANREV_PLACED_DEF) -j 8 --out $(CI_OUT)/scan_early
+
+# In CI the order step of the tree stage runs on a copy of the placed database with ideal
+# clocks, so that a chain that the trace cannot follow stops CI, and the copy's netlist is
+# flushed through its 18 chains. With one chain cut, the flush must fail.
+SCANREV_CI_DIR := $(CI_OUT)/scan_chains
+SCANREV_ORDER_WORK = $(abspath $(SCANREV_CI_DIR))/order
+SCANREV_ORDER_RESULTS = $(SCANREV_ORDER_WORK)/results/asap7/isp_cac/base
+SCANREV_ORDER_LOG = $(SCANREV_ORDER_WORK)/logs/asap7/isp_cac/base/3_order.log
+SCANREV_CUT := 13:200
+scan-order-copy: scan-place
+	rm -rf $(SCANREV_ORDER_WORK)
+	mkdir -p $(SCANREV_ORDER_WORK)
+	SCAN_ORDER_DB=$(abspath $(SCANREV_RESULTS))/3_3_place_gp.odb SCAN_ORDER_SDC=$(abspath $(SCANREV_RESULTS))/2_floorplan.sdc \
+	    $(SCAN_ORDER_COPY) WORK_HOME=$(SCANREV_ORDER_WORK) VIEWS_DIR=$(abspath views) \
+	    CONSTRAINTS_DIR=$(abspath $(SCANREV_SOURCE))/constraints $(SCANREV_LAYOUT_SETTINGS) \
+	    SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) > /dev/null || { tail -20 $(SCANREV_ORDER_LOG); exit 1; }
+	grep "^scan:" $(SCANREV_ORDER_LOG)
+	grep -q "^scan order copy: done" $(SCANREV_ORDER_LOG)
+
+scan-flush-placed: scan-order-copy
+	$(MAKE) --no-print-directory scan-flush-netlist SCAN_NETLIST=$(SCANREV_ORDER_RESULTS)/3_order.v \
+	    SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) SCAN_DIR=$(abspath $(SCANREV_CI_DIR))/flush
+
+scan-flush-placed-bad: scan-order-copy
+	$(MAKE) --no-print-directory scan-flush-netlist-bad SCAN_NETLIST=$(SCANREV_ORDER_RESULTS)/3_order.v \
+	    SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) SCAN_DIR=$(abspath $(SCANREV_CI_DIR))/flush SCAN_CUT=$(SCANREV_CUT)
+
+# the derivative's layout steps of CI, which share nothing with the others and run beside them
+scan-ci-layout: scan-early scan-flush-placed scan-flush-placed-bad
+
+# The floorplan and scan check on the ordered copy: chain count, lengths and balance, the
+# longest chain, pin edges and places beside the boxes, and every other pin where release
+# 1.5 has it (release 1.3's placed design in CI, whose pins releases 1.4 and 1.5 keep). A
+# copy with two core chains out of balance must fail it.
+SCANREV_CHECK_FLOORPLAN = FLOORPLAN_TARGET=$(SCANREV_FLOORPLAN_TARGET) PIN_ORDER_DEF=$(FLOORPLAN_DEF) \
+    FLOORPLAN_DEF=$(SCANREV_FLOORPLAN_DEF) SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) MACRO_FIELD_TOP_ROOM=36 \
+    VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash scripts/check_floorplan.tcl
+scan-check-floorplan: scan-order-copy compact-place place
+	set -o pipefail; PLACED_DEF=$(SCANREV_ORDER_RESULTS)/3_order.def PIN_REFERENCE_DEF=$(COMPACT_PLACED_DEF) \
+	    $(SCANREV_CHECK_FLOORPLAN) 2>&1 | tee $(SCANREV_CI_DIR)/check_floorplan.log | grep -v "^\[INFO"
+
+SCANREV_BAD_CHAINS := 5 12
+scan-check-floorplan-bad: scan-check-floorplan
+	$(PYTHON) scripts/unbalance_chains.py $(SCANREV_ORDER_RESULTS)/3_order.def $(SCANREV_BAD_CHAINS) \
+	    $(SCANREV_CI_DIR)/unbalanced.def
+	! PLACED_DEF=$(SCANREV_CI_DIR)/unbalanced.def PIN_REFERENCE_DEF=$(COMPACT_PLACED_DEF) $(SCANREV_CHECK_FLOORPLAN) \
+	    > $(SCANREV_CI_DIR)/check_floorplan_bad.log 2>&1
+	grep "^MISS" $(SCANREV_CI_DIR)/check_floorplan_bad.log
+	grep -q "^MISS  region chains balanced within one flop" $(SCANREV_CI_DIR)/check_floorplan_bad.log
+	test $$(grep -c "^MISS" $(SCANREV_CI_DIR)/check_floorplan_bad.log) -eq 1
+
+scan-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory scan || status=1; \
+	signoff run $(SCANREV_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+scan-four-state:
+	$(MAKE) --no-print-directory eco-four-state ECO_SIM_SOURCE=$(SCANREV_SOURCE) ECO_DESIGN_JSON=scan/design.json \
+	    ECO_FOURSTATE_DIR=$(abspath $(SCANREV_DIR))/fourstate
+
+# The project's own checks on release 1.6's layout, as on the others: its clock tree
+# beside release 1.5's, the flush of all 18 chains, the floorplan and scan check with the
+# spare items and every other pin against release 1.5's routed design, the LEF abstract
+# against release 1.5's with only the 30 new scan pins and obstructions free, the timing
+# abstract, and the hold buffers against release 1.5's.
+scan-checks:
+	@mkdir -p $(SCANREV_CHECKS_DIR)
+	@status=0; \
+	DEF=$(SCANREV_FINAL_DEF) SDC=$(abspath $(SCANREV_SOURCE))/constraints/isp_cac_func.sdc \
+	    openroad -exit -no_splash scripts/check_clock_tree.tcl > $(SCANREV_CHECKS_DIR)/check_clock_tree.log 2>&1 || status=1; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " $(SCANREV_CHECKS_DIR)/check_clock_tree.log || status=1; \
+	for figure in "isp_clk latency" "clk_core insertion, mean"; do \
+	    grep -h "$$figure" $(METAL1_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.5  /" || status=1; \
+	    grep -h "$$figure" $(SCANREV_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.6  /" || status=1; \
+	done; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(SCANREV_RESULTS)/6_final.v SCAN_DIR=$(abspath $(SCANREV_DIR)/scan) \
+	    SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) || status=1; \
+	$(MAKE) scan-four-state || status=1; \
+	PLACED_DEF=$(SCANREV_FINAL_DEF) PIN_REFERENCE_DEF=$(METAL1_FINAL_DEF) SPARE_GROUPS=$(SCANREV_GROUPS) \
+	    $(SCANREV_CHECK_FLOORPLAN) > $(SCANREV_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep -v "^\[INFO" $(SCANREV_CHECKS_DIR)/check_floorplan.log; \
+	$(PYTHON) scripts/check_slvt.py $(SCANREV_FINAL_DEF) || status=1; \
+	for netlist in $(METAL1_RESULTS)/6_final.v $(SCANREV_RESULTS)/6_final.v; do \
+	    $(PYTHON) scripts/hold_buffers.py $$netlist || status=1; \
+	done; \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(SCANREV_RESULTS)) HANDOFF_DIR=$(abspath $(SCANREV_VIEWS)) \
+	    CONSTRAINTS_DIR=$(abspath $(SCANREV_SOURCE))/constraints SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) || status=1; \
+	$(PYTHON) scripts/compare_lef.py $(METAL1_VIEWS)/isp_cac.lef $(SCANREV_VIEWS)/isp_cac.lef \
+	    --new-pins '$(SCANREV_PORTS)' --new-pin-count 30 || status=1; \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(SCANREV_VIEWS)) ABSTRACT_DIR=$(abspath $(SCANREV_DIR)/abstract) \
+	    SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) || status=1; \
+	$(MAKE) scan-handoff || status=1; \
+	$(MAKE) scan-checks-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "scan-checks: a step failed, see above"; fi; \
+	exit $$status
+
+# The LEF comparison must fail on release 1.6's abstract without the list of new pins.
+scan-checks-bad:
+	! $(PYTHON) scripts/compare_lef.py $(METAL1_VIEWS)/isp_cac.lef $(SCANREV_VIEWS)/isp_cac.lef
+
+# Release 1.6's hand-off views under names of their own (isp_cac_scan*), with the list
+# of spare cells and the chain table. The cell inside each is still isp_cac.
+scan-handoff:
+	rm -rf $(SCANREV_HANDOFF)
+	mkdir -p $(SCANREV_HANDOFF)
+	for file in $(SCANREV_VIEWS)/isp_cac.* $(SCANREV_VIEWS)/isp_cac_*; do \
+	    name=$$(basename $$file); \
+	    cp $$file $(SCANREV_HANDOFF)/isp_cac_scan$${name#isp_cac} || exit 1; \
+	done
+	sed -i 's/isp_cac_\(SS\|TT\|FF\)\.lib/isp_cac_scan_\1.lib/' $(SCANREV_HANDOFF)/isp_cac_scan_*.clocks
+	cp $(SCANREV_VIEWS)/isp_pll* $(SCANREV_HANDOFF)/
+	$(PYTHON) scripts/spare_list.py $(SCANREV_FINAL_DEF) $(SCANREV_HANDOFF)/isp_cac_scan_spare_cells.csv
+	cp $(SCANREV_CHAIN_TABLE) $(SCANREV_HANDOFF)/isp_cac_scan_chains.txt
+	ls $(SCANREV_HANDOFF)
+
+# picture of release 1.6's routed design
+doc/layout_scan.png: $(SCANREV_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SCANREV_FINAL_DEF) IMAGE_FILE=$(SCANREV_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(SCANREV_DIR)/layout_image.log 2>&1
+	convert $(SCANREV_DIR)/layout_full.png -resize 560x -colors 64 $@
