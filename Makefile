@@ -898,7 +898,7 @@ scan-check-floorplan: scan-order-copy compact-place place
 	set -o pipefail; PLACED_DEF=$(SCANREV_ORDER_RESULTS)/3_order.def PIN_REFERENCE_DEF=$(COMPACT_PLACED_DEF) \
 	    $(SCANREV_CHECK_FLOORPLAN) 2>&1 | tee $(SCANREV_CI_DIR)/check_floorplan.log | grep -v "^\[INFO"
 
-SCANREV_BAD_CHAINS := 5 12
+SCANREV_BAD_CHAINS := 6 3
 scan-check-floorplan-bad: scan-check-floorplan
 	$(PYTHON) scripts/unbalance_chains.py $(SCANREV_ORDER_RESULTS)/3_order.def $(SCANREV_BAD_CHAINS) \
 	    $(SCANREV_CI_DIR)/unbalanced.def
