@@ -352,6 +352,55 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
      - The patched copy's mutants run in place of release 1.1's copy's, and
        the edit and its proof stay in CI.
      - CI time on a clean clone
+   * - 36
+     - With renumbered chains (16 AXI, 17 fabric) against the released
+       constraints, which time ``scan_in[0]`` and ``[1]`` on the core clock and
+       ``scan_in[2]`` on ``clk_fabric``, chain 2's head, a core flop, is timed
+       from a fabric-clock port, ports 3 to 17 are unconstrained (30 endpoints
+       stop the placement check) and the abstract check fails on
+       ``scan_in[3]`` in no group.
+     - high
+     - The released numbering stays, 3 to 17 are core chains, a constraints
+       patch gives ports 3 to 17 chain 0's budgets, and one chain table feeds
+       every step.
+     - CI's placement check and early check; the abstract check, which fails
+       on ``scan_in[3]`` without the table
+   * - 37
+     - The order step collects chain members by clock for chains 0 to 2, so the
+       trace from ``scan_in[0]`` stops with FLW 980 after 530 of 8,468 flops
+       at the tree stage; the flush bench has 3 chains and matches
+       ``scan_out\[\d\]``; the floorplan check pairs chains and clocks by
+       index.
+     - high
+     - Members traced from each ``scan_in`` to its ``scan_out``, the clock from
+       the table, ports matched with ``\d+``.
+     - tree log of run scan-a (18 chains traced); CI's order step on the placed
+       copy and its flush, and a cut chain 13 that must fail
+   * - 38
+     - Pins are placed at the floorplan and chains form after placement, so
+       pins beside each region's end cannot be computed, and pins moved later
+       would make the LEF follow each attempt.
+     - medium
+     - 16 fixed boxes drawn at the floorplan from the SRAM field, pins from
+       the boxes, flops by box and balanced across shared edges.
+     - LEF equal in runs scan-a and scan-b; the floorplan and scan check of
+       the pins against the boxes, and the legs
+   * - 39
+     - The pass-through starts at 6 + 0.384 x (south pins) + 2 µm. Moving the
+       six south scan pins would start it at 46.784 µm with a 0.6398 µm pitch,
+       so 574 of 582 pass-through pins would move.
+     - medium
+     - Chains 0 to 2 keep their south pins, the new pins go west and east in
+       rows of their own.
+     - LEF comparison with release 1.5's; the floorplan check of every other
+       pin against release 1.5's
+   * - 40
+     - The derivative's synthesis, placement, early check, floorplan check and
+       flush would take CI from 19 to about 24 minutes.
+     - medium
+     - The derivative's layout steps run beside the other CI steps, and its
+       floorplan and scan check runs at the end.
+     - timed ``.ci/run`` on a clean clone
    * - S1
      - The correction switched on and off in whole steps as the displacement
        crossed a pixel. On a black scene with one bright column, the output

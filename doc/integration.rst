@@ -277,6 +277,98 @@ The latency files of release 1.5 (run metal1-b), in ps after ``u_pll/CLKOUT``:
      - 200.5
      - 214.6
 
+Release 1.6
+-----------
+
+Release 1.6 is a full-layer revision of release 1.5 (*isp_cac specification*, section
+"Release 1.6"): release 1.5's function and ``ID``, laid out anew in release 1.3's
+outline with release 1.4's spare groups, every spare unused again, and the core flops
+in 16 balanced scan chains. Every mask is new. For the ISP top:
+
+* ``scan_in`` and ``scan_out`` are 18 bits wide. The 30 new pins are the only
+  difference in the LEF abstract beyond its obstructions; every other pin keeps
+  release 1.5's edge, layer, order and position, so the outline, the pass-through and
+  the pixel rows stay where the top has them.
+* The test program shifts 18 chains at once, 580 cycles a pattern (5.80 µs at
+  100 MHz) against 8,468 (84.7 µs). Each of the 15 new chain pairs needs a channel of
+  the test controller, and the chain table below replaces release 1.5's three rows.
+* The views come from ``build/scan/handoff``, named ``isp_cac_scan`` in place of
+  ``isp_cac``, with ``isp_cac_scan_chains.txt`` (the chain table) and
+  ``isp_cac_scan_spare_cells.csv`` (the 52 spare groups, all unused). The cell in
+  each is still ``isp_cac``.
+* The clock tree is new, so neighbors balanced to release 1.5 must be balanced again
+  to release 1.6's latency files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock at the pins
+     - flops
+     - inverts
+     - pins (edge, µm along it)
+   * - 0
+     - ``isp_clk``
+     - 530
+     - no
+     - south, as released
+   * - 1
+     - ``axil_aclk``
+     - 240
+     - no
+     - south, as released
+   * - 2
+     - ``fabric_clk``
+     - 580
+     - no
+     - south, as released
+   * - 3, 4, 5
+     - ``isp_clk``
+     - 530
+     - no
+     - west, 26.2, 47.4, 62.0
+   * - 6, 7, 8, 9
+     - ``isp_clk``
+     - 529
+     - yes
+     - west, 122.6, 147.6, 146.0, 144.5
+   * - 10 to 17
+     - ``isp_clk``
+     - 529
+     - yes
+     - east, 8.8, 26.2, 47.4, 71.6, 122.6, 149.8, 161.8, 173.8
+
+The positions are those of ``scan_in[i]``; ``scan_out[i]`` stands 0.5 µm above it.
+Whether a chain inverts follows the inverters that repair placed in it, so it is read
+from the routed netlist by the scan flush (run scan-b) and may change with a new
+layout.
+
+The latency files of release 1.6 (run scan-b), in ps after ``u_pll/CLKOUT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``isp_clk``, early / late
+     - ``axil_aclk``, early / late
+     - mean over the core flops
+     - mean over the AXI flops
+   * - SS
+     - 58.1 / 67.7
+     - 291.2 / 340.7
+     - 312.9
+     - 301.0
+   * - TT
+     - 43.3 / 50.2
+     - 225.5 / 262.1
+     - 241.7
+     - 235.0
+   * - FF
+     - 35.1 / 40.6
+     - 189.8 / 219.8
+     - 203.3
+     - 199.9
+
 Hand-off views
 --------------
 
@@ -383,6 +475,10 @@ that clock's transition. The three corners hold the same arcs.
      - ``scan_in[2]``, ``scan_out[2]``
      - setup and hold, clock-to-output
      - ``fabric_clk``
+   * - scan chains 3 to 17 (core, release 1.6)
+     - ``scan_in[17:3]``, ``scan_out[17:3]``
+     - setup and hold, clock-to-output
+     - ``isp_clk``
    * - fabric clock
      - ``fabric_clk``
      - clock tree delay, pulse width, period

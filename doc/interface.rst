@@ -7,9 +7,9 @@ pixel arithmetic is given in *isp_cac specification*, section
 "Displacement" and the sections after it, and the reference model computes it
 bit for bit.
 
-The document describes release 1.5. Where an earlier release differs, the
+The document describes release 1.6. Where an earlier release differs, the
 difference is stated in place and listed in section "Release 1.1" or
-"Release 1.5".
+"Release 1.5", and release 1.6 in section "Release 1.6".
 
 Ports
 -----
@@ -288,15 +288,15 @@ given. Every output is driven from a flop, except the forwarded clocks and
      - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
-     - 3
+     - 3 (18 in release 1.6)
      - ``clk_scan``
-     - south, west part
-     - chain inputs: 0 core, 1 AXI, 2 fabric
+     - south, west part (chains 3 to 17: west and east)
+     - chain inputs: 0 core, 1 AXI, 2 fabric, 3 to 17 core
    * - ``scan_out``
      - out
-     - 3
+     - 3 (18 in release 1.6)
      - ``clk_scan``
-     - south, west part
+     - south, west part (chains 3 to 17: west and east)
      - chain outputs, same order
 
 The PLL output frequency is ``f_ref * pll_fbdiv / (pll_refdiv * pll_postdiv)``,
@@ -932,7 +932,8 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, ``scan_clk`` runs at
 100 MHz and the tester drives ``fabric_clk`` at 100 MHz. ``isp_clk`` and
 ``axil_aclk`` then carry ``scan_clk``. Chain 0 (core), chain 1 (AXI) and
 chain 2 (fabric) run from ``scan_in[i]`` to ``scan_out[i]``. Their lengths are
-listed in *isp_cac integration notes*, section "Test mode and scan".
+listed in *isp_cac integration notes*, section "Test mode and scan". In release
+1.6 the core flops are split over chain 0 and chains 3 to 17 (section "Release 1.6").
 
 Release 1.1
 -----------
@@ -1020,3 +1021,39 @@ streams and every other register are the same in all of them.
 
 Software written for the earlier releases that clears the error bits by
 writing 1 to every bit of ``STATUS`` also clears ``LOCK_LOST``.
+
+Release 1.6
+-----------
+
+Release 1.6 has release 1.5's function, registers and ``ID`` (0x43414303), so
+software sees no change. Only the test ports differ: ``scan_in`` and ``scan_out``
+are 18 bits wide, and chains 3 to 17 join chain 0 on the core flops. Chains 1 and 2
+are as in release 1.5, and each chain is shifted from ``scan_in[i]`` to
+``scan_out[i]`` with the shift mode above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - pins
+   * - 0, core
+     - 530
+     - south, as released
+   * - 1, AXI
+     - 240
+     - south, as released
+   * - 2, fabric
+     - 580
+     - south, as released
+   * - 3 to 9, core
+     - 530 (3 to 5), 529 (6 to 9)
+     - west
+   * - 10 to 17, core
+     - 529
+     - east
+
+A pattern takes 580 shift cycles, 5.80 µs at 100 MHz. Each flop inverts the shift
+data (the scan flops give only QN), so a chain's output is its input delayed by its
+length and inverted when the chain holds an odd number of inverting stages; the
+integration notes give each chain's inversion.

@@ -1,7 +1,7 @@
 isp_cac releases
 ================
 
-``isp_cac`` has six releases. Release 1.0 is the block at 1.0 GHz, two samples a
+``isp_cac`` has seven releases. Release 1.0 is the block at 1.0 GHz, two samples a
 cycle. Release 1.1 adds a register of frame counts, made as an ECO on the routed
 database of release 1.0. Release 1.2 is a 1.1 GHz speed grade of release 1.1 (2.2
 Gsample/s), laid out anew from synthesis in the same outline, with the same pins and
@@ -10,12 +10,50 @@ synthesis in 85% of the die area, with the same pins in the same order and an LE
 abstract of its own. Release 1.4 is release 1.3 laid out again with 52 groups of spare
 cells for metal-only changes, with release 1.3's outline, pins and LEF abstract.
 Release 1.5 adds ``STATUS.LOCK_LOST`` and raises ``ID`` to 0x43414303 as a change in
-metal and vias alone on release 1.4, with its spare cells. The repository carries no
-tags, so each release is named here by its commit.
+metal and vias alone on release 1.4, with its spare cells. Release 1.6 is release
+1.5's function laid out anew in the same outline with 16 balanced core scan chains and
+15 more scan ports. The repository carries no tags, so each release is named here by
+its commit.
 
 Each figure in this document names the run that made it and the commit it ran on.
 The runs are recorded in ``runs/``, and ``runs/runs.rst`` lists every run that
 decided something.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit RELEASE16, release 1.5's function, registers and ``ID``
+laid out anew from synthesis in release 1.3's outline with release 1.4's spare groups,
+all unused (*isp_cac specification*, section "Release 1.6"; ``runs/scan.rst``). Its core
+flops stand in 16 chains of 529 or 530, one for each of 16 regions drawn from the SRAM
+field, so a pattern shifts in 580 cycles (5.80 µs) against 8,468 (84.7 µs). The block
+gains ``scan_in[17:3]`` and ``scan_out[17:3]`` on the west and east edges. Every other
+pin keeps release 1.5's place, and the LEF abstract equals release 1.5's beyond its
+obstructions and the 30 new pins. Its sources are release 1.5's with the patches of
+``scan/``, copied to ``build/scan/src``, and its work folder is ``build/scan/flow``.
+
+The first attempt (run ``scan-a``) took the regions from the quick placement that the
+flow makes before its own, where flops stood up to 200 µm from their final places, so
+its chains spread over the die. The chains are now stitched after global placement,
+and the second attempt (run ``scan-b``) met every target and every check of the
+sign-off command but the record of its figures. A third layout (run ``scan-c``) with
+the released repair after the tree showed that the repair of missed hold ends alone
+saves 215 buffers at that stage but not in the final netlist.
+
+``make signoff`` ran from a clean checkout of commit 88107aa beside the locked files
+(run ``signoff-88107aa``, SIGNOFFTIME minutes). Releases 1.0 to 1.5 were rebuilt byte for
+byte, release 1.6 was built with the same routed netlist and DEF as run ``scan-b``,
+and all seven gave **SIGNOFF PASS** (SIGNOFFCHECKS), with every own check passing on each
+layout. The release run of release 1.6 (``signoff run signoff/isp_cac_scan.toml
+--release`` on that build, run ``release-RELEASE16``) compared the locked limits, the
+testbench and the recorded figures as well: **SIGNOFF PASS**, RELEASECHECKS checks passed, nothing open.
+
+.. image:: layout_scan.png
+   :width: 440
+   :alt: routed release 1.6 of isp_cac
+
+The picture shows release 1.6 as routed (run ``scan-b``, rebuilt byte for byte in run
+``signoff-88107aa``).
 
 Release 1.5
 -----------
@@ -227,6 +265,10 @@ netlist. The locked limits hold the die area as a goal.
 Targets and results
 -------------------
 
+Release 1.6 was measured in run ``scan-b`` and rebuilt byte for byte in run
+``signoff-88107aa`` (``make signoff`` from a clean checkout of commit 88107aa), with the
+clock tree, scan, SLVT, floorplan, LEF and model figures from the same run's own
+checks; that run rebuilt releases 1.0 to 1.5 byte for byte.
 Release 1.5 was measured in run ``signoff-c00c159`` (``make signoff`` from a clean
 checkout of commit c00c159) on its layout, with the clock tree, latency, scan, SLVT,
 floorplan, LEF and model figures from the same run's own checks, and that run rebuilt
@@ -250,6 +292,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
 
    * - target
      - limit
+     - release 1.6 (scan chains)
      - release 1.5 (metal only)
      - release 1.4 (spares)
      - release 1.3 (compact)
@@ -258,6 +301,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - release 1.0
    * - core clock
      - 1.000 ns at SS, 5% derates (release 1.2: 0.9091 ns)
+     - setup +32.7 ps at SS, +201.6 at TT, +239.0 at FF (func)
      - setup +52.7 ps at SS, +210.8 at TT, +253.8 at FF (func)
      - setup +52.7 ps at SS, +210.5 at TT, +253.9 at FF (func)
      - setup +37.7 ps at SS, +217.8 at TT, +248.8 at FF (func)
@@ -266,6 +310,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - +45.2, +167.8, +215.5 ps
    * - hold
      - 10 ps uncertainty, SS, TT and FF
+     - +6.8 ps at FF (func and shift); 2,350 hold buffers, 973 of them from the tree stage
      - +8.6 ps at FF (func and shift), no buffer added; +17.0 ps at FF through the change
      - +8.6 ps at FF (func and shift), 1,973 hold buffers
      - +11.1 ps at FF (func and shift); 1,772 hold buffers
@@ -277,11 +322,13 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 500 MHz
+     - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 550 MHz
      - met at 500 MHz
      - met at 500 MHz
    * - throughput
      - 2.0 Gsample/s; release 1.2: two samples a cycle
+     - 2.0 (bench ``workload``)
      - 2.0 (bench ``workload``)
      - 2.0 (bench ``workload``)
      - 2.0 (bench ``workload``)
@@ -295,10 +342,12 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - plus 15 cycles
      - plus 15 cycles
      - plus 15 cycles
+     - plus 15 cycles
      - plus 15 cycles (``FIGURE latency_excess_cycles``)
      - plus 15 cycles
    * - size
      - about 50,000 cells
+     - 47,520 at synthesis, 59,231 placed in the routed design
      - release 1.4's 60,345 placed cells; 47,370 at synthesis of the patched RTL
      - 48,578 at synthesis, 60,345 placed in the routed design (884 of them
        spares)
@@ -308,6 +357,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 48,457, 57,876
    * - ECO bounds
      - goals of variant isp_cac-eco1
+     - not applicable
      - 0 cells added, removed, moved and resized; 73 nets rerouted (goals)
      - not applicable
      - not applicable
@@ -319,6 +369,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 52% utilization, 1.3:1, die 50,924.0 to 50,924.5 um2; release 1.2: release
        1.0's outline, pins, pin order, SRAM and PLL places and LEF; release 1.3: die
        at most 43,285 um2 at 1.295 to 1.305:1, release 1.0's pin edges and order
+     - release 1.3's outline (goals), every pin of release 1.5 in its place and 30 new scan pins (floorplan check), LEF equal to release 1.5's beyond obstructions and the new pins, 61.45% at the floorplan
      - release 1.4's base layers, ports, pins, pin order and outline (frozen check), LEF byte for byte release 1.4's
      - 236.952 x 182.250 um (goals), ports, pins, pin order and outline of
        release 1.3 (frozen check), LEF byte for byte release 1.3's, 61.61% at
@@ -332,6 +383,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - the same
    * - core insertion delay
      - 350 ps
+     - 349.8 ps at most, 316.0 ps mean
      - 342.3 ps at most, 309.3 ps mean
      - 342.3 ps at most, 309.3 ps mean
      - 334.7 ps at most, 306.7 ps mean
@@ -340,6 +392,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 334.0 ps, 311.2 ps mean
    * - AXI clock insertion delay
      - 420 ps
+     - 306.8 ps
      - 332.9 ps
      - 330.1 ps
      - 323.0 ps
@@ -348,6 +401,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 312.8 ps
    * - skew over the flops of a tree
      - 80 ps
+     - core 61.7 ps, AXI 2.2 ps
      - core 52.0 ps, AXI 5.4 ps
      - core 52.0 ps, AXI 2.7 ps
      - core 46.8 ps, AXI 8.3 ps
@@ -356,6 +410,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 37.8 ps, 5.5 ps
    * - isp_clk latency at the pin
      - about 70 ps
+     - 66.5 ps
      - 67.2 ps, and the latency files within 0.6 ps of release 1.4's
      - 67.2 ps
      - 68.4 ps
@@ -364,6 +419,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 67.0 ps
    * - SRAM clock lead on the flops
      - about 60 ps
+     - 69.4 ps mean (44.9 to 98.0)
      - 66.4 ps mean (44.9 to 87.2)
      - 66.4 ps mean (44.9 to 87.2)
      - 59.3 ps mean (38.8 to 85.5)
@@ -372,6 +428,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 60.0 ps mean (38.7 to 89.3)
    * - SLVT share
      - at most 25% of cells
+     - 0.96%
      - 0.77%
      - 0.77%
      - 0.81%
@@ -380,6 +437,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 0.82%
    * - static IR drop
      - 2% per rail
+     - 1.46% (10.2 mV) at 129.0 mW
      - 1.31% (9.2 mV) at 128.9 mW
      - 1.31% (9.2 mV) at 128.9 mW
      - 1.45% (10.1 mV) at 128.9 mW
@@ -392,10 +450,12 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers, LVS passed
+     - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers (104 of 520 windows), LVS passed
      - the same
    * - mutants
      - 26 of 30 and 14 of 20
+     - 100% and 100% on release 1.6's copy
      - 100% and 100% on release 1.5's copy; two planted faults caught
      - 100% and 100% on release 1.4's copy
      - 100% and 100% on the derivative's copy
@@ -404,6 +464,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 100% and 100%
    * - coverage
      - 90% of lines and branches
+     - 100% and 99.7% on release 1.6's copy
      - 100% and 99.7% on release 1.5's copy
      - 100% and 99.7% on release 1.4's copy
      - 100% and 99.7% on the derivative's copy
@@ -412,6 +473,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 100% and 99.7%
    * - equivalence
      - final netlist equal to the RTL
+     - proved against release 1.6's synthesis, RTL match passed
      - proved against the patched RTL's synthesis, RTL match passed
      - proved against the synthesized netlist, RTL match passed
      - proved against the derivative's synthesis; RTL match passed
@@ -420,6 +482,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - proved
    * - scan chains
      - every chain flushed
+     - 18 chains: 16 core chains of 529 or 530, 240 and 580 flops, 0 mismatches; 5.80 µs a pattern
      - 8,468, 240 and 580 flops, 0 mismatches
      - 8,468, 238 and 580 flops, 0 mismatches
      - 8,468, 238 and 580 flops, 0 mismatches
@@ -428,6 +491,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 8,435, 238 and 580 flops, 0 mismatches
    * - timing models
      - each port within 5 ps of the routed netlist, SS and FF
+     - within 2.49 ps
      - within 1.51 ps
      - within 1.52 ps
      - within 1.54 ps
@@ -532,6 +596,16 @@ the LEF check fail on release 1.0's LEF, the latency check on release 1.3's file
 the floorplan check on a copy with one used flop back on the core clock, and the scan
 flush without the list or with it on release 1.4's netlist.
 
+For release 1.6, the floorplan check reads the chain table and holds the chain count,
+the balance of the 16 core chains, the longest chain, the pins' edges and their places
+beside the regions, and every other pin against release 1.5's routed design, and
+reports each chain's legs and the scan wire length. ``scripts/compare_lef.py`` compares
+the LEF abstract with release 1.5's beyond its obstructions and the 30 new pins, the
+scan flush shifts all 18 chains, and ``scripts/hold_buffers.py`` counts the hold
+buffers of both netlists. CI must see the floorplan check fail on a placed copy with
+chain 6 one flop short (528) and chain 3 one long (531), the flush fail with chain 13 cut, and
+``make scan-checks-bad`` the LEF comparison fail without the list of new pins.
+
 ``make hold-correlation`` compares the flow's wire estimates with extraction on the
 hold paths and counts the hold buffers by the endpoints they serve.
 
@@ -603,13 +677,14 @@ weaknesses but do not fail on them:
   and the PLL's power.
 - The bench's sign-off runs reach at most 42 frames, so bits 6 to 15 of the two
   counts are checked only by the unit bench ``tests/unit/frames``.
-- Scan chain 0 holds 8,468 flops in every release, so a pattern takes about 85 us to
-  shift at the 100 MHz scan clock. The test time of a full pattern set grows with
-  it, and splitting the chain would need new scan ports.
+- Scan chain 0 holds 8,468 flops in releases 1.0 to 1.5, so a pattern takes about
+  85 us to shift at the 100 MHz scan clock. Release 1.6 splits it into 16 chains.
 - The scan restitch of the clock tree stage could rewire a functional path (run
   ``g1100-first``, ``runs/grade1100.rst``). It is fixed, but CI proves only the
   placed netlist, which comes before the restitch, so such a fault shows first in
-  sign-off.
+  sign-off. For release 1.6, CI runs the order step on a placed copy with ideal clocks
+  and flushes its chains, which catches a chain that the trace cannot follow but not
+  a rewired functional path.
 - The released bench's three PLL strap sets never set ``pll_fbdiv`` bits 0 and 8
   (3,780, 630 and 10 OR to 0xEFE). The grade's sets reach all twelve bits.
 
@@ -662,9 +737,31 @@ Of release 1.5:
 - The AXI leaf that took the two flops was routed again whole. Its latest sink is 2.8
   ps later and the AXI skew is 5.4 ps, against 2.7 ps.
 - OpenROAD's own DRC check finds two corner-spacing markers on M4 between that leaf
-  and the scan enable net that the router did not report. The sign-off DRC deck passed
-  on 92 of the die's 456 windows, with nine more markers than release 1.4 in rules
-  that stock blocks break too.
+  and the scan enable net that the router did not report. The sign-off command's
+  routing check covered their place with the technology LEF's rules and found nothing;
+  the wires meet the LEF's spacing and overlap by 1 nm, so the corner rule does not
+  apply. The DRC deck ran on 92 of the die's 456 windows, none of which holds that
+  place (*Release 1.5: metal-only change*, section "The two markers on M4").
 - The kit has no antenna rules, so no antenna check judged the new wiring.
 - The bench's ``fade`` run is replayed inside ``lock_lost``, because the sign-off
   command takes at most twelve runs.
+
+Of release 1.6:
+
+- The core insertion delay is 349.8 ps, 0.2 ps under the specification's 350 ps, the
+  closest margin of the release (skew 61.7 ps, against 52.0 ps in release 1.5).
+- The final netlist holds 2,350 buffers that ``scripts/hold_buffers.py`` counts as hold
+  buffers, against release 1.5's 1,973: 497 on scan inputs (258) and 1,041 on
+  functional ends from cells (703). The repair of missed ends after the tree saved 215
+  buffers at that stage, which the later repairs took back.
+- Its global routing ends with 192 tracks over the router's adjusted capacity, against
+  release 1.4's 114; detailed routing was clean.
+- The pins of chains 8 and 9 stand 9.5 to 23.6 µm below their boxes, which lie beside
+  the PLL, and their legs are the longest of the core chains (47 to 73 µm).
+- Whether a chain inverts its data depends on the inverters that repair put in it, so
+  chains 6 to 17 invert and 0 to 5 do not in this layout, and a new layout may change
+  that; the test program must take the figures of the layout it tests.
+- CI's floorplan and scan check runs on the placed copy before the spare groups
+  exist, so the spare items are checked in ``make signoff`` alone.
+- The four-state run of the derivative checks ``scan_out[0]`` to ``[2]`` as before;
+  ``scan_out[17:3]`` are tied low in the RTL and not listed.

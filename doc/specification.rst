@@ -1186,3 +1186,151 @@ CI runs the edit on the placed spare copy and proves the edited netlist equal to
 patched RTL. The proof's copy of that netlist names the two flops by the registers
 that they hold, because the equivalence tool pairs registers by name and, without
 that, found no partner for them within its budget.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function, registers and ``ID`` laid out anew from
+synthesis in release 1.3's outline with release 1.4's spare groups, all of them unused
+again. ``LOCK_LOST`` is now synthesized logic. The change is in test: the core flops,
+which release 1.5 shifts through one chain of 8,468 flops, are split into 16 balanced
+chains, and the block gains 15 scan inputs and 15 scan outputs (*isp_cac interface*,
+section "Test").
+
+Chains
+~~~~~~
+
+The ISP top's test controller drives each chain from a channel of its own, so a
+pattern takes as many shift cycles as the longest chain has flops, at the 10 ns shift
+period. Chains keep their released numbers, and chains 3 to 17 are new core chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - region
+   * - 0
+     - ``clk_core``
+     - 530
+     - southwest box
+   * - 1
+     - ``clk_axil``
+     - 240
+     - every AXI flop, ``lock_seen`` and ``lock_lost`` included
+   * - 2
+     - ``clk_fabric``
+     - 580
+     - every fabric flop
+   * - 3 to 9
+     - ``clk_core``
+     - 530 (3 to 5), 529 (6 to 9)
+     - the other west boxes, from south to north
+   * - 10 to 17
+     - ``clk_core``
+     - 529
+     - the east boxes, from south to north
+
+The 16 core chains hold 8,468 flops, 8,468 = 16 x 529 + 4, so four chains hold 530.
+The longest chain is the fabric chain with 580 flops, and a pattern takes 5.80 µs to
+shift against release 1.5's 84.7 µs. The counts follow synthesis: a change in the core
+register count moves the share, and the four chains with one flop more are the first
+four of the balancing path below.
+
+Regions
+~~~~~~~
+
+Each core chain has a box that spans the west or the east half of the core (the halves
+meet at the die's middle line, x = 118.476 µm) between two lines drawn from the SRAM
+field's geometry. The field's lowest row of macros starts at y = 15.93 µm
+(``MACRO_FIELD_TOP_ROOM`` of 36 µm under the core's top at 180.09 µm, three 42 µm
+rows and two 1.08 µm gaps), and the lines are the core's bottom, the field's bottom,
+the middle of the lowest row (36.93 µm), the middles of the two gaps (58.47 and
+101.55 µm), the field's top (144.09 µm), thirds of the band above it (156.09 and
+168.09 µm) and the core's top. Each half has eight boxes: the strip below the field,
+the two halves of the lowest row, the middle row with the gaps' halves, the top row,
+and three bands above the field. The boxes hold unequal shares of the logic (304 to
+770 core flops in run scan-b), and the balancing evens them.
+
+The chain table ``scan/chains.txt`` gives each chain's clock, box and pin edge, and
+the pin placement, the stitch, the order step, the floorplan and scan check, the scan
+flush, the timing abstract and its check read it. The chains are stitched once the
+flow's global placement has placed the flops among the pins. Each core flop joins the
+box it stands in, then the boxes are balanced along a path in which each box shares an
+edge with the next: the west boxes from south to north, then the east boxes from north
+to south, the two northern boxes sharing the middle line. The flow across each edge is
+the running excess of the boxes before it, and a box always gives the flops nearest
+that edge, so a box's chain becomes a band of the die that ends where the counts
+require. Within its band each chain runs as a snake in an even number of rows about
+10 µm high, from its pin edge away and back, so that it starts and ends near its pins.
+No chain crosses a clock tree, so none needs a lockup latch. None ends on the first
+stage of a synchronizer, and no spare flop is on a chain.
+
+After the clock tree the order step traces each chain from its ``scan_in`` to its
+``scan_out``, never collecting flops by clock, and restitches it by clock leaf within
+its band, each leaf's flops from the latest clock arrival to the earliest.
+
+Pins
+~~~~
+
+Chains 0, 1 and 2 keep their released pins on the south edge, so the south pin count
+stays 107 and the pass-through starts at 49.088 µm with its released pitch. The 30
+new pins stand on the west edge (chains 3 to 9) and the east edge (chains 10 to 17),
+on M4, each chain's ``scan_in`` 0.5 µm below its ``scan_out`` in a row of its own.
+The row is centered on its box's middle where that is at least 1 µm clear of every
+pin placed before it, or else at the nearest such place along the edge. The west edge
+above 149.05 µm is held by the PLL and its 6 µm halo, so the pins of chains 8 and 9,
+whose boxes lie beside the PLL, stand below it, 9.5 to 23.6 µm from their boxes. The
+pins are placed at the floorplan from the boxes, so the LEF abstract does not follow a
+layout attempt. Every other pin keeps release 1.5's edge, layer, order and position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - edge
+     - ``scan_in`` / ``scan_out`` (µm along the edge)
+   * - 3, 4, 5, 6
+     - west
+     - 26.172 / 26.700, 47.436 / 47.964, 61.980 / 62.508, 122.556 / 123.084
+   * - 7, 8, 9
+     - west
+     - 147.564 / 148.092, 146.028 / 146.556, 144.492 / 145.020
+   * - 10, 11, 12, 13
+     - east
+     - 8.796 / 9.276, 26.172 / 26.700, 47.436 / 47.964, 71.580 / 72.108
+   * - 14, 15, 16, 17
+     - east
+     - 122.556 / 123.084, 149.820 / 150.348, 161.820 / 162.348, 173.820 / 174.348
+
+Constraints and repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Ports 3 to 17 take chain 0's budgets: 400 ps against the core clock in ``func``, and
+40% of the 10 ns shift period in ``shift``. In the timing abstract each chain's ports
+are timed against the tree that clocks the chain: the core chains against ``isp_clk``,
+chain 1 against ``axil_aclk`` and chain 2 against ``fabric_clk``.
+
+The repair after the clock tree pads only the hold ends that miss its margin, as the
+hold stage's second pass does. On release 1.6 it added 973 hold buffers where the
+released repair added 1,188 on the same placement, but the later repairs took that
+back, and the final netlist holds 2,350 buffers that the project counts as hold
+buffers against release 1.5's 1,973, 497 of them on scan inputs against 258. No
+target was lost, so the repair of missed ends stays.
+
+Checks
+~~~~~~
+
+The variant ``isp_cac-scan`` includes the derivative's limits unchanged. No frozen
+table applies, since every layer is new. The project's own checks on release 1.6 are
+those of the other layouts, and in addition:
+
+* The floorplan and scan check holds the chain count to the table and the scan ports,
+  the 16 core chains within one flop of each other, the longest chain to 600 flops,
+  each new pin on its edge and within 30 µm of its box along the edge, and every other
+  pin at release 1.5's place, layer and size. It reports each chain's legs (pin to first
+  flop and last flop to pin, with their repeaters) and the sum of every hop.
+* The scan flush shifts all 18 chains, and fails on a chain cut in a copy.
+* The LEF abstract equals release 1.5's beyond its obstructions and the 30 new pins.
+* The hold buffers are counted against release 1.5's.

@@ -113,9 +113,9 @@ signoff-d3f998f, clock tree figures from the project's clock tree check on each:
 The AXI leaf that took the two flops was routed again whole, and its latest sink is
 2.8 ps later than before, which doubles the AXI skew to 5.4 ps and stays far inside
 its limits. The nine more markers of the DRC deck lie in rules that stock blocks break
-too, which the sign-off command does not judge. Whether they include the two
-corner-spacing markers that OpenROAD's own check found on M4 (below) was not read, and
-the deck ran on 92 of the die's 456 windows.
+too, which the sign-off command does not judge. The deck ran on 92 of the die's 456
+windows, none of which holds the two corner-spacing markers that OpenROAD's own check
+found on M4 (below).
 
 Proof of the edit
 -----------------
@@ -143,10 +143,38 @@ a clock trunk with a non-default rule removed). It held 63,549 nets, routed the 
 changed ones with no violation, and every other net's wiring came out byte for byte
 as in release 1.4. OpenROAD's own DRC check found 829 markers on release 1.4 and the
 same 829 after the splice. On the real edit it found two more, corner spacing on M4
-between ``clknet_leaf_3_net414`` and ``net1196``, which the router did not report; the
-sign-off command's DRC deck is the judge of those. Without held nets, three control
+between ``clknet_leaf_3_net414`` and ``net1196``, which the router did not report
+(see "The two markers on M4" below). Without held nets, three control
 runs of the router on the same DEF moved no other net in this setup, so the held
 wiring guards against a move that was not seen here.
+
+The two markers on M4
+---------------------
+
+``drt::check_drc`` in OpenROAD, on release 1.5's final DEF (the input of run
+signoff-c00c159, by its checksum), reports 831 markers, two of them corner spacing on
+M4 between ``clknet_leaf_3_net414`` and ``net1196`` at (21.241, 9.960) to (21.253,
+9.984) µm and (21.203, 9.960) to (21.240, 9.984) µm. The run's outputs were read for
+that place:
+
+- The sign-off command's routing check ran the router's checker afresh with the
+  technology LEF's rules over the whole die, in three strips at tiles of 17 and
+  21.3 µm. The strip that holds x = 21.2 µm reported nothing there; its nearest
+  markers are an M1 spacing at (18.99, 8.16) µm and an M2 end-of-line keep-out at
+  (19.30, 4.99) µm, and the check's result is 0 violations.
+- The DRC deck ran on 92 of the 456 windows, and none of them holds that place. The
+  nearest, window 66, spans about x 27.9 to 41.3 µm and y 8.9 to 20.0 µm, 6.6 µm away.
+
+The two wires stand on adjacent M4 tracks 0.024 µm apart, which meets the layer's
+spacing of 0.024 µm. They overlap by 0.001 µm along x, so the LEF's corner spacing of
+0.040 µm, which applies with CORNERONLY to shapes without a parallel run, does not
+apply to them; the marker boxes also end at the via landing edges, not at corners of
+the merged metal, and they appear in 1 of 48 tilings of the check tried. They are
+taken as false markers of OpenROAD's check, and no rule of the technology LEF is
+broken. The deck's rules for that pattern on adjacent M4 tracks (M4.S.3 to M4.S.5,
+tip to tip and parallel run) are among the 14 rules that stock blocks break too and
+that sign-off does not judge, so a marker there would not fail the deck's bar either;
+the deck was not run on that window. Release 1.5 is not routed again.
 
 Not done
 --------

@@ -511,3 +511,30 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,041 (cell area)
      - metal1.rst
+   * - scan-a
+     - release 1.6 with the chains stitched after the quick placement: balanced, traced after the tree, routed; stopped at the slew swaps on an inverter driver
+     - not read
+     - not read
+     - not read
+     - 397
+     - 0 (router)
+     - not read
+     - scan.rst
+   * - scan-b
+     - release 1.6 with the chains stitched after global placement, to GDS; the sign-off command from the working copy without ``--record`` (every check passed but record) and the project's own checks, all passed
+     - +32.7
+     - 0
+     - +6.8 (FF)
+     - 192
+     - 0 (router), 0 beyond stock
+     - 9,040 (cell area)
+     - scan.rst
+   * - scan-c
+     - scan-b with the released repair of every hold end after the tree, to GDS, for the count of hold buffers
+     - not read
+     - not read
+     - not read
+     - 195
+     - not read
+     - not read
+     - scan.rst
