@@ -87,6 +87,24 @@ isp_cac-metal1,setup_slack_ns,0.052669
 isp_cac-metal1,synth_cells,47370
 isp_cac-metal1,timed_endpoints,41530
 isp_cac-metal1,wire_length_um,815083
+isp_cac-scan,bench_activity_end_ns,36272.5
+isp_cac-scan,bench_activity_start_ns,418.5
+isp_cac-scan,bench_latency_excess_cycles,15
+isp_cac-scan,bench_throughput_gsps,2
+isp_cac-scan,cell_area_um2,9040.26
+isp_cac-scan,core_area_um2,41392.2
+isp_cac-scan,die_area_um2,43184.5
+isp_cac-scan,die_aspect,1.30015
+isp_cac-scan,excepted_endpoints,16
+isp_cac-scan,exceptions,12
+isp_cac-scan,hold_slack_ns,0.006845
+isp_cac-scan,max_delays_ns,1
+isp_cac-scan,period_ns,10
+isp_cac-scan,power_mw,128.997
+isp_cac-scan,setup_slack_ns,0.032707
+isp_cac-scan,synth_cells,47520
+isp_cac-scan,timed_endpoints,41560
+isp_cac-scan,wire_length_um,803648
 isp_cac-spare,bench_activity_end_ns,36272.5
 isp_cac-spare,bench_activity_start_ns,418.5
 isp_cac-spare,bench_latency_excess_cycles,15
