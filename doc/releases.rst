@@ -22,7 +22,7 @@ decided something.
 Release 1.6
 -----------
 
-Release 1.6 is commit RELEASE16, release 1.5's function, registers and ``ID``
+Release 1.6 is commit ad94b30, release 1.5's function, registers and ``ID``
 laid out anew from synthesis in release 1.3's outline with release 1.4's spare groups,
 all unused (*isp_cac specification*, section "Release 1.6"; ``runs/scan.rst``). Its core
 flops stand in 16 chains of 529 or 530, one for each of 16 regions drawn from the SRAM
@@ -41,12 +41,12 @@ the released repair after the tree showed that the repair of missed hold ends al
 saves 215 buffers at that stage but not in the final netlist.
 
 ``make signoff`` ran from a clean checkout of commit 88107aa beside the locked files
-(run ``signoff-88107aa``, SIGNOFFTIME minutes). Releases 1.0 to 1.5 were rebuilt byte for
+(run ``signoff-88107aa``, 187 minutes). Releases 1.0 to 1.5 were rebuilt byte for
 byte, release 1.6 was built with the same routed netlist and DEF as run ``scan-b``,
-and all seven gave **SIGNOFF PASS** (SIGNOFFCHECKS), with every own check passing on each
+and all seven gave **SIGNOFF PASS** (28 checks for release 1.0, 29 for releases 1.1 to 1.4, 30 for release 1.5 and 28 for release 1.6), with every own check passing on each
 layout. The release run of release 1.6 (``signoff run signoff/isp_cac_scan.toml
---release`` on that build, run ``release-RELEASE16``) compared the locked limits, the
-testbench and the recorded figures as well: **SIGNOFF PASS**, RELEASECHECKS checks passed, nothing open.
+--release`` on that build, run ``release-ad94b30``) compared the locked limits, the
+testbench and the recorded figures as well: **SIGNOFF PASS**, 29 checks passed, nothing open.
 
 .. image:: layout_scan.png
    :width: 440

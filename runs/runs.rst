@@ -538,3 +538,21 @@ Each run has a record beside this file.
      - not read
      - not read
      - scan.rst
+   * - signoff-88107aa
+     - ``make signoff`` from a clean clone beside the locked files, with ``--record``: releases 1.0 to 1.5 rebuilt byte for byte and signed off, release 1.6 built as in scan-b and signed off, own checks on all seven
+     - +45.2 (1.0), +45.3 (1.1), +64.3 (1.2), +37.7 (1.3), +52.7 (1.4), +52.7 (1.5), +32.7 (1.6)
+     - 0
+     - +3.2 (1.0), +4.0 (1.1), +7.0 (1.2), +11.1 (1.3), +8.6 (1.4), +8.6 (1.5), +6.8 (1.6) (FF)
+     - as signoff-c00c159; 192 for 1.6
+     - 0 (router), 0 beyond stock
+     - 8,887 (1.0), 8,918 (1.1), 9,042 (1.2), 8,940 (1.3), 9,041 (1.4), 9,041 (1.5), 9,040 (1.6) (cell area)
+     - scan.rst
+   * - release-ad94b30
+     - whole sign-off of variant isp_cac-scan with ``--release`` on the signoff-88107aa build, from its clone at commit ad94b30, lock and record compared
+     - +32.7
+     - 0
+     - +6.8 (FF)
+     - 192
+     - 0 (router), 0 beyond stock
+     - 9,040 (cell area)
+     - scan.rst

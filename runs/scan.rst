@@ -104,7 +104,8 @@ Before and after
 ----------------
 
 Release 1.5's figures are those of run signoff-c00c159, release 1.6's those of run
-scan-b until the clean run repeats them.
+scan-b, which run signoff-88107aa rebuilt byte for byte (routed DEF, netlist and
+SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,23 @@ can push it over. The tree-stage repair of missed ends alone did not lower the f
 count of hold buffers. The plan's figure of about 540 buffers saved was not reached.
 CI's floorplan and scan check runs on the placed copy without the spare items, which
 only the routed design carries.
+
+Sign-off
+--------
+
+``make signoff`` from a clean clone of commit 88107aa with ``--record`` (run
+signoff-88107aa, 187 minutes, exit 0) rebuilt releases 1.0 to 1.5 byte for byte
+(release 1.1's ``eco_cells.tcl`` differs only in the path in its header) and release
+1.6 with the same routed DEF, netlist and SPEF as run scan-b. All seven layouts gave
+SIGNOFF PASS (28, 29, 29, 29, 29, 30 and 28 checks), and every own check passed on
+each::
+
+    SIGNOFF PASS isp_cac-metal1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS isp_cac-scan: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run of release 1.6 on that build, from its clone at commit ad94b30 with
+the recorded figures (``signoff run signoff/isp_cac_scan.toml --release``, run
+release-ad94b30, 20 minutes), compared the locked limits and the recorded figures as
+well::
+
+    SIGNOFF PASS isp_cac-scan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
