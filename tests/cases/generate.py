@@ -166,6 +166,41 @@ def case_list():
                  coef_red=pack_coef(-2231, 165), coef_blue=pack_coef(2231, -165)),
     ]
     cases["steering"] = [(settings, textured_frame(generator, 256, 27, settings.cfa_phase)) for settings in steering]
+
+    # each frame displaces most sites in its own way, so a frame that takes a neighbor's set is seen at once
+    hold = [
+        Settings(width=32, height=16, cfa_phase=0, stripe_offset=0, center_x=1800, center_y=700,
+                 coef_red=pack_coef(1800, 1), coef_blue=pack_coef(-1600, -1)),
+        Settings(width=32, height=16, cfa_phase=0, stripe_offset=2500, center_x=300, center_y=650,
+                 coef_red=pack_coef(-900, 1), coef_blue=pack_coef(800, -1)),
+        Settings(width=32, height=16, cfa_phase=0, stripe_offset=700, center_x=2100, center_y=800,
+                 coef_red=pack_coef(-1700, 0), coef_blue=pack_coef(1500, 0)),
+    ]
+    cases["starts_hold"] = [(settings, textured_frame(generator, 32, 16, 0)) for settings in hold]
+
+    narrow = [
+        Settings(width=256, height=14, cfa_phase=0, stripe_offset=2500, center_x=1800, center_y=700,
+                 coef_red=pack_coef(3200, 1), coef_blue=pack_coef(-2800, -1)),
+        Settings(width=30, height=12, cfa_phase=1, stripe_offset=0, center_x=1800, center_y=650,
+                 coef_red=pack_coef(1800, 0), coef_blue=pack_coef(-1600, 0)),
+        Settings(width=16, height=12, cfa_phase=2, stripe_offset=2500, center_x=300, center_y=700,
+                 coef_red=pack_coef(-900, 0), coef_blue=pack_coef(800, 0)),
+        Settings(width=254, height=12, cfa_phase=3, stripe_offset=700, center_x=1800, center_y=750,
+                 coef_red=pack_coef(-1800, 1), coef_blue=pack_coef(1600, -1)),
+    ]
+    cases["starts_narrow"] = [(settings, textured_frame(generator, settings.width, settings.height, settings.cfa_phase))
+                              for settings in narrow]
+
+    reset = [
+        Settings(width=64, height=16, cfa_phase=1, stripe_offset=2500, center_x=1800, center_y=700,
+                 coef_red=pack_coef(3200, 0), coef_blue=pack_coef(-2800, 0)),
+        Settings(width=42, height=16, cfa_phase=0, stripe_offset=2500, center_x=300, center_y=750,
+                 coef_red=pack_coef(-900, 1), coef_blue=pack_coef(800, -1)),
+        Settings(width=48, height=12, cfa_phase=3, stripe_offset=0, center_x=1800, center_y=650,
+                 coef_red=pack_coef(1800, 0), coef_blue=pack_coef(-1600, 0)),
+    ]
+    cases["starts_reset"] = [(settings, textured_frame(generator, settings.width, settings.height, settings.cfa_phase))
+                             for settings in reset]
     return cases
 
 
