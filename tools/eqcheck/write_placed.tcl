@@ -28,13 +28,25 @@ write_verilog -remove_cells $physical_only $::env(EQUIV_INPUTS)/placed.v
 
 # scan outputs off
 # The reference ties scan_out low while the chains drive it, so the proof runs on a
-# copy without these ports.
-foreach chain {0 1 2} {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    if {$port eq "NULL"} {
-        error "scan_out\[$chain\] is missing from $::env(PLACED_DB)"
+# copy without these ports. A net that keeps a port's name is renamed, because the
+# netlist writer refuses a net named as a bit of a port that is gone.
+set scan_ports {}
+foreach port [$block getBTerms] {
+    if {[regexp {^scan_out\[([0-9]+)\]$} [$port getName] -> chain]} {
+        lappend scan_ports $chain $port
     }
+}
+if {[llength $scan_ports] < 6} {
+    error "found [expr {[llength $scan_ports] / 2}] scan_out ports in $::env(PLACED_DB), not 3 or more"
+}
+foreach {chain port} $scan_ports {
+    set net [$port getNet]
+    set name [$port getName]
     $port disconnect
     odb::dbBTerm_destroy $port
+    if {$net ne "NULL" && [$net getName] eq $name} {
+        $net rename "scan_out_chain_$chain"
+    }
 }
+puts "write_placed: [expr {[llength $scan_ports] / 2}] scan_out ports removed"
 write_verilog -remove_cells $physical_only $::env(EQUIV_INPUTS)/placed_noscan.v
