@@ -19,43 +19,38 @@ FLOORPLAN_DEF := $(FLOW_RESULTS)/2_floorplan.odb.def
 .PHONY: ci check-model check-docs function early check-floorplan check-slvt signoff clean help
 
 help:
-	@echo "make ci          the checks that run on every landing: the function checks of releases 1.1, 1.2 and"
-	@echo "                 1.5, the edit of release 1.5 on a placed copy proved equal to its RTL, and release"
-	@echo "                 1.6 through global placement with its 18 chains, ordered and flushed"
-	@echo "make signoff     release 1.0 to GDS, the ECO of release 1.1, the 1.1 GHz grade of release 1.2, the"
-	@echo "                 compact derivative of release 1.3, its spare cell layout of release 1.4, the"
-	@echo "                 metal-only change of release 1.5 and the balanced scan chains of release 1.6, the"
-	@echo "                 sign-off command on all seven, the project's own checks and the views of each"
-	@echo "make eco         the patched copies, their synthesis and the ECO on release 1.0's routed database"
-	@echo "make grade       the 1.1 GHz grade's copy of the sources, laid out from synthesis to GDS"
-	@echo "make compact     the compact derivative's copy of the sources, laid out from synthesis to GDS"
-	@echo "make spare       release 1.4's copy of the sources, laid out with spare cells from synthesis to GDS"
-	@echo "make metal1      release 1.5's copy of the sources, its synthesis and the metal-only change on"
-	@echo "                 release 1.4's routed database"
-	@echo "make scan        release 1.6's copy of the sources, laid out with 18 scan chains from synthesis to GDS"
+	@echo "make ci          the checks that run on every landing, on release 1.7: its bench, coverage and"
+	@echo "                 mutants, the four-state run, the meeting probe and the frame counters, and its"
+	@echo "                 layout through global placement with its 18 chains, ordered, flushed, checked"
+	@echo "                 against release 1.6's floorplan and proved equal to its RTL"
+	@echo "make signoff     release 1.7 to GDS with release 1.6's layout beside it as the reference, the"
+	@echo "                 sign-off command on release 1.7, the project's own checks and the views"
+	@echo "make start       release 1.7's copy of the sources, laid out from synthesis to GDS"
+	@echo "make scan        release 1.6's copy of the sources, laid out from synthesis to GDS"
 	@echo "make views       the hand-off views of the routed block in build/handoff"
 	@echo "make check-abstract  the timing models of build/handoff against the routed netlist"
+	@echo "The targets of releases 1.0 to 1.5 (eco, grade, compact, spare, metal1) stay as they were"
+	@echo "released; ci and signoff no longer run them."
 
 # every landing
-# Release 1.6's layout steps share nothing with the rest and run beside them; its
-# floorplan and scan check reads release 1.0's and 1.3's placed designs and runs last.
+# Release 1.7's copy of the sources is made once. Its layout steps share nothing else
+# with the simulations and run beside them; its floorplan and scan check reads release
+# 1.6's floorplan and runs last.
 ci:
 	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory start-source
 	@status=0; \
-	$(MAKE) --no-print-directory scan-ci-layout > $(CI_OUT)/scan_ci_layout.log 2>&1 & layout=$$!; \
-	$(MAKE) --no-print-directory ci-steps || status=1; \
-	wait $$layout || { status=1; echo "ci: release 1.6's layout steps failed"; }; \
-	cat $(CI_OUT)/scan_ci_layout.log; \
-	$(MAKE) --no-print-directory scan-check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory -o start-source start-ci-layout > $(CI_OUT)/start_ci_layout.log 2>&1 & layout=$$!; \
+	$(MAKE) --no-print-directory -o start-source ci-steps || status=1; \
+	wait $$layout || { status=1; echo "ci: release 1.7's layout steps failed"; }; \
+	cat $(CI_OUT)/start_ci_layout.log; \
+	$(MAKE) --no-print-directory -o start-source -o start-order-copy -o scan-floorplan start-check-floorplan-bad \
+	    || status=1; \
 	if [ $$status -ne 0 ]; then echo "ci: a step failed, see above"; exit 1; fi; \
-	echo "ci: 34 passed, 0 failed"
+	echo "ci: 14 passed, 0 failed"
 
 .PHONY: ci-steps
-ci-steps: check-model check-docs function place early check-floorplan check-slvt equiv four-state meeting-probe \
-    eco-function eco-four-state eco-meeting-probe eco-frames grade-function grade-periods \
-    compact-early compact-check-floorplan compact-check-floorplan-bad spare-check-floorplan spare-check-floorplan-bad \
-    metal1-function metal1-four-state metal1-meeting-probe metal1-equiv metal1-equiv-bad metal1-check-floorplan \
-    metal1-check-floorplan-bad
+ci-steps: check-model check-docs start-function start-four-state start-meeting-probe start-frames scan-floorplan
 
 # the placed database must be complete before the netlist is written from it
 equiv scan-flush: place
@@ -124,34 +119,25 @@ check-floorplan: place
 check-slvt: place
 	$(PYTHON) scripts/check_slvt.py $(PLACED_DEF)
 
-# whole sign-off from the committed files: release 1.0 to GDS and its sign-off, then
-# release 1.1 as an ECO on that database and its sign-off, then the 1.1 GHz grade of
-# release 1.2, the compact derivative of release 1.3 and release 1.4 with spare cells,
-# each laid out anew, and their sign-off, then release 1.5 as a metal-only change on
-# release 1.4's database and its sign-off, then release 1.6 laid out anew with its 18
-# scan chains and its sign-off, and on each layout the project's own checks that the
-# command does not make, the hand-off views and the check of their timing models.
-# Release 1.6's layout runs beside release 1.0's sign-off, and the checks of each
-# release beside the sign-off of the next.
+# whole sign-off from the committed files: release 1.7 laid out from synthesis to GDS,
+# with release 1.6's layout beside it as the reference of its pins, LEF, clock tree and
+# hold buffers, then the sign-off command on release 1.7, and the project's own checks
+# that the command does not make, the hand-off views and the check of their timing models.
 # Every step runs even when one before it fails, and the target fails if any failed.
-# SIGNOFF_ARGS=--record writes the runs' main figures to runs/signoff.csv, after a
-# change of layout that moves them.
+# SIGNOFF_ARGS=--record writes the run's main figures to runs/signoff.csv, after a change
+# of layout that moves them. Releases 1.0 to 1.6, with the ECO of release 1.1 and the
+# metal-only change of release 1.5, are rebuilt and signed off by this target at the
+# commit that the README names.
 FINAL_DEF := $(FLOW_RESULTS)/6_final.odb.def
 SIGNOFF_ARGS ?=
 .PHONY: base-checks eco eco-signoff eco-checks
-signoff: finish four-state check-floorplan check-slvt
+signoff:
 	@status=0; \
 	mkdir -p build; \
 	$(MAKE) --no-print-directory scan > build/scan_layout.log 2>&1 & layout=$$!; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory start-signoff || status=1; \
 	wait $$layout || { status=1; tail -20 build/scan_layout.log; echo "signoff: release 1.6's layout failed"; }; \
-	$(MAKE) --no-print-directory -j 2 base-checks eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -j 2 eco-checks grade-signoff || status=1; \
-	$(MAKE) --no-print-directory -j 2 grade-checks compact-signoff || status=1; \
-	$(MAKE) --no-print-directory -j 2 compact-checks spare-signoff || status=1; \
-	$(MAKE) --no-print-directory -j 2 spare-checks metal1-signoff || status=1; \
-	$(MAKE) --no-print-directory -j 2 metal1-checks scan-signoff || status=1; \
-	$(MAKE) --no-print-directory scan-checks || status=1; \
+	$(MAKE) --no-print-directory start-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed, see above"; fi; \
 	exit $$status
 
@@ -978,3 +964,215 @@ doc/layout_scan.png: $(SCANREV_FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(SCANREV_FINAL_DEF) IMAGE_FILE=$(SCANREV_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
 	  openroad -exit -no_splash scripts/layout_image.tcl > $(SCANREV_DIR)/layout_image.log 2>&1
 	convert $(SCANREV_DIR)/layout_full.png -resize 560x -colors 64 $@
+
+# release 1.7: release 1.6 with each start of frame decided on the core edge after its
+# handshake, laid out anew
+# Its copy of the sources stands under build/start/src: release 1.6's sources with the
+# patches of start/ on top. It is laid out anew from synthesis in build/start/flow with
+# release 1.6's settings and chain table (start/flow.mk). Release 1.6's layout is the
+# reference of its pins, LEF, clock tree and hold buffers.
+START_DIR := build/start
+START_SOURCE := $(START_DIR)/src
+START_PATCHES := $(sort $(wildcard start/*.patch))
+START_CONFIG := signoff/isp_cac_start.toml
+include start/flow.mk
+START_MAKE = $(MAKE) --no-print-directory -j1 SOURCE_DIR=$(abspath $(START_SOURCE)) VIEWS_DIR=$(abspath views) \
+    FLOW_WORK=$(abspath $(START_DIR))/flow CONSTRAINTS_DIR=$(abspath $(START_SOURCE))/constraints \
+    SYNTH_LOGIC_VT='$(START_SYNTH_LOGIC_VT)' LAYOUT_SETTINGS='$(START_LAYOUT_SETTINGS)' \
+    BACKEND_SETTINGS='$(START_BACKEND_SETTINGS)' HOLD_ECO_SHIFT_MARGIN=$(START_HOLD_ECO_SHIFT_MARGIN) \
+    HOLD_ECO_MISSED_ONLY=$(START_HOLD_ECO_MISSED_ONLY) CTS_HOLD_MISSED_ONLY=$(START_CTS_HOLD_MISSED_ONLY) \
+    SCAN_CHAIN_TABLE=$(abspath $(START_CHAIN_TABLE))
+
+.PHONY: start-source start-synth start-floorplan start-place start start-function
+start-source:
+	rm -rf $(START_SOURCE).new
+	mkdir -p $(START_SOURCE).new
+	cp -r rtl tb tests model constraints $(START_SOURCE).new/
+	for patch in $(ECO_PATCHES) $(COMPACT_PATCHES) $(SPARE_PATCHES) $(METAL1_PATCHES) $(SCANREV_PATCHES) \
+	    $(START_PATCHES); do \
+	    patch -s -p1 -d $(START_SOURCE).new < $$patch || exit 1; \
+	done
+	rm -rf $(START_SOURCE)
+	mv $(START_SOURCE).new $(START_SOURCE)
+
+start-synth: start-source
+	$(START_MAKE) synth
+
+start-floorplan: start-source
+	$(START_MAKE) floorplan
+
+start-place: start-source
+	$(START_MAKE) place
+
+start: start-source
+	$(START_MAKE) finish
+
+# the bench, coverage and mutants on release 1.7's copy
+start-function: start-source
+	signoff run $(START_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/start_function
+
+START_RESULTS := $(START_DIR)/flow/results/asap7/isp_cac/base
+START_FLOORPLAN_DEF := $(START_RESULTS)/2_floorplan.odb.def
+START_PLACED_DEF := $(START_RESULTS)/3_3_place_gp.odb.def
+START_FINAL_DEF := $(START_RESULTS)/6_final.odb.def
+START_CHECKS_DIR := $(START_DIR)/checks
+START_VIEWS := $(START_DIR)/views
+START_HANDOFF := $(START_DIR)/handoff
+START_CHAIN_FILE := $(abspath $(START_CHAIN_TABLE))
+.PHONY: start-early start-order-copy start-flush-placed start-flush-placed-bad start-check-floorplan \
+    start-check-floorplan-bad start-equiv start-equiv-bad start-four-state start-meeting-probe start-frames \
+    start-ci-layout start-signoff start-checks start-checks-bad start-handoff
+
+# constraints and taps on release 1.7's placed design
+start-early: start-place
+	signoff run $(START_CONFIG) --early $(START_PLACED_DEF) -j 8 --out $(CI_OUT)/start_early
+
+# In CI the order step of the tree stage runs on a copy of the placed database with ideal
+# clocks, so that a chain that the trace cannot follow stops CI, and the copy's netlist is
+# flushed through its 18 chains. With one chain cut, the flush must fail.
+START_CI_DIR := $(CI_OUT)/start_chains
+START_ORDER_WORK = $(abspath $(START_CI_DIR))/order
+START_ORDER_RESULTS = $(START_ORDER_WORK)/results/asap7/isp_cac/base
+START_ORDER_LOG = $(START_ORDER_WORK)/logs/asap7/isp_cac/base/3_order.log
+START_CUT := 13:200
+start-order-copy: start-place
+	rm -rf $(START_ORDER_WORK)
+	mkdir -p $(START_ORDER_WORK)
+	SCAN_ORDER_DB=$(abspath $(START_RESULTS))/3_3_place_gp.odb SCAN_ORDER_SDC=$(abspath $(START_RESULTS))/2_floorplan.sdc \
+	    $(SCAN_ORDER_COPY) WORK_HOME=$(START_ORDER_WORK) VIEWS_DIR=$(abspath views) \
+	    CONSTRAINTS_DIR=$(abspath $(START_SOURCE))/constraints $(START_LAYOUT_SETTINGS) \
+	    SCAN_CHAIN_TABLE=$(START_CHAIN_FILE) > /dev/null || { tail -20 $(START_ORDER_LOG); exit 1; }
+	grep "^scan:" $(START_ORDER_LOG)
+	grep -q "^scan order copy: done" $(START_ORDER_LOG)
+
+start-flush-placed: start-order-copy
+	$(MAKE) --no-print-directory scan-flush-netlist SCAN_NETLIST=$(START_ORDER_RESULTS)/3_order.v \
+	    SCAN_CHAIN_TABLE=$(START_CHAIN_FILE) SCAN_DIR=$(abspath $(START_CI_DIR))/flush
+
+start-flush-placed-bad: start-order-copy
+	$(MAKE) --no-print-directory scan-flush-netlist-bad SCAN_NETLIST=$(START_ORDER_RESULTS)/3_order.v \
+	    SCAN_CHAIN_TABLE=$(START_CHAIN_FILE) SCAN_DIR=$(abspath $(START_CI_DIR))/flush SCAN_CUT=$(START_CUT)
+
+# the placed netlist proved equal to release 1.7's RTL, and an altered copy refused
+START_EQUIV_ARGS = EQUIV_DESIGN=start/design.json PLACED_DB=$(abspath $(START_RESULTS))/3_3_place_gp.odb \
+    SYNTH_STAGES=$(abspath $(START_DIR))/flow/synth/stages EQUIV_SYNTH_NETLIST=$(abspath $(START_DIR))/flow/synth/isp_cac.v
+start-equiv: start-place
+	@mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory -o place equiv EQUIV_DIR=$(realpath build)/ci/start_equiv $(START_EQUIV_ARGS)
+
+start-equiv-bad: start-equiv
+	$(MAKE) --no-print-directory -o place -o equiv-inputs equiv-bad EQUIV_DIR=$(realpath build)/ci/start_equiv $(START_EQUIV_ARGS)
+
+# release 1.7's layout steps of CI, which run beside the simulations
+start-ci-layout: start-early start-flush-placed start-flush-placed-bad start-equiv-bad
+
+# The floorplan and scan check on the ordered copy: chain count, lengths and balance, the
+# longest chain, pin edges and places beside the boxes, and every pin where release 1.6
+# has it (release 1.6's floorplan in CI). A copy with two core chains out of balance, and
+# a copy with one scan pin moved, must fail it.
+START_CHECK_FLOORPLAN = FLOORPLAN_TARGET=$(START_FLOORPLAN_TARGET) FLOORPLAN_DEF=$(START_FLOORPLAN_DEF) \
+    SCAN_CHAIN_TABLE=$(START_CHAIN_FILE) MACRO_FIELD_TOP_ROOM=36 PIN_REFERENCE_SCAN=1 \
+    VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_splash scripts/check_floorplan.tcl
+start-check-floorplan: start-order-copy scan-floorplan
+	set -o pipefail; PLACED_DEF=$(START_ORDER_RESULTS)/3_order.def PIN_ORDER_DEF=$(SCANREV_FLOORPLAN_DEF) \
+	    PIN_REFERENCE_DEF=$(SCANREV_FLOORPLAN_DEF) $(START_CHECK_FLOORPLAN) 2>&1 \
+	    | tee $(START_CI_DIR)/check_floorplan.log | grep -v "^\[INFO"
+
+START_BAD_CHAINS := 6 3
+START_BAD_PIN := scan_in[12]
+start-check-floorplan-bad: start-check-floorplan
+	$(PYTHON) scripts/unbalance_chains.py $(START_ORDER_RESULTS)/3_order.def $(START_BAD_CHAINS) \
+	    $(START_CI_DIR)/unbalanced.def
+	! PLACED_DEF=$(START_CI_DIR)/unbalanced.def PIN_ORDER_DEF=$(SCANREV_FLOORPLAN_DEF) \
+	    PIN_REFERENCE_DEF=$(SCANREV_FLOORPLAN_DEF) $(START_CHECK_FLOORPLAN) > $(START_CI_DIR)/check_floorplan_bad.log 2>&1
+	grep "^MISS" $(START_CI_DIR)/check_floorplan_bad.log
+	grep -q "^MISS  region chains balanced within one flop" $(START_CI_DIR)/check_floorplan_bad.log
+	test $$(grep -c "^MISS" $(START_CI_DIR)/check_floorplan_bad.log) -eq 1
+	$(PYTHON) scripts/move_pin.py $(START_ORDER_RESULTS)/3_order.def '$(START_BAD_PIN)' -48 $(START_CI_DIR)/moved_pin.def
+	! PLACED_DEF=$(START_CI_DIR)/moved_pin.def PIN_ORDER_DEF=$(SCANREV_FLOORPLAN_DEF) \
+	    PIN_REFERENCE_DEF=$(SCANREV_FLOORPLAN_DEF) $(START_CHECK_FLOORPLAN) > $(START_CI_DIR)/check_pins_bad.log 2>&1
+	grep "^MISS" $(START_CI_DIR)/check_pins_bad.log
+	grep -F "MISS  pins at the place, layer and size of the reference, the 30 scan pins of the table included" \
+	    $(START_CI_DIR)/check_pins_bad.log | grep -qF "1 not, such as $(START_BAD_PIN) on"
+
+# four-state run, meeting probe and frame counters on release 1.7's copy
+start-four-state: start-source
+	$(MAKE) --no-print-directory eco-four-state ECO_SIM_SOURCE=$(START_SOURCE) ECO_DESIGN_JSON=start/design.json \
+	    ECO_FOURSTATE_DIR=$(abspath $(START_DIR))/fourstate
+
+start-meeting-probe: start-source
+	$(MAKE) --no-print-directory eco-meeting-probe ECO_SIM_SOURCE=$(START_SOURCE) ECO_DESIGN_JSON=start/design.json \
+	    ECO_PROBE_DIR=$(abspath $(START_DIR))/probe PROBE_TESTS="axil meetings lock_lost"
+
+start-frames: start-source
+	sh $(START_SOURCE)/tests/unit/frames/run.sh $(abspath $(CI_OUT))/start_frames
+
+start-signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory start || status=1; \
+	signoff run $(START_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# The project's own checks on release 1.7's layout: its clock tree beside release 1.6's,
+# the flush of all 18 chains, the four-state run, the floorplan and scan check with the
+# spare items and every pin against release 1.6's routed design, the SLVT share, the hold
+# buffers against release 1.6's, the views and the LEF abstract against release 1.6's
+# with only obstructions free, and the timing abstract.
+start-checks:
+	@mkdir -p $(START_CHECKS_DIR) $(SCANREV_CHECKS_DIR)
+	@status=0; \
+	for release in 1.6 1.7; do \
+	    if [ $$release = 1.6 ]; then def=$(SCANREV_FINAL_DEF); source=$(SCANREV_SOURCE); log=$(SCANREV_CHECKS_DIR); \
+	    else def=$(START_FINAL_DEF); source=$(START_SOURCE); log=$(START_CHECKS_DIR); fi; \
+	    DEF=$$def SDC=$(abspath $$source)/constraints/isp_cac_func.sdc \
+	        openroad -exit -no_splash scripts/check_clock_tree.tcl > $$log/check_clock_tree.log 2>&1 || status=1; \
+	done; \
+	grep -E "^(ok|FAIL|PASS|read|  ) " $(START_CHECKS_DIR)/check_clock_tree.log || status=1; \
+	for figure in "isp_clk latency" "clk_core insertion, mean"; do \
+	    grep -h "$$figure" $(SCANREV_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.6  /" || status=1; \
+	    grep -h "$$figure" $(START_CHECKS_DIR)/check_clock_tree.log | sed "s/^/release 1.7  /" || status=1; \
+	done; \
+	$(MAKE) scan-flush-netlist SCAN_NETLIST=$(START_RESULTS)/6_final.v SCAN_DIR=$(abspath $(START_DIR)/scan) \
+	    SCAN_CHAIN_TABLE=$(START_CHAIN_FILE) || status=1; \
+	$(MAKE) -o start-source start-four-state || status=1; \
+	PLACED_DEF=$(START_FINAL_DEF) PIN_ORDER_DEF=$(SCANREV_FLOORPLAN_DEF) PIN_REFERENCE_DEF=$(SCANREV_FINAL_DEF) \
+	    SPARE_GROUPS=$(START_GROUPS) $(START_CHECK_FLOORPLAN) > $(START_CHECKS_DIR)/check_floorplan.log 2>&1 || status=1; \
+	grep -v "^\[INFO" $(START_CHECKS_DIR)/check_floorplan.log; \
+	$(PYTHON) scripts/check_slvt.py $(START_FINAL_DEF) || status=1; \
+	for netlist in $(SCANREV_RESULTS)/6_final.v $(START_RESULTS)/6_final.v; do \
+	    $(PYTHON) scripts/hold_buffers.py $$netlist || status=1; \
+	done; \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(SCANREV_RESULTS)) HANDOFF_DIR=$(abspath $(SCANREV_VIEWS)) \
+	    CONSTRAINTS_DIR=$(abspath $(SCANREV_SOURCE))/constraints SCAN_CHAIN_TABLE=$(SCANREV_CHAIN_FILE) || status=1; \
+	$(MAKE) views-only VIEWS_RESULTS=$(abspath $(START_RESULTS)) HANDOFF_DIR=$(abspath $(START_VIEWS)) \
+	    CONSTRAINTS_DIR=$(abspath $(START_SOURCE))/constraints SCAN_CHAIN_TABLE=$(START_CHAIN_FILE) || status=1; \
+	$(PYTHON) scripts/compare_lef.py $(SCANREV_VIEWS)/isp_cac.lef $(START_VIEWS)/isp_cac.lef || status=1; \
+	$(MAKE) check-abstract HANDOFF_DIR=$(abspath $(START_VIEWS)) ABSTRACT_DIR=$(abspath $(START_DIR)/abstract) \
+	    SCAN_CHAIN_TABLE=$(START_CHAIN_FILE) || status=1; \
+	$(MAKE) start-handoff || status=1; \
+	$(MAKE) start-checks-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "start-checks: a step failed, see above"; fi; \
+	exit $$status
+
+# The LEF comparison must fail on release 1.7's abstract against a copy of release 1.6's
+# without the pin $(START_BAD_PIN).
+start-checks-bad:
+	sed '/^ *PIN $(subst [,\[,$(subst ],\],$(START_BAD_PIN)))$$/,/^ *END $(subst [,\[,$(subst ],\],$(START_BAD_PIN)))$$/d' \
+	    $(SCANREV_VIEWS)/isp_cac.lef > $(START_CHECKS_DIR)/isp_cac_pin_removed.lef
+	test $$(diff $(SCANREV_VIEWS)/isp_cac.lef $(START_CHECKS_DIR)/isp_cac_pin_removed.lef | grep -c '^<') -gt 5
+	! $(PYTHON) scripts/compare_lef.py $(START_CHECKS_DIR)/isp_cac_pin_removed.lef $(START_VIEWS)/isp_cac.lef
+
+# Release 1.7's hand-off views, with the list of spare cells and the chain table.
+start-handoff:
+	rm -rf $(START_HANDOFF)
+	mkdir -p $(START_HANDOFF)
+	cp $(START_VIEWS)/isp_cac.* $(START_VIEWS)/isp_cac_* $(START_VIEWS)/isp_pll* $(START_HANDOFF)/
+	$(PYTHON) scripts/spare_list.py $(START_FINAL_DEF) $(START_HANDOFF)/isp_cac_spare_cells.csv
+	cp $(START_CHAIN_TABLE) $(START_HANDOFF)/isp_cac_chains.txt
+	ls $(START_HANDOFF)
+
+# picture of release 1.7's routed design
+doc/layout_start.png: $(START_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(START_FINAL_DEF) IMAGE_FILE=$(START_DIR)/layout_full.png IMAGE_RESOLUTION=0.25 \
+	  openroad -exit -no_splash scripts/layout_image.tcl > $(START_DIR)/layout_image.log 2>&1
+	convert $(START_DIR)/layout_full.png -resize 560x -colors 64 $@

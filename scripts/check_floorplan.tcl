@@ -10,7 +10,9 @@
 # SCAN_CHAIN_TABLE names a chain table (flow/scan_boxes.tcl, which needs
 # MACRO_FIELD_TOP_ROOM), whose chains then replace chains 0, 1 and 2. With it,
 # PIN_REFERENCE_DEF is a DEF of an earlier release whose pins the placed design must keep
-# unchanged, but for the new pins of the chains on the west and east edges.
+# unchanged, but for the new pins of the chains on the west and east edges. With
+# PIN_REFERENCE_SCAN=1 the references hold those pins too, and every pin is compared
+# in place and in order.
 # SCAN_LONGEST_MAX (600 flops) and SCAN_PIN_DISTANCE_MAX (30 um, from a pin to its
 # chain's box along the edge) are the limits of the table's chains.
 set project [file normalize [file join [file dirname [info script]] ..]]
@@ -355,12 +357,13 @@ check [expr {$disorder == 0}] "ptn_data in bit order from west to east"
 
 # pin order
 set placed_order [edge_order $block]
+set order_with_scan [expr {[info exists ::env(PIN_REFERENCE_SCAN)] && $::env(PIN_REFERENCE_SCAN) eq "1"}]
 if {$reference_order ne ""} {
     foreach edge {north south west east} {
         set have {}
         set left_out 0
         foreach name [dict get $placed_order $edge] {
-            if {[dict exists $new_scan_pins $name]} {
+            if {[dict exists $new_scan_pins $name] && !$order_with_scan} {
                 incr left_out
             } else {
                 lappend have $name
@@ -692,9 +695,28 @@ if {[llength $scan_table]} {
         $distance_max $measured [um $worst] $worst_pin $beyond]
 
     # pins of the reference
+    set reference_scan [expr {[info exists ::env(PIN_REFERENCE_SCAN)] && $::env(PIN_REFERENCE_SCAN) eq "1"}]
     if {$reference_pins eq ""} {
         puts "MISS  pins not compared: PIN_REFERENCE_DEF is not given or does not exist"
         incr misses
+    } elseif {$reference_scan} {
+        set compared 0
+        set changed {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            incr compared
+            if {![dict exists $reference_pins $name]} {
+                lappend changed "$name not in the reference"
+            } elseif {[pin_shapes $bterm] ne [dict get $reference_pins $name]} {
+                lappend changed "$name on [pin_shapes $bterm], not [dict get $reference_pins $name]"
+            }
+        }
+        dict for {name shapes} $reference_pins {
+            if {[$block findBTerm $name] eq "NULL"} {
+                lappend changed "$name missing"
+            }
+        }
+        check [expr {[llength $changed] == 0}] "pins at the place, layer and size of the reference, the [dict size $new_scan_pins] scan pins of the table included ($compared pins, [llength $changed] not[expr {[llength $changed] ? ", such as [lindex $changed 0]" : ""}])"
     } else {
         set compared 0
         set changed {}
