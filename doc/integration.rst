@@ -7,6 +7,10 @@ ASAP7 with its own PLL, and the SoC contains two instances, one per ISP
 pipeline. Ports and register behavior are given in *isp_cac interface*, and
 the design in *isp_cac specification*.
 
+Release 1.7 is the block to integrate. The sections on earlier releases give what
+changed at each. ``make signoff`` builds release 1.7 and its views, and the views of
+releases 1.0 to 1.6 are rebuilt by ``make signoff`` at commit 53fac4e.
+
 Release 1.1
 -----------
 
@@ -369,13 +373,59 @@ The latency files of release 1.6 (run scan-b), in ps after ``u_pll/CLKOUT``:
      - 203.3
      - 199.9
 
+Release 1.7
+-----------
+
+Release 1.7 is a full-layer revision of release 1.6 (*isp_cac specification*, section
+"Release 1.7") with the input's handling of a start of frame mended (*isp_cac
+interface*, section "Settings and commit"). Registers, ``ID``, ports, pins and the LEF
+abstract beyond its obstructions are release 1.6's. For the ISP top:
+
+* Software needs no change. A start of frame now takes its settings at its handshake
+  also while the output is held back or after a wider frame, and ``s_axis_tready`` can
+  go low in the last two lines of a frame while the frame before still leaves.
+* The views come from ``build/start/handoff`` under release 1.0's names (``isp_cac``),
+  with ``isp_cac_chains.txt`` (the chain table) and ``isp_cac_spare_cells.csv`` (the
+  52 spare groups, all unused).
+* The clock tree is new, so neighbors balanced to release 1.6 must be balanced again to
+  release 1.7's latency files.
+* Chains 0 and 3 to 9 hold 530 flops and chains 10 to 17 hold 529, on release 1.6's
+  pins. Chains 0 to 9 do not invert and chains 10 to 17 invert (run start-d, read from
+  the routed netlist by the scan flush).
+
+The latency files of release 1.7 (run start-d), in ps after ``u_pll/CLKOUT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``isp_clk``, early / late
+     - ``axil_aclk``, early / late
+     - mean over the core flops
+     - mean over the AXI flops
+   * - SS
+     - 57.8 / 67.4
+     - 303.6 / 354.4
+     - 311.0
+     - 319.0
+   * - TT
+     - 43.2 / 50.0
+     - 236.3 / 274.2
+     - 240.8
+     - 249.0
+   * - FF
+     - 35.0 / 40.4
+     - 199.6 / 231.1
+     - 203.2
+     - 211.7
+
 Hand-off views
 --------------
 
-``make views`` writes every view into ``build/handoff`` from the routed block,
-and ``make signoff`` runs it after the sign-off run. For release 1.1 the same
-views of the ECO's database go to ``build/eco/handoff``. Each timing model and each
-mode's constraints come from a session of their own.
+``make views`` writes every view of release 1.0's routed block into
+``build/handoff``. ``make signoff`` writes release 1.7's into ``build/start/views``
+and, with the chain table and the list of spare cells, into ``build/start/handoff``.
+Each timing model and each mode's constraints come from a session of their own.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +438,9 @@ mode's constraints come from a session of their own.
    * - ``isp_cac.lef``
      - outline, pins in their final positions, routing obstructions, supply
        pins ``VDD`` and ``VSS`` on M9 and the PLL supply pins ``VDDA`` and
-       ``VSSA``
+       ``VSSA``. The abstract ends at the block edge, so it does not hold the
+       PLL keep-out beyond the west and north edges (section "PLL supply and
+       keep-out"), which the ISP top adds to its own floorplan.
    * - ``isp_cac.v``
      - the routed Verilog netlist with stitched scan chains
    * - ``isp_cac.spef``
@@ -664,13 +716,27 @@ share SoC pins if both PLLs run at the same setting.
 PLL supply and keep-out
 -----------------------
 
-The PLL sits in the northwest corner of the block inside a 6 µm cell-free
-halo, and no signal is routed over its footprint. Its analog supply pair
-``VDDA`` and ``VSSA`` comes from its own bump pair, separate from the core
-``VDD`` and ``VSS``, so each instance needs one such pair. Nothing of the SoC
-may be routed over the block, because the block uses M1 to M7 for signals and
-M8 and M9 for its power mesh. The PLL reference ``pll_ref_clk`` enters from
-the north at the west end.
+The PLL sits in the core's northwest corner, and no signal is routed over its
+footprint. Its west edge is on the core's west edge, 2.16 µm (the core margin)
+inside the block's west edge. Its north edge is 2.202 µm below the block's
+north edge, the core margin and the 0.042 µm step that puts its pins on the M4
+tracks (2.166 µm in release 1.0's outline). The PLL's 6 µm halo keeps out
+cells and the core grid. It is clipped to the core, so inside the block it is
+6 µm wide only on the east and south sides. Signal wires may cross it, and the
+block's own do on the way to the PLL's pins.
+
+To complete the halo, the ISP top places no cells and no power grid within
+3.84 µm beyond the block's west and north edges along the PLL and its halo.
+That band runs along the top 32.202 µm of the west edge (32.166 µm in release
+1.0's outline) and the west 32.160 µm of the north edge, and it includes the
+corner between them. The 3.84 µm are the halo less the core margin, which also
+covers the north side, where the PLL stands a little lower.
+
+The PLL's analog supply pair ``VDDA`` and ``VSSA`` comes from its own bump
+pair, separate from the core ``VDD`` and ``VSS``, so each instance needs one
+such pair. Nothing of the SoC may be routed over the block, because the block
+uses M1 to M7 for signals and M8 and M9 for its power mesh. The PLL reference
+``pll_ref_clk`` enters from the north at the west end.
 
 The block's static IR-drop limit of 2% per rail is measured from its M9
 supply pins. The drop in the SoC grid up to those pins adds to it, so the SoC

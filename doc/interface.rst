@@ -7,9 +7,9 @@ pixel arithmetic is given in *isp_cac specification*, section
 "Displacement" and the sections after it, and the reference model computes it
 bit for bit.
 
-The document describes release 1.6. Where an earlier release differs, the
-difference is stated in place and listed in section "Release 1.1" or
-"Release 1.5", and release 1.6 in section "Release 1.6".
+The document describes release 1.7. Where an earlier release differs, the
+difference is stated in place and listed in section "Release 1.1", "Release
+1.5", "Release 1.6" or "Release 1.7".
 
 Ports
 -----
@@ -326,8 +326,17 @@ position.
 When ``m_axis_tready`` is held low, the block stops issuing beats, and
 ``s_axis_tready`` goes low once the writer would overwrite a line that is
 still needed. With ``m_axis_tready`` always high, ``s_axis_tready`` stays high
-across lines and across back-to-back frames, except while the input waits for
-a start of frame with ``CTRL.ENABLE`` at 0.
+across lines and across back-to-back frames of one width, except while the
+input waits for a start of frame with ``CTRL.ENABLE`` at 0. A frame narrower
+than the one before can stall the input while the earlier frame's last six
+rows leave.
+
+In the last two lines of a frame and at the frame boundary after them,
+``s_axis_tready`` is also held low while the frame before still has rows that
+have not entered the pipeline, which keeps both entries of the frame queue in
+use (*isp_cac specification*, section "Output register banks"). A start of
+frame is therefore accepted only when the output bank that a copy would write
+is free.
 
 CFA phases
 ----------
@@ -388,8 +397,8 @@ them are ignored, except in the range checks of ``WIDTH`` and ``HEIGHT``.
      - 0
      - ENABLE
      - RW, direct
-     - 0 after a core reset, kept through an AXI reset. With 0 no new start
-       of frame is accepted.
+     - 0 after a core reset, kept through an AXI reset. With 0 the input
+       takes no new start of frame.
    * - 0x04
      - ``CTRL``
      - 1
@@ -415,7 +424,7 @@ them are ignored, except in the range checks of ``WIDTH`` and ``HEIGHT``.
      - BUSY
      - RO
      - a frame is in progress on the input or output side, or a beat is in
-       the pipeline
+       the pipeline. BUSY follows that state two core edges later.
    * - 0x08
      - ``STATUS``
      - 8
@@ -524,9 +533,11 @@ Register access
   address and write data may arrive in either order or together. It takes one
   outstanding transaction each way, and new writes are refused while a write
   response is outstanding.
+* A write is performed on the ``clk_axil`` edge after the one on which its
+  last handshake (address or data) is made.
 * The read answer comes one ``clk_axil`` cycle after the address handshake,
-  or two if a complete write is waiting, because that write is performed
-  first.
+  or two if a write's last handshake is on the same edge as the read's address
+  handshake, because that write is performed first.
 * A read or write of an unmapped address answers SLVERR, has no effect and
   returns read data 0.
 * Only the bytes whose strobe is set are written. They are merged with the
@@ -554,20 +565,30 @@ Settings and commit
 Writes to staged fields land in the staged registers at once and do not
 affect the frames in progress. Commit pending is the OR of two flags: a commit
 requested by writing 1 to ``CTRL.COMMIT``, which an AXI reset clears, and the
-arm that a core reset leaves, which only a start of frame clears. At the core
-edge on which the input accepts a start-of-frame beat
-with commit pending set, the staged values of that edge are copied and
-commit pending clears. The input side takes ``WIDTH``, ``HEIGHT`` and
-``CFA_PHASE`` for the frame's counters and checks. The output side writes
-every staged field into the output bank that the previous frame did not use,
-and the whole new frame, including its rows that leave after the next frame
-has started, uses that bank. A frame that starts without a commit uses the
+arm that a core reset leaves, which only a start of frame clears.
+
+The input takes a beat with ``s_axis_tuser`` as the start of a frame on the
+core edge after its handshake, or, if the beat waits while ``CTRL.ENABLE`` is
+0, on the core edge after ``ENABLE`` is set. On the next core edge, the copy
+edge, ``IN_FRAMES`` changes and, with commit pending set, the staged values
+held before that edge are copied and commit pending clears. A start that
+waited with ``ENABLE`` at 0 therefore copies when it is taken, not at its
+handshake. These edges hold whatever the output and the frame queue are
+doing, also while the last beat of the frame before still waits inside the
+block, and for a start-of-frame beat that waits to pass on its word.
+
+The input side uses ``WIDTH``, ``HEIGHT`` and ``CFA_PHASE`` for the frame's
+counters and checks. The output side writes every staged field into the
+output bank that the previous frame did not use, and the whole new frame,
+including its rows that leave after the next frame has started, uses that
+bank. A frame that starts without a commit uses the
 previous frame's settings on both sides.
 
 A staged write made after the ``COMMIT`` write and before the start of frame
 is included in the copy. A single write that sets ``COMMIT`` together with
-``BYPASS`` stages ``BYPASS`` first. ``CTRL.ENABLE`` is not staged and acts on
-the next start of frame that the input would accept.
+``BYPASS`` stages ``BYPASS`` first. ``CTRL.ENABLE`` is not staged. The input
+reads it in the core cycle that ends on the edge on which it would take a
+start of frame.
 
 The ``COMMIT`` strobe (see "Register access") needs no synchronizer, because
 the two clocks share one tree and a toggle compared with its core copy is
@@ -584,9 +605,8 @@ progress or an idle block. Software compares two reads, and because both
 counts wrap, it takes their difference modulo 2^16.
 
 ``IN_FRAMES`` counts the starts of frame that the input takes, with or without
-a commit pending. On the core edge on which the input takes a beat as the
-start of a frame, it raises its registered frame-start pulse, and
-``IN_FRAMES`` changes on the following core edge. A beat with
+a commit pending, and changes on the copy edge of each (section "Settings and
+commit"). A beat with
 ``s_axis_tuser`` that waits at the input while ``CTRL.ENABLE`` is 0 counts
 only when the input takes it as a start of frame after ``ENABLE`` is set. A
 beat with ``s_axis_tuser`` inside a frame, which sets ``ERR_SOF_IN_LINE`` or
@@ -600,7 +620,7 @@ changes on the core edge after the handshake edge. The register keeps the
 counter off the input path of ``m_axis_tready``, which in release 1.1 reaches
 one flop more than in release 1.0. While ``m_axis_tready`` is held low
 across the end of one frame and the start of the next, ``OUT_FRAMES`` moves
-only once the first beat of the next frame is taken.
+only once the first beat of the next frame is handshaken at the output.
 
 Lock loss
 ---------
@@ -622,6 +642,13 @@ A loss that begins while the AXI domain is in reset is not recorded, and
 neither is a lock that is still low at the first ``clk_axil`` edge after the
 AXI reset releases, as at power-up.
 
+The PLL model of the testbench drops ``LOCK`` on the first ``pll_ref_clk``
+rising edge that samples changed straps and raises it on the 32nd rising edge
+after the last such change. A testbench therefore makes a loss of lock by
+changing the straps, preferably to another set of the same ratio (9, 630 and 7 in
+place of 1, 10 and 1), which leaves the output clock unchanged. In a system
+the straps stay static.
+
 Concurrent requests
 -------------------
 
@@ -634,33 +661,37 @@ Concurrent requests
    * - a write (address and data) and a read handshaken in one ``clk_axil``
        cycle, to one register
      - The write is performed first, and the read returns the new value.
-   * - the ``COMMIT`` strobe and the acceptance of a start of frame in one
-       core cycle
-     - This start of frame does not copy the staged set. Commit stays pending
+   * - the ``COMMIT`` strobe in the core cycle that ends on the copy edge of
+       a start of frame
+     - That start of frame does not copy the staged set. Commit stays pending
        and takes effect at the following start of frame.
    * - a staged register update on the same edge as the copy at a start of
        frame
      - The copy takes the old value. The new value waits for the next commit.
    * - a second ``COMMIT`` write while commit is pending
      - No further effect. One copy is made at the next start of frame.
-   * - the strobe of a second ``COMMIT`` write and the acceptance of the
-       start of frame that takes a pending commit, in one core cycle
+   * - the strobe of a second ``COMMIT`` write in the core cycle that ends on
+       the copy edge of the start of frame that takes a pending commit
      - That start of frame copies the staged set. The second commit stays
        pending and takes effect at the following start of frame.
-   * - a W1C write to an error bit and an error event of that bit in the same
-       core cycle
+   * - the strobe of a W1C write to an error bit in the core cycle that ends
+       on the edge on which an error event sets that bit
      - The event wins, and the bit stays 1.
    * - a read of ``CTRL`` or ``STATUS`` and a change of one of its core bits
        (an error event, say) on the ``clk_axil`` edge that raises
        ``s_axil_rvalid``
      - The read returns the value from before that edge. The next read
        returns the new value.
-   * - a write of ``CTRL.ENABLE`` and the acceptance of a start of frame in
-       one core cycle
+   * - the strobe of a ``CTRL.ENABLE`` write in the core cycle that ends on
+       the edge on which the input takes a start of frame
      - The start of frame follows the old value of ``ENABLE``. With 0
-       written, a start of frame accepted in a later cycle waits at the input
-       until ``ENABLE`` is set again, and the input may have taken that beat
-       and one more.
+       written, a later start of frame waits at the input until ``ENABLE`` is
+       set again, and the input may have accepted that beat and one more.
+   * - one ``CTRL`` write of ``ENABLE`` 0 and ``COMMIT`` whose strobe is in
+       the core cycle that ends on the edge on which the input takes a start
+       of frame
+     - The frame starts under the old ``ENABLE``, and the copy one edge later
+       takes that write's ``COMMIT`` and ``BYPASS``.
    * - a core reset and a pending or absent commit
      - Commit pending is set, so the next start of frame copies the staged
        set.
@@ -716,7 +747,7 @@ bench run that checks each outcome.
    * - ``m_axis_tready`` held low across the end of one frame and the start of
        the next
      - ``OUT_FRAMES`` changes one core edge after the first beat of the next
-       frame is taken, and not before.
+       frame is handshaken at the output, and not before.
      - backpressure
    * - a count at 0xFFFF and the event it counts
      - The count wraps to 0, and the other half of the register is unchanged.
@@ -792,7 +823,9 @@ while the input waits, and a frame in progress completes. A frame is
    * - ``WIDTH`` samples without ``s_axis_tlast``
      - ``ERR_LONG_LINE``
      - The line ends after ``WIDTH`` samples. Further beats up to and
-       including the one with ``s_axis_tlast`` are accepted and dropped.
+       including the one with ``s_axis_tlast`` are accepted and dropped. This
+       holds for the frame's last line too, whose further beats, one with
+       ``s_axis_tuser`` included, are dropped and set no other bit.
    * - ``s_axis_tuser`` on a beat that is not the first of a line
      - ``ERR_SOF_IN_LINE``
      - The beat is an ordinary beat. No settings load, and the line count
@@ -804,6 +837,9 @@ while the input waits, and a frame in progress completes. A frame is
    * - beats without ``s_axis_tuser`` after ``HEIGHT`` lines
      - ``ERR_NO_SOF``
      - Accepted and dropped until a beat with ``s_axis_tuser``.
+
+An error bit is set on the second core edge after the handshake of the beat
+that raises it, later when that beat waits in the input.
 
 Framing at the output stays exact in every case. An output row y is
 unspecified when any of the input rows y-4 to y+4, after mirroring at the
@@ -906,7 +942,8 @@ valid and credit bits at the edge on which it is sampled low, and the second
 stations follow the first. The data and strobe bits have no reset. Station 1
 takes them on every edge, and station 2 is clock gated per 32 data bits by the
 station-1 valid, so the two-cycle latency of the data holds for valid beats
-only.
+only. ``fabric_clk`` may stop and restart at any time, and the stations keep
+their contents while it is stopped.
 
 Latency and throughput
 ----------------------
@@ -914,7 +951,8 @@ Latency and throughput
 The latency of an output sample is the core cycle of its output handshake
 minus the core cycle of the input handshake of the sample at the same row and
 column. The input line period is the number of core cycles between the first
-beats of two successive input lines. With ``m_axis_tready`` always high,
+beats of two successive input lines. With ``m_axis_tready`` always high and
+back-to-back frames of one width,
 
     ``FIGURE latency_excess_cycles`` = max over output samples of (latency - 6 input line periods)
 
@@ -923,7 +961,7 @@ must be at most 16.
 ``FIGURE throughput_gsps`` is the number of samples accepted on the input
 divided by the nanoseconds during which ``s_axis_tvalid`` was high. With
 ``m_axis_tready`` always high it must be at least 2.0, for any height from 12
-up, back-to-back frames included.
+up, back-to-back frames of one width included.
 
 Test mode
 ---------
@@ -1057,3 +1095,19 @@ A pattern takes 580 shift cycles, 5.80 µs at 100 MHz. Each flop inverts the shi
 data (the scan flops give only QN), so a chain's output is its input delayed by its
 length and inverted when the chain holds an odd number of inverting stages; the
 integration notes give each chain's inversion.
+
+Release 1.7
+-----------
+
+Release 1.7 has release 1.6's ports, registers, scan ports and ``ID``
+(0x43414303). It differs from releases 1.0 to 1.6 at a start of frame that waits
+inside the block. There a start of frame is taken when its beat reaches the head of
+the input buffer with a frame-queue entry free, so a start handshaken behind the frame
+before's last beat while that beat is held, or while both frame-queue entries are in
+use, copies the staged set, clears commit pending and changes ``IN_FRAMES`` only then.
+In release 1.7 these follow the handshake on the edges that section "Settings and
+commit" gives, and ``s_axis_tready`` is held low near the end of a frame while both
+entries are in use (section "Pixel streams").
+
+The input's four new flops change the core chains' lengths: chains 0 and 3 to 9 hold
+530 flops and chains 10 to 17 hold 529. A pattern still takes 580 shift cycles.

@@ -167,9 +167,13 @@ After the last line of a frame (from ``HEIGHT``), the remaining six output
 rows are produced at once, without waiting for input. This is the flush. Line
 k of the next frame refills the slot of old line H-12+k, which flush row
 H-7+k is the last to read. That is the same spacing as inside a frame, so
-back-to-back frames of any height from 12 up do not stall the source. The
-input stops (``s_axis_tready`` low) only when the writer would overwrite a
-slot that is still needed, which happens only when the output is held back.
+back-to-back frames of one width and of any height from 12 up do not stall the
+source. A frame narrower than the one before writes its lines faster than the
+wider frame's flush rows are read, so it can stall the input until those rows
+have left. Otherwise the input stops (``s_axis_tready`` low) when the writer
+would overwrite a slot that is still needed, which happens only when the output
+is held back. Near the end of a frame it also stops while the frame queue is
+full (section "Output register banks").
 
 Displacement
 ------------
@@ -381,9 +385,9 @@ A frame's last six rows leave the block after the next frame has started, so
 the input side and the output side keep separate copies of the settings.
 
 The input copy (``WIDTH``, ``HEIGHT``, ``CFA_PHASE``) serves the counters,
-checks and write addressing. It loads from the staged registers on the core
-edge on which the input accepts a start-of-frame beat while a commit is
-pending.
+checks and write addressing. It loads from the staged registers on the copy
+edge of a start of frame taken while a commit is pending (*isp_cac
+interface*, section "Settings and commit").
 
 The output side has two banks, each holding every staged field (``WIDTH``,
 ``HEIGHT``, ``CFA_PHASE``, ``BYPASS``, ``STRIPE_OFFSET``, ``CENTER_X``,
@@ -399,6 +403,25 @@ Everything that depends on a bank, ``m_axis_tuser`` and ``m_axis_tlast``
 included, is decided before a beat enters the output FIFO and travels with the
 beat as sideband. A bank that a later commit overwrites therefore never
 reaches beats still waiting in the FIFO.
+
+The frame queue in ``u_frame`` has two entries, one for the frame on the
+output side and one for the frame on the input side, each holding its frame's
+bank bit. An entry is filled on the copy edge of the frame's start, with or
+without a commit, and freed when the issue point issues the frame's last row.
+In the last two lines of a frame and at the frame boundary after them,
+``u_in`` holds ``s_axis_tready`` low while both entries are in use, so that a
+start of frame is only accepted when the bank that a copy would write is no
+longer in use. Only a start of frame fills the queue, so the room that ``u_in``
+sees lasts until that start's copy. With frames of one width and the output
+never held back, the previous frame's entry is freed while line 5 of the next
+frame is written, and the hold never acts.
+
+``u_in`` decides a start of frame that is accepted behind the last beat of the
+frame before, while that beat still waits in its skid buffer, on the same edge
+as a start at the head of the buffer, or on the edge after ``CTRL.ENABLE`` is
+set if it is 0 then. A start at the head that waits to pass on its word is
+decided all the same. ``u_in`` keeps the line length of the earlier frame until
+that beat has left, because the start's copy changes the input copy.
 
 Frame counters
 --------------
@@ -563,10 +586,13 @@ place-real-views). The outline is frozen at these figures with the RTL: the
 flow's settings give the die size, and the floorplan no longer follows the
 netlist area.
 
-* The PLL sits in the northwest corner with its pins facing east, inside a
-  6 µm placement halo (36 x 36 µm with the halo). Its footprint carries a
-  routing blockage for signals on M1 to M7, and the core grid stops at the
-  halo.
+* The PLL sits in the core's northwest corner with its pins facing east. Its
+  6 µm placement halo is clipped to the core, so inside the block it is 6 µm
+  wide only on the east and south sides, and the PLL with its halo takes
+  30 x 30 µm of the core. The ISP top keeps the rest of the halo free beyond
+  the block's edges (*isp_cac integration notes*, section "PLL supply and
+  keep-out"). The PLL's footprint carries a routing blockage for signals on
+  M1 to M7, and the core grid stops at the halo.
 * The test clock mux sits at the east side of the PLL, beside its ``CLKOUT``
   pin. The ``isp_clk`` tap is the mux output, and its one driver stands
   beside the ``isp_clk`` pin on the west edge, just below the PLL keep-out.
@@ -629,7 +655,8 @@ Budgets
    * - pixel latency
      - six input line times plus 16 cycles
    * - throughput
-     - two samples per cycle whenever the source offers data
+     - two samples per cycle whenever the source offers data, across
+       back-to-back frames of one width
    * - SLVT cells
      - at most 25% of cells
    * - static IR drop
@@ -806,9 +833,10 @@ gaps take 175.88 µm, which leaves 56.75 µm of the core width. A column of thre
      - 40.75 µm
      - 53.11 µm
 
-The room above the field is 36 µm, the PLL's 24 µm with a 6 µm halo on each side,
-so the halo's lower edge stays 6 µm above the field (at 150.05 µm against the field's
-top at 144.09 µm). With 38 µm above, as in release 1.0, only 11.77 µm would remain below, under
+The 36 µm above the field hold the PLL's 24 µm, its 6 µm halo below it and 5.96 µm
+of room above the field, since the PLL stands 0.04 µm below the core's top to put
+its pins on the M4 tracks (the halo's lower edge is at 150.05 µm, the field's top at
+144.09 µm). With 38 µm above, as in release 1.0, only 11.77 µm would remain below, under
 the 12 µm that the macro script requires, so the room above is a flow variable set
 to 36 µm. The margins take 8 µm each because they hold only the pixel ports'
 registers next to their pins: release 1.0's placement put 604 µm² of cells in its
@@ -1334,3 +1362,25 @@ those of the other layouts, and in addition:
 * The scan flush shifts all 18 chains, and fails on a chain cut in a copy.
 * The LEF abstract equals release 1.5's beyond its obstructions and the 30 new pins.
 * The hold buffers are counted against release 1.5's.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the input's handling of a start of frame mended
+(section "Output register banks"), laid out anew from synthesis with release 1.6's
+outline, pins, spare groups, chain table and settings. Registers, ports and ``ID`` are
+release 1.6's. The input gains four flops (the start marks of the head and the spare
+register, the spare register's candidate mark and the flag of a frame's last two
+lines), so the 8,472 core flops stand in chains of 530 (chains 0 and 3 to 9) and 529
+(chains 10 to 17), and a pattern still shifts in 580 cycles.
+
+The macro placer takes no halo (``MACRO_PLACE_HALO`` of ``0 0``). The macros are
+placed by the floorplan's own script, and with release 1.7's netlist the macro
+placer's crowding estimate put soft blockages of the flow's default 10 µm halo around
+them, which filled the channels that fence the read staging.
+
+The variant ``isp_cac-start`` includes the derivative's limits unchanged. Its own
+checks are release 1.6's, with release 1.6's layout as the reference: every pin, the
+30 scan pins included, at release 1.6's place, layer, size and order, the LEF abstract
+equal to release 1.6's beyond its obstructions, and the clock tree and hold buffers
+beside release 1.6's.
