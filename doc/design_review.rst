@@ -12,13 +12,17 @@ grade laid out anew in the same outline, gave cases 18 to 22, and the plan of
 release 1.3, the compact derivative in an outline of its own, gave cases 23 to
 26, and the plan of release 1.4, the derivative laid out again with spare cells,
 gave cases 27 to 31, and the plan of release 1.5, a metal-only change on release
-1.4 with its spare cells, gave cases 32 to 35. *isp_cac specification* and *isp_cac
-interface* describe the design with every fix applied.
+1.4 with its spare cells, gave cases 32 to 35, and the plan of release 1.6, the core
+flops in balanced scan chains, gave cases 36 to 40. The input's handling of a start
+of frame that waits inside the block, mended in release 1.7, was reviewed in the same
+way and gave cases 41 to 43. *isp_cac specification* and *isp_cac interface* describe
+the design with every fix applied.
 
 The last column names the bench run, project script or flow stage that covers
 each case. The result of that run is recorded in the runs record and the
 README, not here. The bench runs are workload, backpressure, sizes, errors,
-axil, core_reset, axil_reset, joint_reset, meetings, identity, commit and fade.
+axil, core_reset, axil_reset, joint_reset, meetings, identity, commit, lock_lost
+and fade, and the starts run, whose cases also open the commit run.
 The fabric reset pulses, which had a run of their own before, open the
 meetings run.
 They take their frames from the test vectors, which include the ``steering``
@@ -401,6 +405,39 @@ function mode and uses three PLL strap sets, each of which gives 1.0 GHz.
      - The derivative's layout steps run beside the other CI steps, and its
        floorplan and scan check runs at the end.
      - timed ``.ci/run`` on a clean clone
+   * - 41
+     - With the output held over the end of a 32 x 16 frame A, A's last beat
+       waits 388 cycles at the head of the input while B's start, handshaken
+       on the next edge, waits behind it. B then takes the set that software
+       writes and commits for C in that time. A narrower frame after a wider
+       one, with the output free, waits the same way behind its frame's last
+       beat and then for a frame-queue entry.
+     - high
+     - A start of frame is decided on the edge after its handshake, in the
+       spare register when the head still holds the frame before's last beat,
+       and the line length of that frame is kept until the beat leaves.
+       ``s_axis_tready`` is held low in the last two lines of a frame and at
+       the boundary while both frame-queue entries are in use.
+     - starts and commit runs (cases starts_hold, starts_narrow,
+       starts_reset), which fail on release 1.6's RTL
+   * - 42
+     - In the first version of that fix, a start handshaken behind the held
+       last beat while ``CTRL.ENABLE`` is 0 was marked for one cycle only. With
+       ``ENABLE`` set before the beat reached the head, B was decided 378
+       cycles late and took C's set.
+     - high
+     - The mark stays with the beat in the spare register until ``ENABLE`` is
+       set, and the start is decided on the edge after.
+     - starts and commit runs (case starts_enable), which fail on that version
+   * - 43
+     - In the same version, a stray beat at the head and a start behind it,
+       both accepted as ``ENABLE`` went to 0, took the start one edge after the
+       edge that follows the setting of ``ENABLE``.
+     - low
+     - The same mark: the start is decided in the spare register on the edge
+       after ``ENABLE`` is set, as the stray beat is dropped.
+     - a review bench outside the project, run on both versions; the
+       project's bench has no case for it
    * - S1
      - The correction switched on and off in whole steps as the displacement
        crossed a pixel. On a black scene with one bright column, the output

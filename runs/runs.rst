@@ -556,3 +556,39 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,040 (cell area)
      - scan.rst
+   * - start-a
+     - release 1.7 (first version of the mend) from synthesis; stopped in global placement, the macro placer's halo blockages filling the staging fences
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - start.rst
+   * - start-b
+     - release 1.7 (first version of the mend) to GDS, with no macro-placer halo
+     - +64.6 (flow's estimate)
+     - 0
+     - not read
+     - 470
+     - 0 (router)
+     - 26,765 (flow's design area)
+     - start.rst
+   * - start-c
+     - release 1.7 (second version of the mend) to GDS
+     - +24.4 (flow's estimate)
+     - 0
+     - not read
+     - 1,264
+     - 0 (router)
+     - 26,886 (flow's design area)
+     - start.rst
+   * - start-d
+     - release 1.7 (final RTL) to GDS; the sign-off command from the working copy without ``--record`` (every check passed but record) and the project's own checks, all passed once the pin order compared the table's pins on both sides
+     - +32.1
+     - 0
+     - +8.4 (FF)
+     - 72
+     - 0 (router), 0 beyond stock
+     - 9,079 (cell area)
+     - start.rst
