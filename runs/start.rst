@@ -129,9 +129,11 @@ not out of release 1.6's; with ``PIN_REFERENCE_SCAN`` both orders hold every pin
 Left open
 ---------
 
-The bench reaches a start at the head that is decided while its word waits only if a
-case of its own drives it. The line buffer's refusal that starts_hold and
-starts_enable rely on is aimed at two beats of A's last line, so a change of latency
-can move it off; each case checks that the hold stopped the input right after B's
-start. A stray beat at the head with a start behind it, both accepted as ``ENABLE``
-goes to 0 (design review case 43), was run only in the review bench.
+The starts cases aim the output hold at a few beats of A's last lines: starts_hold and
+starts_enable at beats 4 and 5 of line 14, starts_short (a start that also ends its
+first line, decided at the head while its word waits) at beats 6 and 7. A change of
+latency can move them off. Each checks at the ports that the hold stopped the input
+right after the start it tests and fails otherwise, but only a probe inside the block,
+run once and not kept, showed that starts_short reaches the decision at the head. A
+stray beat at the head with a start behind it, both accepted as ``ENABLE`` goes to 0
+(design review case 43), was run only in the review bench.

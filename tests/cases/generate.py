@@ -211,6 +211,17 @@ def case_list():
                             coef_red=pack_coef(-1600, 0), coef_blue=pack_coef(1400, 0))
     cases["starts_enable"] = [(settings, textured_frame(generator, 32, 16, 0))
                               for settings in (enable_first, enable_first, enable_third)]
+
+    # the bench ends B's first line on its first beat, so rows 0 to 4 of B are left unspecified by the frame rules
+    short = [
+        Settings(width=32, height=16, cfa_phase=0, stripe_offset=0, center_x=1850, center_y=680,
+                 coef_red=pack_coef(1700, 1), coef_blue=pack_coef(-1500, -1)),
+        Settings(width=32, height=16, cfa_phase=0, stripe_offset=2400, center_x=250, center_y=700,
+                 coef_red=pack_coef(-1000, 1), coef_blue=pack_coef(900, -1)),
+        Settings(width=32, height=16, cfa_phase=0, stripe_offset=800, center_x=2050, center_y=740,
+                 coef_red=pack_coef(-1600, 0), coef_blue=pack_coef(1450, 0)),
+    ]
+    cases["starts_short"] = [(settings, textured_frame(generator, 32, 16, 0)) for settings in short]
     return cases
 
 
