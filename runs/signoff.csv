@@ -123,3 +123,21 @@ isp_cac-spare,setup_slack_ns,0.052669
 isp_cac-spare,synth_cells,48578
 isp_cac-spare,timed_endpoints,41522
 isp_cac-spare,wire_length_um,813714
+isp_cac-start,bench_activity_end_ns,36272.5
+isp_cac-start,bench_activity_start_ns,418.5
+isp_cac-start,bench_latency_excess_cycles,15
+isp_cac-start,bench_throughput_gsps,2
+isp_cac-start,cell_area_um2,9079.39
+isp_cac-start,core_area_um2,41392.2
+isp_cac-start,die_area_um2,43184.5
+isp_cac-start,die_aspect,1.30015
+isp_cac-start,excepted_endpoints,16
+isp_cac-start,exceptions,12
+isp_cac-start,hold_slack_ns,0.008386
+isp_cac-start,max_delays_ns,1
+isp_cac-start,period_ns,10
+isp_cac-start,power_mw,128.888
+isp_cac-start,setup_slack_ns,0.032123
+isp_cac-start,synth_cells,48723
+isp_cac-start,timed_endpoints,41576
+isp_cac-start,wire_length_um,789621
