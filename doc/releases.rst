@@ -1,7 +1,7 @@
 isp_cac releases
 ================
 
-``isp_cac`` has seven releases. Release 1.0 is the block at 1.0 GHz, two samples a
+``isp_cac`` has eight releases. Release 1.0 is the block at 1.0 GHz, two samples a
 cycle. Release 1.1 adds a register of frame counts, made as an ECO on the routed
 database of release 1.0. Release 1.2 is a 1.1 GHz speed grade of release 1.1 (2.2
 Gsample/s), laid out anew from synthesis in the same outline, with the same pins and
@@ -12,12 +12,52 @@ cells for metal-only changes, with release 1.3's outline, pins and LEF abstract.
 Release 1.5 adds ``STATUS.LOCK_LOST`` and raises ``ID`` to 0x43414303 as a change in
 metal and vias alone on release 1.4, with its spare cells. Release 1.6 is release
 1.5's function laid out anew in the same outline with 16 balanced core scan chains and
-15 more scan ports. The repository carries no tags, so each release is named here by
-its commit.
+15 more scan ports. Release 1.7 is release 1.6 with the input's handling of a start of
+frame mended, laid out anew with release 1.6's outline, pins, LEF abstract and chains.
+The repository carries no tags, so each release is named here by its commit.
 
 Each figure in this document names the run that made it and the commit it ran on.
 The runs are recorded in ``runs/``, and ``runs/runs.rst`` lists every run that
 decided something.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit c0602fd, release 1.6 with the input's handling of a start
+of frame mended (*isp_cac specification*, section "Release 1.7"; ``runs/start.rst``).
+In releases 1.0 to 1.6 a start of frame handshaken behind the frame before's last beat
+while that beat is held, or while both frame-queue entries are in use, takes its copy,
+the clearing of commit pending and ``IN_FRAMES`` only when its beat reaches the head
+of the input with an entry free, so settings written and committed after the
+handshake land in that frame. In release 1.7 a start of frame is decided on the core
+edge after its handshake, or after ``CTRL.ENABLE`` is set, wherever its beat waits,
+and ``s_axis_tready`` is held low near the end of a frame while both entries are in
+use (*isp_cac interface*, sections "Settings and commit" and "Release 1.7"). Its
+sources are release 1.6's with the patches of ``start/``, copied to
+``build/start/src``, and its work folder is ``build/start/flow``. Registers, ``ID``,
+pins and the LEF abstract beyond its obstructions are release 1.6's, and the 8,472
+core flops stand in chains of 530 and 529.
+
+The first layout (run ``start-a``) stopped in global placement, because the macro
+placer's halo blockages filled the channels that fence the read staging; release 1.7
+runs the macro placer with no halo. A review of the first version of the mend found
+two faults (design review cases 42 and 43), and the bench's starts cases now cover the
+start that waits behind a held beat with ``ENABLE`` at 0 and the start decided at the
+head while its word waits. Layout ``start-d``, with the final RTL, met every target.
+
+``make signoff`` ran from a clean checkout of commit efbd23a beside the locked files
+(run ``signoff-efbd23a``, 30.5 minutes). It laid out release 1.6 beside release 1.7 as
+its reference and built release 1.7 with the same routed DEF, netlist and SPEF as run
+``start-d``, which gave **SIGNOFF PASS** (28 checks) with every own check passing. The
+release run of release 1.7 (``signoff run signoff/isp_cac_start.toml --release`` on that
+build, run ``release-c0602fd``) compared the locked limits, the testbench and the
+recorded figures as well: **SIGNOFF PASS**, 29 checks passed, nothing open.
+
+.. image:: layout_start.png
+   :width: 440
+   :alt: routed release 1.7 of isp_cac
+
+The picture shows release 1.7 as routed (run ``start-d``, rebuilt with the same DEF, netlist and SPEF in run ``signoff-efbd23a``).
 
 Release 1.6
 -----------
@@ -265,7 +305,9 @@ netlist. The locked limits hold the die area as a goal.
 Targets and results
 -------------------
 
-Release 1.6 was measured in run ``scan-b`` and rebuilt byte for byte in run
+Release 1.7 was measured in run ``signoff-efbd23a`` (``make signoff`` from a clean
+checkout of commit efbd23a), with the clock tree, scan, SLVT, floorplan, LEF
+and model figures from the same run's own checks. Release 1.6 was measured in run ``scan-b`` and rebuilt byte for byte in run
 ``signoff-88107aa`` (``make signoff`` from a clean checkout of commit 88107aa), with the
 clock tree, scan, SLVT, floorplan, LEF and model figures from the same run's own
 checks; that run rebuilt releases 1.0 to 1.5 byte for byte.
@@ -292,6 +334,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
 
    * - target
      - limit
+     - release 1.7 (starts of frame)
      - release 1.6 (scan chains)
      - release 1.5 (metal only)
      - release 1.4 (spares)
@@ -301,6 +344,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - release 1.0
    * - core clock
      - 1.000 ns at SS, 5% derates (release 1.2: 0.9091 ns)
+     - setup +32.1 ps at SS, +211.9 at TT, +257.2 at FF (func)
      - setup +32.7 ps at SS, +201.6 at TT, +239.0 at FF (func)
      - setup +52.7 ps at SS, +210.8 at TT, +253.8 at FF (func)
      - setup +52.7 ps at SS, +210.5 at TT, +253.9 at FF (func)
@@ -310,6 +354,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - +45.2, +167.8, +215.5 ps
    * - hold
      - 10 ps uncertainty, SS, TT and FF
+     - +8.4 ps at FF (func and shift); 2,140 hold buffers, 1,152 of them from the tree stage
      - +6.8 ps at FF (func and shift); 2,350 hold buffers, 973 of them from the tree stage
      - +8.6 ps at FF (func and shift), no buffer added; +17.0 ps at FF through the change
      - +8.6 ps at FF (func and shift), 1,973 hold buffers
@@ -323,11 +368,13 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 500 MHz
+     - met within the setup and hold figures above at 500 MHz
      - met within the setup and hold figures above at 550 MHz
      - met at 500 MHz
      - met at 500 MHz
    * - throughput
      - 2.0 Gsample/s; release 1.2: two samples a cycle
+     - 2.0 (bench ``workload``) with frames of one width
      - 2.0 (bench ``workload``)
      - 2.0 (bench ``workload``)
      - 2.0 (bench ``workload``)
@@ -343,10 +390,12 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - plus 15 cycles
      - plus 15 cycles
      - plus 15 cycles
+     - plus 15 cycles
      - plus 15 cycles (``FIGURE latency_excess_cycles``)
      - plus 15 cycles
    * - size
      - about 50,000 cells
+     - 48,456 at synthesis, 60,170 placed in the routed design
      - 47,520 at synthesis, 59,231 placed in the routed design
      - release 1.4's 60,345 placed cells; 47,370 at synthesis of the patched RTL
      - 48,578 at synthesis, 60,345 placed in the routed design (884 of them
@@ -357,6 +406,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 48,457, 57,876
    * - ECO bounds
      - goals of variant isp_cac-eco1
+     - not applicable
      - not applicable
      - 0 cells added, removed, moved and resized; 73 nets rerouted (goals)
      - not applicable
@@ -369,6 +419,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 52% utilization, 1.3:1, die 50,924.0 to 50,924.5 um2; release 1.2: release
        1.0's outline, pins, pin order, SRAM and PLL places and LEF; release 1.3: die
        at most 43,285 um2 at 1.295 to 1.305:1, release 1.0's pin edges and order
+     - release 1.6's outline, every pin of release 1.6 in its place and order (floorplan check), LEF equal to release 1.6's beyond obstructions, 61.61% at the floorplan
      - release 1.3's outline (goals), every pin of release 1.5 in its place and 30 new scan pins (floorplan check), LEF equal to release 1.5's beyond obstructions and the new pins, 61.45% at the floorplan
      - release 1.4's base layers, ports, pins, pin order and outline (frozen check), LEF byte for byte release 1.4's
      - 236.952 x 182.250 um (goals), ports, pins, pin order and outline of
@@ -383,6 +434,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - the same
    * - core insertion delay
      - 350 ps
+     - 338.4 ps at most, 314.4 ps mean
      - 349.8 ps at most, 316.0 ps mean
      - 342.3 ps at most, 309.3 ps mean
      - 342.3 ps at most, 309.3 ps mean
@@ -392,6 +444,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 334.0 ps, 311.2 ps mean
    * - AXI clock insertion delay
      - 420 ps
+     - 329.5 ps
      - 306.8 ps
      - 332.9 ps
      - 330.1 ps
@@ -401,6 +454,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 312.8 ps
    * - skew over the flops of a tree
      - 80 ps
+     - core 46.7 ps, AXI 13.3 ps
      - core 61.7 ps, AXI 2.2 ps
      - core 52.0 ps, AXI 5.4 ps
      - core 52.0 ps, AXI 2.7 ps
@@ -411,6 +465,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
    * - isp_clk latency at the pin
      - about 70 ps
      - 66.5 ps
+     - 66.5 ps
      - 67.2 ps, and the latency files within 0.6 ps of release 1.4's
      - 67.2 ps
      - 68.4 ps
@@ -419,6 +474,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 67.0 ps
    * - SRAM clock lead on the flops
      - about 60 ps
+     - 68.2 ps mean (53.8 to 86.4)
      - 69.4 ps mean (44.9 to 98.0)
      - 66.4 ps mean (44.9 to 87.2)
      - 66.4 ps mean (44.9 to 87.2)
@@ -428,6 +484,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 60.0 ps mean (38.7 to 89.3)
    * - SLVT share
      - at most 25% of cells
+     - 1.13%
      - 0.96%
      - 0.77%
      - 0.77%
@@ -437,6 +494,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 0.82%
    * - static IR drop
      - 2% per rail
+     - 1.40% (9.8 mV) at 128.9 mW
      - 1.46% (10.2 mV) at 129.0 mW
      - 1.31% (9.2 mV) at 128.9 mW
      - 1.31% (9.2 mV) at 128.9 mW
@@ -451,10 +509,12 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers, LVS passed
+     - DRC 0 beyond the stock markers, LVS passed
      - DRC 0 beyond the stock markers (104 of 520 windows), LVS passed
      - the same
    * - mutants
      - 26 of 30 and 14 of 20
+     - 100% and 100% on release 1.7's copy
      - 100% and 100% on release 1.6's copy
      - 100% and 100% on release 1.5's copy; two planted faults caught
      - 100% and 100% on release 1.4's copy
@@ -464,6 +524,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 100% and 100%
    * - coverage
      - 90% of lines and branches
+     - 100% and 99.7% on release 1.7's copy
      - 100% and 99.7% on release 1.6's copy
      - 100% and 99.7% on release 1.5's copy
      - 100% and 99.7% on release 1.4's copy
@@ -473,6 +534,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 100% and 99.7%
    * - equivalence
      - final netlist equal to the RTL
+     - proved against release 1.7's synthesis, RTL match passed
      - proved against release 1.6's synthesis, RTL match passed
      - proved against the patched RTL's synthesis, RTL match passed
      - proved against the synthesized netlist, RTL match passed
@@ -483,6 +545,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
    * - scan chains
      - every chain flushed
      - 18 chains: 16 core chains of 529 or 530, 240 and 580 flops, 0 mismatches; 5.80 µs a pattern
+     - 18 chains: 16 core chains of 529 or 530, 240 and 580 flops, 0 mismatches; 5.80 µs a pattern
      - 8,468, 240 and 580 flops, 0 mismatches
      - 8,468, 238 and 580 flops, 0 mismatches
      - 8,468, 238 and 580 flops, 0 mismatches
@@ -491,6 +554,7 @@ repeated them. The limits are the specification's. For release 1.2 the core cloc
      - 8,435, 238 and 580 flops, 0 mismatches
    * - timing models
      - each port within 5 ps of the routed netlist, SS and FF
+     - within 2.35 ps
      - within 2.49 ps
      - within 1.51 ps
      - within 1.52 ps
@@ -606,6 +670,17 @@ buffers of both netlists. CI must see the floorplan check fail on a placed copy 
 chain 6 one flop short (528) and chain 3 one long (531), the flush fail with chain 13 cut, and
 ``make scan-checks-bad`` the LEF comparison fail without the list of new pins.
 
+For release 1.7, the same checks take release 1.6's layout as the reference, which
+``make signoff`` lays out beside it: the floorplan check holds every pin, the 30 scan
+pins included, to release 1.6's place, layer, size and order (``PIN_REFERENCE_SCAN``),
+``scripts/compare_lef.py`` holds the LEF abstract equal to release 1.6's beyond its
+obstructions, and the clock tree figures and hold buffers are printed beside release
+1.6's. CI must see the floorplan check fail on a placed copy out of balance and on one
+with ``scan_in[12]`` moved by 48 database units, the flush fail with chain 13 cut, and
+the equivalence proof refuse a placed netlist with one output buffer turned into an
+inverter, and ``make start-checks-bad`` must see the LEF comparison fail against
+release 1.6's abstract without ``scan_in[12]``.
+
 ``make hold-correlation`` compares the flow's wire estimates with extraction on the
 hold paths and counts the hold buffers by the endpoints they serve.
 
@@ -642,6 +717,10 @@ Release 1.5's views are written the same way to ``build/metal1/views`` and hande
 in ``build/metal1/handoff`` as ``isp_cac_metal1.gds``, ``isp_cac_metal1.lef`` and so
 on, with ``isp_cac_metal1_spare_cells.csv``, release 1.4's list with a last column that
 gives the use of each spare cell. The LEF equals release 1.4's byte for byte.
+
+Release 1.7's views are written the same way to ``build/start/views`` and handed off
+in ``build/start/handoff`` under release 1.0's names, with ``isp_cac_chains.txt`` and
+``isp_cac_spare_cells.csv``. The LEF equals release 1.6's beyond its obstructions.
 
 The hand-off of release 1.1 is ``build/eco/handoff``, that of release 1.2 is
 ``build/g1100/handoff`` and that of release 1.3 is ``build/compact/handoff``.
@@ -765,3 +844,26 @@ Of release 1.6:
   exist, so the spare items are checked in ``make signoff`` alone.
 - The four-state run of the derivative checks ``scan_out[0]`` to ``[2]`` as before;
   ``scan_out[17:3]`` are tied low in the RTL and not listed.
+
+Of release 1.7:
+
+- The bench's starts cases aim the output hold at a few beats of a frame's last lines
+  (beats 4 and 5, or 6 and 7, of line 14), so a change of latency can move them off.
+  Each checks at the ports that the hold stopped the input right after the start it
+  tests, and fails otherwise. That starts_short reaches the decision at the head while
+  its word waits was shown once by a probe inside the block, which is not kept.
+- A stray beat at the head and a start behind it, both accepted as ``ENABLE`` goes to
+  0 (design review case 43), was run only in a review bench outside the project.
+- A frame narrower than the one before stalls the input while the earlier frame's last
+  six rows leave, and ``s_axis_tready`` is held low in a frame's last two lines while
+  both frame-queue entries are in use, so 2.0 Gsample/s holds for frames of one width.
+- Coverage reaches every line, and 1 of 374 branches stays uncovered
+  (``cac_frame_ctrl.sv``, the clamp of the read edge).
+- The final netlist holds 2,140 hold buffers against release 1.6's 2,350, and 1,152 of
+  them come from the tree stage (973 in release 1.6).
+- Chains 10 to 17 invert and chains 0 to 9 do not in this layout (release 1.6: 6 to 17
+  invert), which follows the inverters that repair put in them.
+- The macro placer runs with no halo for release 1.7 alone, since release 1.6's
+  netlist did not trip its crowding estimate; releases 1.3 to 1.6 keep the flow's
+  default.
+

@@ -592,3 +592,21 @@ Each run has a record beside this file.
      - 0 (router), 0 beyond stock
      - 9,079 (cell area)
      - start.rst
+   * - signoff-efbd23a
+     - ``make signoff`` from a clean clone beside the locked files, with ``--record``: release 1.6 laid out as the reference, release 1.7 built as in start-d and signed off, its own checks
+     - +32.1
+     - 0
+     - +8.4 (FF)
+     - 72
+     - 0 (router), 0 beyond stock
+     - 9,079 (cell area)
+     - start.rst
+   * - release-c0602fd
+     - whole sign-off of variant isp_cac-start with ``--release`` on the signoff-efbd23a build, from its clone at commit c0602fd, lock and record compared
+     - +32.1
+     - 0
+     - +8.4 (FF)
+     - 72
+     - 0 (router), 0 beyond stock
+     - 9,079 (cell area)
+     - start.rst

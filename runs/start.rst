@@ -126,6 +126,28 @@ beyond obstructions (and the comparison failing with one pin taken out of releas
 west and east edges, because it left the table's scan pins out of the placed order but
 not out of release 1.6's; with ``PIN_REFERENCE_SCAN`` both orders hold every pin.
 
+Sign-off
+--------
+
+``make signoff`` from a clean clone of commit efbd23a with ``--record`` (run
+signoff-efbd23a, 30.5 minutes, exit 0) laid out release 1.6 beside release 1.7 as its
+reference and built release 1.7 with the same routed DEF, netlist and SPEF as layout
+start-d. The sign-off command passed, and every own check passed::
+
+    SIGNOFF PASS isp_cac-start: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    ok    pins at the place, layer and size of the reference, the 30 scan pins of the table included (821 pins, 0 not)
+    ok    LEF abstract equal beyond obstructions (6610 lines), obstructions identical
+    abstract: SS: 808 ports compared, 0 failed
+    abstract: FF: 808 ports compared, 0 failed
+
+Coverage reached every line of the RTL (957) and 373 of 374 branches, and the mutants
+were all caught (30 of 30, and 20 of 20 in the control logic). The release run of
+release 1.7 on that build, from its clone at commit c0602fd with the recorded figures
+(``signoff run signoff/isp_cac_start.toml --release``, run release-c0602fd, 24
+minutes), compared the locked limits and the recorded figures as well::
+
+    SIGNOFF PASS isp_cac-start: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Left open
 ---------
 
