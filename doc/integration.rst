@@ -727,14 +727,13 @@ block's own do on the way to the PLL's pins.
 
 To complete the halo, the ISP top places no cells, no power grid and no signal
 routing within 3.84 µm beyond the block's west and north edges along the PLL and
-its halo. No pin of the block lies along the band (the nearest are ``scan_out[7]``
-2.0 µm below it on the west edge and ``pll_ref_clk`` 4.0 µm east of it on the north
-edge), so no wire of the top needs to pass there. Inside the block, wires to the
-PLL's pins cross its halo.
-That band runs along the top 32.202 µm of the west edge (32.166 µm in release
-1.0's outline) and the west 32.160 µm of the north edge, and it includes the
+its halo. That band runs along the top 32.202 µm of the west edge (32.166 µm in
+release 1.0's outline) and the west 32.160 µm of the north edge, and it includes the
 corner between them. The 3.84 µm are the halo less the core margin, which also
-covers the north side, where the PLL stands a little lower.
+covers the north side, where the PLL stands a little lower. No pin of the block lies
+along the band (the nearest are ``scan_out[7]``, 2.0 µm below it on the west edge,
+and ``pll_ref_clk``, 4.0 µm east of it on the north edge), so no wire of the top
+needs to pass there. Inside the block, wires to the PLL's pins cross its halo.
 
 The PLL's analog supply pair ``VDDA`` and ``VSSA`` comes from its own bump
 pair, separate from the core ``VDD`` and ``VSS``, so each instance needs one
