@@ -1068,8 +1068,8 @@ groups at its cell centers, and its worst reach is about half of each pitch.
      - 23.5 + 2.7 = 26.2
 
 That gives 52 groups, 884 cells and 113.0 µm², about 1.5% of the placed cells and
-1.2% of their area. The band above the field spans the whole core: its groups west
-of the PLL's halo find their rows in the 6 µm between the halo and the field, where
+1.2% of their area. The band above the field spans the whole core: its groups below
+the PLL's halo find their rows in the 5.96 µm between the halo and the field, where
 the global placement puts logic too. No group stands in the PLL's halo or over a
 macro. A group whose region is a fence (a channel or a station band) joins that
 fence's group, because the tree stage moves a buffer into a fence only when all its
